@@ -1,0 +1,451 @@
+Japura-STAB interface
+=====================
+
+Japura-STAB sits in the pixel path of the scanner's image ASIC. It takes one
+color pass of a 2K scan as a stream of 16-bit samples on ``clk_px``, measures
+the weave and hop of the film frame from the perforation band at the top of
+the pass, and sends the same stream out warped by the smoothed correction.
+Each frame's vector record leaves on a valid/ready port on ``clk_meta``.
+Everything below is seen at the ports. Arithmetic and unit behaviour are in
+the Japura-STAB specification.
+
+Ports
+-----
+
+All inputs except the clocks and resets are sampled on the rising edge of
+their clock. All outputs are driven from registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 6 10 60
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk_px``
+     - in
+     - 1
+     - 
+     - Pixel clock, 118 MHz (8.47 ns)
+   * - ``rst_px_n``
+     - in
+     - 1
+     - async
+     - Pixel-side reset, active low
+   * - ``clk_meta``
+     - in
+     - 1
+     - 
+     - Metadata clock, 50 MHz (20 ns), asynchronous to ``clk_px``
+   * - ``rst_meta_n``
+     - in
+     - 1
+     - async
+     - Metadata-side reset, active low
+   * - ``px_in_valid``
+     - in
+     - 1
+     - ``clk_px``
+     - Input word valid
+   * - ``px_in_sol``
+     - in
+     - 1
+     - ``clk_px``
+     - Start of line, with the first sample of a line
+   * - ``px_in_sof``
+     - in
+     - 1
+     - ``clk_px``
+     - Start of frame, with ``px_in_sol`` on line 0
+   * - ``px_in_data``
+     - in
+     - 16
+     - ``clk_px``
+     - Sample, or packet word in the blanking
+   * - ``px_out_valid``
+     - out
+     - 1
+     - ``clk_px``
+     - Output sample valid
+   * - ``px_out_sol``
+     - out
+     - 1
+     - ``clk_px``
+     - Start of line, with the first output sample of a line
+   * - ``px_out_sof``
+     - out
+     - 1
+     - ``clk_px``
+     - Start of frame, with ``px_out_sol`` on line 0
+   * - ``px_out_data``
+     - out
+     - 16
+     - ``clk_px``
+     - Output sample, 0 while ``px_out_valid`` is low
+   * - ``meta_valid``
+     - out
+     - 1
+     - ``clk_meta``
+     - Record beat valid
+   * - ``meta_last``
+     - out
+     - 1
+     - ``clk_meta``
+     - Last beat of a record
+   * - ``meta_data``
+     - out
+     - 32
+     - ``clk_meta``
+     - Record beat
+   * - ``meta_ready``
+     - in
+     - 1
+     - ``clk_meta``
+     - The transport controller takes the beat
+   * - ``scan_en``
+     - in
+     - 1
+     - 
+     - Scan shift enable, 0 in functional mode
+   * - ``scan_mode``
+     - in
+     - 1
+     - 
+     - Scan mode, bypasses the reset synchronizers, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 8
+     - 
+     - Scan chain inputs, chains 0 to 6 on ``clk_px``, chain 7 on ``clk_meta``
+   * - ``scan_out``
+     - out
+     - 8
+     - 
+     - Scan chain outputs, tied low in the RTL until scan is inserted
+
+Port timing
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Budget outside the block
+     - Clock
+   * - ``px_in_*``
+     - west
+     - input delay 3.4 ns max, 0 ns min
+     - ``clk_px``
+   * - ``px_out_*``
+     - east
+     - output delay 3.8 ns max, 0 ns min
+     - ``clk_px``
+   * - ``meta_*``
+     - north, east half
+     - input and output delay 9 ns max, 0 ns min
+     - ``clk_meta``
+   * - ``scan_*``
+     - south
+     - 40 ns scan clock on both clock ports
+     - both
+
+Budgets count from the mean clock arrival at the port registers. Ports are
+driven by a ``sg13g2_buf_4`` and outputs see 10 fF.
+
+Input stream
+------------
+
+A frame is one color pass. Line 0 of a frame starts with ``px_in_sof`` and
+``px_in_sol`` high together on its first sample. Every line carries exactly
+2,048 samples on 2,048 consecutive cycles with ``px_in_valid`` high, starting
+with ``px_in_sol``, and the next line starts exactly 2,200 cycles after it.
+The 152 cycles in between are the blanking. A word with ``px_in_valid`` high
+in the blanking is a packet word. ``px_in_sol`` and ``px_in_sof`` are ignored
+unless ``px_in_valid`` is high.
+
+The first ``2^BAND_LOG`` lines of a frame are the measurement band and the
+next ``PIC_LINES`` lines the picture. A frame carries exactly that many lines.
+The next ``px_in_sof`` comes either exactly 2,200 cycles after the start of
+the frame's last line (frames back to back) or at least 5 x 2,200 cycles after
+it (the output has drained). Lines that arrive after reset and before the
+first ``px_in_sof`` are ignored and produce no output. Streams that break these
+rules give undefined output until the next ``px_in_sof`` that follows them.
+
+Output stream
+-------------
+
+Every input line of a frame leaves as an output line of 2,048 samples with the
+same ``sol`` and ``sof`` marking. If input sample ``x`` of frame line ``y`` is
+sampled at rising edge ``n`` of ``clk_px``, output sample ``x`` of line ``y``
+is sampled by the receiver at rising edge ``n + 4 x 2,200 + C``, where the
+pipeline constant is
+
+**C = 64 cycles.**
+
+C is the same for every sample, line and frame. The output carries no blanking
+words: packets are consumed. The last four lines of a frame drain on the
+block's own line timer with no further input.
+
+Band lines leave unchanged. Picture lines are warped by the frame's
+correction, which the measurement of that frame's band produces. The warp
+clamps every tap to samples 0 to 2,047 and to the frame's own picture lines.
+
+Packets
+-------
+
+A packet is a run of packet words in the blanking of one line, with any number
+of idle cycles between its words. Until the first line after reset, the
+decoder treats the stream as blanking, so a packet may precede the first
+frame.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Content
+   * - 0
+     - Sync word ``0xA55A``
+   * - 1
+     - Header: bits 15:12 version ``0x1``, bits 11:8 ``N - 1`` (N data words, 1 to 8), bits 7:0 first register address
+   * - 2 to N + 1
+     - Data words for registers ``address`` to ``address + N - 1``
+   * - N + 2
+     - Check word: XOR of the header and all data words, inverted
+
+A packet is accepted when its check word matches. All of its registers are
+then written into the shadow set in one cycle. Each of the following is a
+packet error. The packet is discarded whole and the error counter increments
+once.
+
+- a check word that does not match
+- a header with a version other than 1, or with ``address + N`` above 8
+- a data word with bits set outside its field, or a field outside its legal
+  range, judged on the register set as the packet would leave it
+- a ``px_in_sol`` before the check word (the packet is cut)
+- a packet word in the blanking that is not the sync word and does not belong
+  to a packet
+
+The error counter is 16 bits, saturates, and is cleared by ``rst_px_n`` alone.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 14 8 10 12 50
+
+   * - Addr
+     - Name
+     - Bits
+     - Reset
+     - Legal
+     - Function
+   * - 0
+     - ``CTRL``
+     - 1:0
+     - 3
+     - 0 to 3
+     - Bit 0 ``STAB_EN``: picture lines are warped by the correction, else
+       they leave with a zero correction. Bit 1 ``FIRST_PASS``: this pass
+       is the first color pass of a film frame and advances the smoothing
+       filter.
+   * - 1
+     - ``BAND_LOG``
+     - 2:0
+     - 7
+     - 4 to 7
+     - Band height ``B = 2^BAND_LOG`` lines (16 to 128)
+   * - 2
+     - ``PIC_LINES``
+     - 10:0
+     - 1,556
+     - 1 to 1,900
+     - Picture lines after the band
+   * - 3
+     - ``H_X0``
+     - 10:0
+     - 896
+     - 0 to 1,792
+     - First column of the 256-column horizontal window
+   * - 4
+     - ``V_X0``
+     - 10:0
+     - 0
+     - 0 to ``2,048 - 2^V_WLOG``
+     - First column of the vertical window
+   * - 5
+     - ``V_WLOG``
+     - 3:0
+     - 11
+     - 8 to 11
+     - Vertical window width ``2^V_WLOG`` columns
+   * - 6
+     - ``SMOOTH_SHIFT``
+     - 2:0
+     - 3
+     - 0 to 7
+     - Smoothing filter gain ``2^-SMOOTH_SHIFT``
+   * - 7
+     - ``FAIL_LIMIT``
+     - 3:0
+     - 4
+     - 1 to 15
+     - Consecutive failed measurements after which a new reference is
+       taken and the path restarts
+
+Every register has a shadow and a live copy. Packets write the shadow set.
+The live set is loaded from the shadow set at each ``px_in_sof`` and is
+constant for the whole frame. A packet whose check word is sampled at any
+edge before the ``px_in_sof`` edge applies to that frame. Because the check
+word always lies in a blanking, every complete packet applies to the next
+frame. ``STAB_EN``, ``BAND_LOG`` and ``PIC_LINES`` have a second, output-side
+copy, loaded from the live set when the frame's output line 0 starts, so the
+last four lines of a frame leave with their own frame's settings.
+
+Vector record
+-------------
+
+Every frame produces exactly one record of four 32-bit beats, sent in order
+with ``meta_last`` on beat 3. A beat moves on each ``clk_meta`` edge where
+``meta_valid`` and ``meta_ready`` are both high. ``meta_data`` and
+``meta_last`` hold while ``meta_valid`` is high and ``meta_ready`` is low.
+Displacements and corrections are in 1/64 of a sample (x) or a line (y),
+two's complement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beat
+     - Bits
+     - Field
+   * - 0
+     - 31:16
+     - Frame count, 0 for the first frame after ``rst_px_n``, wrapping
+   * - 0
+     - 15:0
+     - Flags, below
+   * - 1
+     - 31:16
+     - Measured x displacement, 0 when invalid
+   * - 1
+     - 15:0
+     - Measured y displacement, 0 when invalid
+   * - 2
+     - 31:16
+     - Correction x (smoothed minus raw path, clamped to +-1,536)
+   * - 2
+     - 15:0
+     - Correction y (clamped to +-96)
+   * - 3
+     - 31:16
+     - Packet error counter
+   * - 3
+     - 15:0
+     - Latency in ``clk_px`` cycles from the last band sample to the
+       correction load, 0 for an aborted frame
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flag bit
+     - Name
+     - Set when
+   * - 0
+     - ``INVALID``
+     - The frame gave no measurement (any of bits 1 to 4 or 7)
+   * - 1
+     - ``NO_REFERENCE``
+     - No complete reference with the same measurement settings existed
+   * - 2
+     - ``LIMIT_X``
+     - The x peak lay at lag -24 or +24
+   * - 3
+     - ``LIMIT_Y``
+     - The y peak lay at lag -24 or +24
+   * - 4
+     - ``WEAK``
+     - A peak score was zero or negative
+   * - 5
+     - ``CLAMP_X``
+     - The x correction was clamped
+   * - 6
+     - ``CLAMP_Y``
+     - The y correction was clamped
+   * - 7
+     - ``ABORTED``
+     - A ``px_in_sof`` arrived during the band or the scoring
+   * - 8
+     - ``RESTART``
+     - ``FAIL_LIMIT`` consecutive failures restarted the path
+   * - 9
+     - ``PACKET_ERROR``
+     - The error counter moved since the previous record entered the bridge
+   * - 10
+     - ``DROPPED``
+     - A record was dropped since the previous record entered the bridge
+   * - 11
+     - ``FIRST_PASS``
+     - The frame's ``FIRST_PASS`` setting
+
+Bits 15:12 are 0. The record of a frame enters the bridge in the cycle after
+its correction is loaded, or at the aborting ``px_in_sof``. ``meta_valid``
+rises within 12 ``clk_meta`` periods after that when the bridge is empty. The
+latency field is at most 6,600 for every band height.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Packet end against ``px_in_sof``
+     - A check word sampled before the ``px_in_sof`` edge applies to that
+       frame. All fields of a packet switch together.
+   * - ``px_in_sof`` during the band or the scoring
+     - The measurement is aborted. The record has ``ABORTED`` and
+       ``INVALID``, the correction is not reloaded, and the reference is
+       cleared.
+   * - Profile memory ports
+     - The accumulator uses port A for its read and port B for its write.
+       The correlator reads the current profile on port A and the reference
+       on port B, only after the band. No port takes two accesses in a cycle.
+   * - Line bank slots
+     - Each bank takes at most one access a cycle. The bank being written is
+       never among the four tap banks of the line being read.
+   * - Record finds the bridge full (two records held)
+     - The record is dropped, and the next record that enters has
+       ``DROPPED``.
+   * - ``meta_ready`` low
+     - The beat holds. Records behind it wait in the bridge.
+   * - ``rst_px_n`` alone
+     - Resets the pixel side. The bridge is emptied on both sides. A record
+       that has started on the port finishes with ``meta_last``, and no
+       other record from before the reset is sent.
+   * - ``rst_meta_n`` alone
+     - ``meta_valid`` is low from the assertion. The bridge is emptied on both
+       sides, and records made while it is blocked are dropped and counted by
+       ``DROPPED``. The pixel stream continues unaffected.
+
+Resets
+------
+
+Both resets are asserted asynchronously and released through a two-stage
+synchronizer in their own clock. Each must stay low for at least 200 ns
+(10 ``clk_meta`` periods) with both clocks running. That covers both
+synchronizers and the bridge's four-phase clear, which takes at most
+6 ``clk_meta`` and 6 ``clk_px`` periods.
+
+After ``rst_px_n`` rises, the pixel input accepts words from the third rising
+edge of ``clk_px``. Earlier edges are ignored. After ``rst_meta_n`` rises,
+``meta_valid`` can rise on the third rising edge of ``clk_meta``. While a
+reset is low, no port accepts a transfer. ``px_out_valid`` is low while
+``rst_px_n`` is low and ``meta_valid`` is low while ``rst_meta_n`` is low.
+
+After ``rst_px_n`` the registers hold their reset values, there is no
+reference, the path and the smoothing filter are 0, the pending correction is
+0, the line-bank ring index is 0 and the frame count restarts at 0.
