@@ -149,8 +149,16 @@ Port timing
      - ``clk_meta``
    * - ``scan_*``
      - south
+     - input and output delay 20 ns max, 0 ns min, in ``shift`` mode
      - 40 ns scan clock on both clock ports
-     - both
+   * - ``clk_px``, ``rst_px_n``
+     - west
+     - reset asynchronous
+     - 
+   * - ``clk_meta``, ``rst_meta_n``
+     - north
+     - reset asynchronous
+     - 
 
 Budgets count from the mean clock arrival at the port registers. Ports are
 driven by a ``sg13g2_buf_4`` and outputs see 10 fF.
@@ -436,9 +444,11 @@ Resets
 
 Both resets are asserted asynchronously and released through a two-stage
 synchronizer in their own clock. Each must stay low for at least 200 ns
-(10 ``clk_meta`` periods) with both clocks running. That covers both
-synchronizers and the bridge's four-phase clear, which takes at most
-6 ``clk_meta`` and 6 ``clk_px`` periods.
+(10 ``clk_meta`` periods) with both clocks running. The bridge's pointers are
+cleared within about 106 ns of the assertion (three ``clk_meta`` and three
+``clk_px`` edges to block both sides and see the other side blocked, and one
+edge to clear), and the whole four-phase clear including its release takes
+about 171 ns.
 
 After ``rst_px_n`` rises, the pixel input accepts words from the third rising
 edge of ``clk_px``. Earlier edges are ignored. After ``rst_meta_n`` rises,

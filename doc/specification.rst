@@ -7,13 +7,171 @@ intended camera path from the unsteadiness with a recursive filter, and
 shifts the picture by the difference with a separable bicubic warp. It is one
 flat block on IHP SG13G2 with level name ``stab`` and top module
 ``stab_top``. The ports, registers, packet and record formats are given in
-the Japura-STAB interface document. This document gives the function of each
-unit exactly enough for a bit-exact model.
+the Japura-STAB interface. This document gives the function of each unit
+exactly enough for a bit-exact model, and then the memories, clocks, resets,
+floorplan and budgets that the implementation follows. Figures marked as
+estimates rest on the planned cell counts and the SRAM timing views, and the
+measured figures come from the layout runs recorded in runs/.
 
 Notation: ``>>>`` is an arithmetic shift right (floor division by a power of
 two), ``sat16`` clamps to -32,768 to 32,767, and all frame coordinates count
 from line 0 of the frame and column 0 of the line. ``B = 2^BAND_LOG`` and
 ``P = PIC_LINES`` come from the frame's live set.
+
+Stream and frame format
+-----------------------
+
+One color pass of the scan is one frame. Every line carries 2,048 samples of
+16 bits on consecutive cycles, and the line period is exactly 2,200 cycles,
+so 152 cycles of blanking follow each line. The first ``B`` lines of a frame
+are the measurement band and the next ``P`` lines are the picture.
+
+Configuration packets travel as words in the blanking. A packet is checked
+whole and writes all of its shadow registers in one cycle. The live set is
+loaded from the shadow set at each ``px_in_sof`` and holds for the whole
+frame, so a frame is always processed with one configuration. ``STAB_EN``,
+``BAND_LOG`` and ``PIC_LINES`` have an output-side copy, loaded when the
+frame's output line 0 starts, so the last lines of a frame leave with their
+own frame's settings.
+
+The output has the same format without blanking words, because packets are
+consumed. Output sample ``x`` of line ``y`` leaves exactly
+``4 x 2,200 + C`` cycles after input sample ``x`` of line ``y`` entered, with
+``C = 64``. Output lines are timed by the block's own line timer, so the last
+four lines of a frame drain with no further input. Band lines leave unchanged
+and picture lines are warped by their own frame's correction.
+
+The port-level detail (the marking of lines and frames, frame spacing, packet
+words, the register map and the vector record) is in the Japura-STAB
+interface, sections Input stream, Output stream, Packets, Registers and
+Vector record.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Unit
+     - Instance
+     - Function
+   * - Packet decoder
+     - ``u_pkt``
+     - Finds and checks packets in the blanking, writes the shadow
+       registers, copies them to the live set at ``px_in_sof``, counts
+       packet errors
+   * - Projection accumulator
+     - ``u_accum``
+     - Sums the band into 256 horizontal and up to 128 vertical entries in
+       the current profile memory
+   * - Correlator
+     - ``u_corr``
+     - Scores lags -24 to +24 of both profiles against the reference with
+       ``LANES`` multiply-accumulate lanes, finds the peak and fits the
+       subpixel offset
+   * - Path smoother
+     - ``u_smooth``
+     - Keeps the reference and the path, filters the path and clamps the
+       correction
+   * - Warp engine
+     - ``u_warp``
+     - Computes the eight bicubic weights once a frame, then filters four
+       lines vertically and four samples horizontally, one output sample a
+       cycle
+   * - Line-buffer controller
+     - ``u_lbuf``
+     - Writes each input line to a bank, schedules the tap reads and times
+       the output lines
+   * - Metadata bridge
+     - ``u_meta``
+     - Carries each frame's vector record to ``clk_meta`` and the
+       valid/ready port
+
+Packet decoder
+~~~~~~~~~~~~~~
+
+The decoder looks only at words with ``px_in_valid`` high in the blanking. It
+collects the header and data words into a staging set while it forms the
+check word, and the field checks are made on the shadow set as the packet
+would leave it. On a matching check word every addressed shadow register is
+written in the same cycle. A shadow write that falls on the ``px_in_sof``
+copy edge passes through to the live set, so every check word sampled before
+that edge applies to the frame it starts. The shadow registers are clock
+gated and open only for a write.
+
+Projection accumulator
+~~~~~~~~~~~~~~~~~~~~~~
+
+During band line 0 the accumulator writes each sample of the horizontal
+window as its entry. On later band lines it reads the entry on port A,
+adds the sample and writes the sum back on port B a few cycles later. An
+entry is updated once a line, 2,200 cycles apart, so the read-modify-write
+has no hazard. The vertical entry of a band line is summed in a register
+across the vertical window and written once after the window. When the last
+band entry is written, the memory's settings are stored and its complete
+flag is set. The unit is clock gated outside the band.
+
+Correlator
+~~~~~~~~~~
+
+The correlator starts after the band. It reads the current profile on port A
+and the reference on port B, one entry each a cycle. Each entry is captured
+at the macro pin and conditioned in the next stage (first difference, shift
+and saturation). The reference entry is broadcast to all lanes while the
+current entries move along a ``LANES``-long shift register, so lane ``k``
+scores lag ``L0 + k`` in a pass. A lane is a 16 x 16 signed multiplier in two
+pipeline stages feeding a 40-bit accumulator.
+
+A pass over ``N`` entries takes ``N + LANES - 1`` cycles plus a pipeline depth
+of about 8 (estimate), and ``ceil(49 / LANES)`` passes cover one profile. The
+peak search runs during the passes and keeps the best score with both of its
+neighbours. The fit divides once per axis in a sequential divider.
+
+``LANES`` is the sizing parameter. We plan 4, the range is 4 to 6, and the
+value is set after the first synthesis to bring the placed cell count nearest
+32,000. Three lanes miss the latency limit (section Latency budget). The
+correlator is clock gated outside the scoring.
+
+Path smoother
+~~~~~~~~~~~~~
+
+The smoother applies the reference and path rules of section Measurement to
+both axes in turn, advances the filter on ``FIRST_PASS`` passes, clamps the
+correction and loads the warp's pending register. It is sequential, takes
+about 40 cycles (estimate) and is clock gated outside that window.
+
+Warp engine
+~~~~~~~~~~~
+
+The weight unit computes ``wx`` and ``wy`` from the phases of the pending
+correction once a frame, in about 30 cycles (estimate), behind its own clock
+gate. The vertical filter receives one 64-bit word a cycle, one from each of
+the four tap banks in turn, and after aligning the four words it produces one
+``vert`` value a cycle. The horizontal filter keeps the last four ``vert``
+values, applies ``wx``, rounds, clamps and drives the output register. The
+multipliers have two pipeline stages. The column clamp holds the sample index
+to 0 to 2,047 and the line clamp picks the tap banks from the output-side
+settings.
+
+Line-buffer controller
+~~~~~~~~~~~~~~~~~~~~~~
+
+The controller runs the input line timer, the output line timer and the ring
+index. It packs four input samples into a word and writes it to the bank of
+the line's ring index, schedules the four tap reads of the output line, and
+starts each output line ``4 x 2,200 + C`` cycles after its input line. The
+read path and the slots are described in section Memories.
+
+Metadata bridge
+~~~~~~~~~~~~~~~
+
+The pixel side builds a frame's 128-bit record and writes it as one entry of
+a two-entry FIFO. The Gray-coded pointers cross through ``stab_sync``, and the
+``clk_meta`` side reads an entry only after the synchronized write pointer
+shows it. That side loads the entry into its record register and sends it as
+four beats. A record that finds two entries held is dropped, and the next
+record that enters carries ``DROPPED``.
 
 Measurement
 -----------
@@ -146,3 +304,365 @@ line is::
 where ``wx`` and ``wy`` are the weights of ``px`` and ``py``. ``vert`` is kept
 to 18 bits signed without clamping. A shift of 0 reproduces the input exactly.
 The line clamp uses the output-side copies of ``BAND_LOG`` and ``PIC_LINES``.
+
+Latency budget
+--------------
+
+The vector must be loaded at most 6,600 cycles after the last band sample.
+The budget below is for ``B = 128``, the longest vertical profile, and
+``N + LANES - 1 + 8`` cycles a pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - LANES = 4
+     - LANES = 5
+     - LANES = 6
+   * - Last accumulator write (estimate)
+     - 10
+     - 10
+     - 10
+   * - Passes per profile, ``ceil(49 / LANES)``
+     - 13
+     - 10
+     - 9
+   * - Horizontal passes, 256 entries
+     - 13 x 267 = 3,471
+     - 10 x 268 = 2,680
+     - 9 x 269 = 2,421
+   * - Vertical passes, 128 entries
+     - 13 x 139 = 1,807
+     - 10 x 140 = 1,400
+     - 9 x 141 = 1,269
+   * - Two divisions (estimate)
+     - 80
+     - 80
+     - 80
+   * - Smoother and clamp (estimate)
+     - 40
+     - 40
+     - 40
+   * - Weights and load (estimate)
+     - 30
+     - 30
+     - 30
+   * - Total
+     - 5,438
+     - 4,240
+     - 3,850
+
+The first difference is formed inside the pass pipeline and adds no cycles,
+and there are no profile totals to write after the band. Three lanes need 17 passes a
+profile and 7,028 cycles, which misses the limit.
+
+At ``B = 128`` and four lanes the vector is loaded during output band line
+126, and the pending register holds it until output line ``B`` starts, which
+is 2,200 - 2,047 + 8,800 + C = 9,017 cycles after the last band sample for
+every band height.
+
+The pipeline constant is bounded from above by the line banks. With line
+numbers counted on the ring, output line ``y`` reads bank ``(y - 3) mod 8`` until shortly before its last sample leaves,
+8,800 + C + 2,047 cycles after input line ``y`` started, and input line
+``y + 5`` starts writing that bank 11,000 cycles after it. The two meet at
+about ``C = 127``, so we require ``C < 120``. With ``C = 64`` the margin is
+56 cycles.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Count
+     - Size (um)
+     - Wrapper
+     - Use
+   * - Line bank
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 8
+     - 784.48 x 191.34
+     - ``stab_sram_line``
+     - One 2,048-sample line, four samples a word
+   * - Profile memory
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 2
+     - 685.49 x 219.77
+     - ``stab_sram_profile``
+     - One frame's 384 entries
+
+The wrappers tie the bit masks high, the BIST inputs low and ``A_DLY`` and
+``B_DLY`` high. No other logic instantiates a macro.
+
+Line banks
+~~~~~~~~~~
+
+- A line is written to bank ``ring mod 8``, where the ring index counts lines
+  across frames. It is cleared only by ``rst_px_n`` and never by
+  ``px_in_sof``.
+- Bank access runs in four-cycle slots. The bank being written takes one
+  write a slot. The four tap banks of the output line take one read a slot
+  each, staggered so that exactly one read happens per cycle.
+- For output line ``y``, seven banks hold lines ``y - 3`` to ``y + 3`` and the
+  eighth takes input line ``y + 4``. The bank being written is never a tap
+  bank.
+- Every bank's read word passes the same three register stages to the
+  vertical filter: the capture flop at the pin, one register at the channel
+  mouth and one at the filter input. The pair's 2:1 mux sits after the
+  capture flops and the spine's 4:1 mux after the mouth registers, so the
+  4:1 mux sees exactly one word a cycle and the latency does not change as
+  the tap banks rotate.
+
+Profile memories
+~~~~~~~~~~~~~~~~
+
+- Horizontal entries sit at addresses 0 to 255 and vertical entries from 256.
+  They are two-port macros because the accumulator reads and writes one entry
+  every cycle.
+- The accumulator writes the next band into the memory that does not hold the
+  reference. A valid measurement makes the frame's memory the reference, so
+  the old reference takes the next band. A failed measurement keeps the
+  reference, and the next band overwrites the failed frame's memory. While
+  there is no reference, either memory may take the next band, and the choice
+  is not visible at the ports.
+- The accumulator uses port A to read and port B to write. The correlator
+  reads the current profile on port A and the reference on port B, only after
+  the band. No port takes two accesses in a cycle.
+
+Read capture
+~~~~~~~~~~~~
+
+Every ``A_DOUT`` and ``B_DOUT`` bit goes straight into a capture flop placed
+at its pin, with no logic between. Any mux, such as the selection of the
+current and reference profile, comes after that flop. The margins are in
+section Sizes and margins.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk_px``
+     - 8.47 ns (118 MHz)
+     - Everything but the bridge's read side
+   * - ``clk_meta``
+     - 20 ns (50 MHz), asynchronous to ``clk_px``
+     - The bridge's read side and the metadata port
+
+- The modes are ``func`` and ``shift``. In ``shift`` both clock ports carry
+  the 40 ns (25 MHz) scan clock, ``scan_en`` and ``scan_mode`` are 1 and the
+  chains shift. The SDC clock names equal the port names in both modes.
+- The crossings are the bridge's Gray pointers (two-flop synchronizers behind
+  ``stab_sync``), its data words, qualified by the synchronized pointer, the
+  flags of the bridge's reset handshake, and the resets. They are bounded by
+  ``set_max_delay -ignore_clock_latency`` with a hold false path, never by
+  clock groups.
+- Clock gates are ``stab_clock_gate`` around ``sg13g2_slgcp_1`` with the test
+  enable on ``scan_en``. We gate the accumulator, the correlator, the
+  smoother, the weight unit and the configuration shadow registers.
+- Scan is full scan in eight chains, ``scan_in[7:0]`` to ``scan_out[7:0]``.
+  Chains 0 to 6 hold the ``clk_px`` flops and chain 7 the ``clk_meta`` flops,
+  so no chain mixes clocks. The RTL declares the scan ports and ties the
+  outputs low until scan is inserted.
+- In ``shift`` the scan ports have half the scan period outside the block:
+  20 ns input delay on ``scan_en`` and ``scan_in`` and 20 ns output delay on
+  ``scan_out``. ``scan_mode`` is static.
+
+Resets
+------
+
+``rst_px_n`` and ``rst_meta_n`` are active low, asserted asynchronously and
+released through ``stab_reset_sync`` in their own clock. When ``scan_mode`` is
+1 the synchronizers are bypassed to the ports. Both clocks run during a reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 70 16
+
+   * - Reset
+     - Effect when asserted alone
+     - Minimum length
+   * - ``rst_px_n``
+     - Every ``clk_px`` register takes its reset value. The registers hold
+       their reset values, there is no reference, the path, the filter and
+       the pending correction are 0, and the ring index, frame count and
+       error counter restart at 0. ``px_out_valid`` is low and the pixel
+       input is ignored. The bridge blocks its writes and empties on both
+       sides through the handshake below. A record already started on the
+       port finishes with ``meta_last`` and no other record from before the
+       reset is sent.
+     - 200 ns
+   * - ``rst_meta_n``
+     - The record register and the ``clk_meta`` side clear, ``meta_valid``
+       is low from the assertion and ``meta_ready`` is ignored. The bridge
+       empties on both sides, and records made while it is blocked are
+       dropped and flagged ``DROPPED``. The pixel stream continues.
+     - 200 ns
+
+The bridge never clears a pointer asynchronously, because a pointer cleared
+during a record load could present a record made of two frames. Instead each
+domain synchronizes the condition "either reset asserted", assertion
+included, through its own two-flop synchronizer. On seeing it, the domain
+blocks FIFO loads and writes. It clears its own pointer only when it sees the
+other side's blocked flag, so both pointers clear with no access in flight.
+The release runs the same way in reverse, which completes the four-phase
+handshake.
+
+The minimum length must cover the clear. In each direction the condition needs
+up to three cycles of its own clock (two flops and the asynchronous arrival)
+and the blocked flag up to three cycles of the other clock, plus one edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Time
+   * - Clear, one direction: 3 x 20 + 3 x 8.47 + 20 ns
+     - about 106 ns
+   * - Whole handshake with release: 6 ``clk_meta`` + 6 ``clk_px``
+     - about 171 ns
+   * - Minimum reset length, 10 ``clk_meta`` periods
+     - 200 ns
+
+The minimum length covers the clear with margin, and it covers the whole
+handshake with its release as well.
+
+After ``rst_px_n`` rises, the pixel input accepts words from the third rising
+edge of ``clk_px``. After ``rst_meta_n`` rises, ``meta_valid`` can rise on the
+third rising edge of ``clk_meta``. The outcomes at the ports are listed in the
+Japura-STAB interface, sections Requests that meet and Resets.
+
+Floorplan
+---------
+
+::
+
+    north: meta_*, clk_meta, rst_meta_n  (east of profile 1's halo)
+   +------------------------------------------------------------------+
+   | [profile 0 ][profile 1 ]  pins south   smoother  bridge          |
+   |  accumulator   correlator lanes        weights                  |
+   | packet decoder       vertical filter   horizontal filter        |-> px_out_*
+   |-> px_in_*  line writer                 output registers         |
+   | [bank 0  pins down]  spine: 4:1 read    [bank 4  pins down]      |
+   |  channel A           mux, line timer,    channel C               |
+   | [bank 1  pins up  ]  write bus          [bank 5  pins up  ]      |
+   | [bank 2  pins down]                     [bank 6  pins down]      |
+   |  channel B                               channel D               |
+   | [bank 3  pins up  ]                     [bank 7  pins up  ]      |
+   +------------------------------------------------------------------+
+    south: scan_*  (spine)
+
+- The outline is a rectangle of 1.5:1, long west to east, at 53% starting
+  utilization, fixed at RTL freeze.
+- The banks stand in two columns of four against the west and east core
+  edges, in facing pairs (``R0`` and ``MX``) around 80 um channels of
+  standard-cell rows. Bit ``i`` of both banks of a pair lies at the same x,
+  so the capture flops and the pair's 2:1 mux sit in the channel under the
+  pins. Each channel opens onto the central spine, which holds the
+  line-buffer controller, the 4:1 read mux and the write-data bus.
+- The profile memories stand against the north edge west of centre, with
+  their pins facing south onto the accumulator and correlator. The metadata
+  pins start east of the second profile memory's halo.
+- The vertical filter sits at the top of the spine where the read words
+  arrive, and the horizontal filter and output registers sit toward the east
+  edge. The pixel input registers and the packet decoder sit at the west edge
+  above the west column.
+- Macro halos are 40 um. Halos, channels and pin positions are placed by
+  scripts that find macros by master name and pins by port name.
+- Signal routing uses Metal2 to Metal5. Over a macro only Metal5 (horizontal)
+  is free, so vertical traffic uses the channels and the spine.
+
+Power grid
+----------
+
+- Metal1 rails follow the rows, with Metal5 horizontal straps and TopMetal1
+  vertical straps above them.
+- The macro grid runs Metal5 straps across the SRAMs' ``VDD!``,
+  ``VDDARRAY!`` and ``VSS!`` pins, which are upright Metal4 shapes.
+- The block's supply pins are the TopMetal1 straps, where the chip's
+  TopMetal2 grid lands. The block draws no TopMetal2.
+- The static IR drop is at most 3% of the supply on each of VDD and VSS,
+  with the grid fed only where the TopMetal1 straps meet the chip's
+  TopMetal2 straps.
+
+Sizes and margins
+-----------------
+
+Area and outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Derivation
+     - Value
+   * - Macro area
+     - 8 x 784.48 x 191.34 + 2 x 685.49 x 219.77 um2
+     - 1.50 mm2
+   * - Standard cells (estimate)
+     - about 4,000 scan flops at 64 to 69 um2, some 2,100 tie cells on the
+       SRAM pins, 24,000 other cells
+     - 0.62 mm2
+   * - Core at 53%
+     - (1.50 + 0.62) / 0.53
+     - 4.0 mm2
+   * - Core outline at 1.5:1
+     -
+     - about 2,450 x 1,633 um
+   * - Bank column height
+     - 4 banks, two channels of 40 + 80 + 40 um, 80 um between the pairs,
+       40 um top halo
+     - about 1,205 um
+   * - Spine width
+     - 2,450 - 2 x 784.48 - 2 x 40 um, the outer halos lying outside the
+       core
+     - about 800 um
+
+The first synthesis replaces the cell estimate, and the outline follows from
+it and is fixed at RTL freeze.
+
+SRAM read margins at the slow corner (the views' clock-to-data times, with
+setup taken as about 0.3 ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Access
+     - Period less access, 5% OCV, 0.25 ns and setup
+   * - Profile memory to capture flop
+     - 6.56 to 6.86 ns
+     - about 0.7 ns
+   * - Line bank to capture flop
+     - 6.42 to 6.73 ns
+     - about 0.85 ns
+
+The capture flops sit at the pins because no other logic fits in that
+margin. An early clock at the macro is allowed as useful skew. The endpoints
+are reported at global route and at sign-off in runs/.
+
+Register hops on the bank read path, at the estimated outline and with the
+vertical filter at the top of the spine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hop
+     - Longest route
+   * - Pin capture to channel mouth
+     - about 825 um (bank width and halo)
+   * - Channel mouth to filter input, channels A and C
+     - about 760 um
+   * - Channel mouth to filter input, channels B and D
+     - about 1,380 um
+
+The lower channels' hop is longer than the 800 um a register that we planned
+for. Its timing is taken from placement in runs/. If it fails, a fourth
+register is added on all eight bank paths alike, which keeps the paths equal
+and adds one cycle to ``C``.

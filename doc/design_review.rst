@@ -1,0 +1,183 @@
+Japura-STAB design review
+=========================
+
+The plan of Japura-STAB was reviewed by engineers who had no part in it. They
+worked concrete cases through it step by step, recomputed its budgets and
+reported only faults they could show, and the plan was then fixed. The rows
+R1 to R13 come from that review and the rows S1 to S4 from a second reading of
+the revised plan. Bench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 33 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Test or run
+   * - R1
+     - high
+     - Still film, and a packet moves ``H_X0`` from 600 to 610. The new
+       profile is the reference shifted by 10, so a valid lag of 10 is
+       reported and still frames are shifted. A ``BAND_LOG`` change would
+       score 16 entries against 128.
+     - Each profile memory records the measurement settings it was made with
+       and a complete flag. A mismatch gives ``NO_REFERENCE`` and
+       ``INVALID``, holds the path and makes the frame the new reference.
+     - Bench run ``settings``, each measurement register changed on still
+       frames
+   * - R2
+     - high
+     - Two records are queued when ``rst_px_n`` falls. The write pointer
+       clears at once, the ``clk_meta`` side still sees entries for a few
+       cycles, sends stale beats and is cut without ``meta_last``. A lone
+       ``rst_meta_n`` makes the pixel side see a full FIFO and drop a record.
+     - FIFO entries are whole records, and both pointers clear through the
+       four-phase handshake of S3. A started record finishes from a record
+       register that only ``rst_meta_n`` clears. Records made while the
+       bridge is blocked are dropped and flagged ``DROPPED``.
+     - Bench runs ``resets`` and ``bridge``
+   * - R3
+     - high
+     - The far west bank bit is about 1.9 mm from the vertical filter and a
+       near east bank about 0.7 mm. With registers set by distance, their
+       words reach the 4:1 mux with different latency, so words collide or
+       the sample latency changes as the tap banks rotate.
+     - Every bank read word passes the same three registers (pin capture,
+       channel mouth, filter input).
+     - Bench run ``edges`` at ``dy`` of -1.5 and +1.5 over at least eight
+       lines, and an assertion that the spine mux never sees two words in a
+       cycle
+   * - R4
+     - medium
+     - At ``dx = +24`` output sample 2,047 needs input 2,071, word 517, which
+       a 9-bit address wraps to word 5. At ``dy = +1.5`` with no input after
+       the frame, the taps below the last line read banks that still hold
+       older lines.
+     - Taps are clamped to samples 0 to 2,047 and to the frame's own picture
+       lines, taken from the output-side settings. The model uses the same
+       rule.
+     - Bench run ``edges``, a ramp image whose value encodes x and y,
+       corrections at the limits, one frame followed by idle and one
+       followed back to back
+   * - R5
+     - medium
+     - A ``px_in_sof`` at band line 60 makes a half-written profile the
+       reference. A ``px_in_sof`` during the scoring puts three accesses on
+       one two-port macro.
+     - Complete flag per profile. A ``px_in_sof`` during the band or the
+       scoring aborts the measurement with ``ABORTED`` and ``INVALID``,
+       keeps the pending correction and clears the reference. Note that a
+       failed measurement keeps the reference (S4), while an abort clears
+       it, so the frame after an abort has ``NO_REFERENCE``.
+     - Bench run ``abort``, at band line 60 and one line after the band
+   * - R6
+     - medium
+     - Frames back to back. The last output lines of frame n leave up to
+       8,800 + C cycles after frame n+1's ``px_in_sof`` has changed the live
+       registers, and the vector loads in the middle of output band line
+       126.
+     - ``STAB_EN``, ``BAND_LOG`` and ``PIC_LINES`` have an output-side copy
+       loaded at the output line 0. The vector waits in a pending register
+       and applies from the first output picture line.
+     - Bench run ``frames``, a warp setting changed between back-to-back
+       frames, and band lines 126 and 127 checked uncorrected
+   * - R7
+     - medium
+     - A check word at cycle 2,199 of the last line, ``px_in_sof`` at 2,200.
+       The shadow is written one edge after the live copy, so the packet
+       applies a frame late, and a write spread over cycles could split
+       across two frames.
+     - A packet writes all its registers in one cycle. A check word sampled
+       before the ``px_in_sof`` edge applies to that frame, and a write that
+       meets the copy passes through to the live set.
+     - Bench run ``packets``, the packet end moved across the last eight
+       blanking cycles
+   * - R8
+     - medium
+     - A 32-bit vertical total overflows at 128 lines and 2,048 columns of
+       full-scale samples, and a configured shift of 5 at 128 lines flips
+       the sign of bright edges. With the totals gone (S2), the case is now
+       the entry widths and the conditioning shift.
+     - Entries are at most 23 bits (horizontal) and 27 bits (vertical) in
+       32-bit words. The shift is the log2 of the samples per entry, not a
+       setting, and the difference saturates to 16 bits. Out-of-range packet
+       fields are packet errors.
+     - Bench runs ``overflow`` (full-scale band at the largest band and
+       window) and ``packets`` (out-of-range fields)
+   * - R9
+     - medium
+     - With realistic cells (about 4,000 scan flops and 2,100 tie cells) the
+       standard cells reach about 0.62 mm2, which moves the outline to about
+       2,450 x 1,633 um and shrinks the spine and channels with it.
+     - Cell estimate and halos corrected. The outline follows the first
+       synthesis and is fixed at RTL freeze.
+     - The floorplan check in CI (utilization, keep-outs, legality) and
+       global route without overflow at the channel mouths
+   * - R10
+     - low
+     - The profile memory's slow-corner access is 6.56 to 6.86 ns. After 5%
+       OCV, 0.25 ns uncertainty and setup about 0.7 ns remains, and about
+       0.1 ns at global route.
+     - Capture flop at each pin with any mux after it. An early clock at the
+       macro is allowed as useful skew.
+     - Timing records in runs/ of the profile capture endpoints at placement
+       and sign-off
+   * - R11
+     - low
+     - The east half of the north edge begins over the second profile
+       memory, where Metal2 to Metal4 are blocked.
+     - The metadata pins start east of that memory's halo, found by query.
+     - The floorplan check in CI (pin sides) and global route
+   * - R12
+     - low
+     - With C above about 127 cycles, output line y's last reads of bank
+       (y - 3) mod 8 meet input line y + 5's writes to it.
+     - C stays under 120. It is 64.
+     - An assertion that no bank is read and written in one cycle, and the
+       per-sample latency check of bench run ``workload``
+   * - R13
+     - not adopted
+     - Choosing 5 or 6 lanes to approach 32,000 cells was called logic added
+       for size.
+     - Not adopted. The lane count is the block's sizing parameter and every
+       lane scores lags and shortens the scoring. Three lanes take 7,028
+       cycles against the 6,600 limit, so the range is four to six.
+     - The record's latency field at ``BAND_LOG = 7`` in bench run
+       ``workload``, at most 6,600
+   * - S1
+     - high
+     - The three color passes of one film frame got different corrections,
+       because the filter advanced on every pass. With gain 1/8 and the film
+       moved by +8, the passes got -7.00, -6.13 and -5.36.
+     - ``FIRST_PASS`` (bit 1 of ``CTRL``). The filter advances only on a pass
+       that starts a film frame, while the raw path is measured on every
+       pass.
+     - Bench run ``passes``
+   * - S2
+     - high
+     - Mean-removed correlation is biased towards zero lag. A step edge at
+       entry 128 moved by +8 peaked at 7.73.
+     - Scores are taken on first differences with zero outside the profile.
+       Mean removal and the profile totals were dropped.
+     - Bench run ``motion``, exact known shifts
+   * - S3
+     - high
+     - ``rst_px_n`` cleared the read-side pointers asynchronously. During a
+       record load this could send a record made of two frames.
+     - Each domain synchronizes the condition "either reset asserted",
+       assertion included, blocks loads and writes, and clears its pointer
+       only after it sees the other side blocked. The clear takes about
+       106 ns and the minimum reset length is 200 ns.
+     - Bench run ``resets``, resets at minimum length, alone and together,
+       started in every ``clk_meta`` cycle of a record
+   * - S4
+     - medium
+     - One fogged band made the next frame's move unmeasurable and displaced
+       good frames. Frame 3's band was fogged with the film at +6, and frame
+       4, a good frame, left corrected by +5.25.
+     - After a failed measurement the last valid reference is kept and the
+       next band reuses the failed frame's memory. ``FAIL_LIMIT`` failures in
+       a row restart the path with ``RESTART``.
+     - Bench run ``fog``

@@ -1,0 +1,261 @@
+// Line-buffer controller with eight line banks and the tap read path of the warp.
+module stab_lbuf (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              s_valid,
+  input  logic              s_sol,
+  input  logic              s_sof,
+  input  logic [10:0]       s_x,
+  input  logic [15:0]       s_data,
+  input  logic              cfg_stab_en,
+  input  logic [2:0]        cfg_band_log,
+  input  logic [10:0]       cfg_pic_lines,
+  input  logic signed [3:0] word_offset,     // first word of the line, (ix - 1) >>> 2
+  input  logic signed [2:0] line_offset,     // integer line shift iy
+  output logic              load_identity,
+  output logic              load_pending,
+  output logic [255:0]      tap_data,        // word of tap j at bits 64j+63:64j
+  output logic [7:0]        tap_lane,        // sample lane of tap j at bits 2j+1:2j
+  output logic              out_valid,
+  output logic              out_sol,
+  output logic              out_sof
+);
+
+  // An output line reads 514 word slots, enough for a lane offset of 3 and
+  // the three columns right of sample 2,047.
+  localparam int READ_LAST = 4 * 514 - 1;
+
+  logic [2:0]   write_bank;
+  logic [11:0]  tap_banks;
+  logic         read_start;
+  logic [47:0]  held_samples;
+  logic [63:0]  write_data;
+  logic [8:0]   write_address;
+  logic [7:0]   write_request;
+  logic         read_run;
+  logic [11:0]  read_count;
+  logic [2:0]   read_bank;
+  logic signed [10:0] read_word;
+  logic [7:0]   read_request;
+  logic [8:0]   read_address;
+  logic [3:0]   read_tag;                  // tap, low clamp, high clamp
+  logic [4:0]   tag_valid;
+  logic [15:0]  tag_pipe;
+  logic [7:0]   bank_enable;
+  logic [7:0]   bank_write;
+  logic [7:0]   bank_read_access;
+  logic [7:0]   bank_read_capture;
+  logic [511:0] bank_data;
+  logic [511:0] captured;
+  logic [255:0] channel_data;
+  logic [3:0]   channel_valid;
+  logic [63:0]  spine_word;
+  logic [1:0]   spine_tap;
+  logic [3:0]   tap_hold;
+
+  // LINE TIMER
+  stab_line_timer u_timer (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .s_valid       (s_valid),
+    .s_sol         (s_sol),
+    .s_sof         (s_sof),
+    .cfg_stab_en   (cfg_stab_en),
+    .cfg_band_log  (cfg_band_log),
+    .cfg_pic_lines (cfg_pic_lines),
+    .line_offset   (line_offset),
+    .write_bank    (write_bank),
+    .tap_banks     (tap_banks),
+    .read_start    (read_start),
+    .load_identity (load_identity),
+    .load_pending  (load_pending),
+    .out_valid     (out_valid),
+    .out_sol       (out_sol),
+    .out_sof       (out_sof)
+  );
+
+  // WORD ASSEMBLY
+  always_ff @(posedge clk) begin
+    if (s_valid) begin
+      case (s_x[1:0])
+        2'd0: held_samples[15:0] <= s_data;
+        2'd1: held_samples[31:16] <= s_data;
+        2'd2: held_samples[47:32] <= s_data;
+        default: write_data <= {s_data, held_samples};
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s_valid && s_x[1:0] == 2'd3) begin
+      write_address <= s_x[10:2];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_request <= '0;
+    end else if (s_valid && s_x[1:0] == 2'd3) begin
+      write_request <= 8'd1 << write_bank;
+    end else begin
+      write_request <= '0;
+    end
+  end
+
+  // READ SCHEDULE
+  // Slot s reads word s + word_offset of tap j's bank in cycle 4s + j.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_run   <= 1'b0;
+      read_count <= '0;
+    end else if (read_start) begin
+      read_run   <= 1'b1;
+      read_count <= '0;
+    end else if (read_run) begin
+      read_run   <= read_count != 12'(READ_LAST);
+      read_count <= read_count + 12'd1;
+    end
+  end
+
+  assign read_bank = tap_banks[3 * read_count[1:0] +: 3];
+  assign read_word = 11'(word_offset) + 11'(read_count[11:2]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_request <= '0;
+    end else begin
+      read_request <= read_run ? 8'd1 << read_bank : 8'd0;
+    end
+  end
+
+  // Words left or right of the line carry a clamp flag and read the edge word
+  always_ff @(posedge clk) begin
+    if (read_word < 0) begin
+      read_address <= 9'd0;
+    end else if (read_word > 11'sd511) begin
+      read_address <= 9'd511;
+    end else begin
+      read_address <= read_word[8:0];
+    end
+    read_tag <= {read_count[1:0], read_word < 0, read_word > 11'sd511};
+  end
+
+  // Tags follow the request to the tap registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_valid <= '0;
+    end else begin
+      tag_valid <= {tag_valid[3:0], read_run};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tag_pipe <= {tag_pipe[11:0], read_tag};
+  end
+
+  // LINE BANKS
+  for (genvar i = 0; i < 8; i++) begin : gen_bank
+    logic [8:0] address;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bank_enable[i] <= 1'b0;
+        bank_write[i]  <= 1'b0;
+      end else begin
+        bank_enable[i] <= write_request[i] | read_request[i];
+        bank_write[i]  <= write_request[i];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      address <= write_request[i] ? write_address : read_address;
+    end
+
+    stab_sram_line u_bank (
+      .clk        (clk),
+      .enable     (bank_enable[i]),
+      .write      (bank_write[i]),
+      .address    (address),
+      .write_data (write_data),
+      .read_data  (bank_data[64 * i +: 64])
+    );
+
+    // Capture at the macro pins, nothing in front
+    always_ff @(posedge clk) begin
+      captured[64 * i +: 64] <= bank_data[64 * i +: 64];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_read_access  <= '0;
+      bank_read_capture <= '0;
+    end else begin
+      bank_read_access  <= bank_enable & ~bank_write;
+      bank_read_capture <= bank_read_access;
+    end
+  end
+
+  // CHANNEL MOUTHS
+  for (genvar c = 0; c < 4; c++) begin : gen_channel
+    always_ff @(posedge clk) begin
+      channel_data[64 * c +: 64] <= bank_read_capture[2 * c + 1] ? captured[128 * c + 64 +: 64] : captured[128 * c +: 64];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      channel_valid <= '0;
+    end else begin
+      for (int c = 0; c < 4; c++) begin
+        channel_valid[c] <= bank_read_capture[2 * c] | bank_read_capture[2 * c + 1];
+      end
+    end
+  end
+
+  // SPINE AND TAP REGISTERS
+  always_comb begin
+    spine_word = '0;
+    for (int c = 0; c < 4; c++) begin
+      spine_word = spine_word | (channel_data[64 * c +: 64] & {64{channel_valid[c]}});
+    end
+  end
+
+  assign spine_tap = tag_pipe[15:14];
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 4; j++) begin
+      if (tag_valid[4] && spine_tap == 2'(j)) begin
+        tap_data[64 * j +: 64] <= spine_word;
+      end
+    end
+  end
+
+  // Lanes step through the word in the four cycles after it lands, or stay on the edge lane of a clamped word
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tap_lane <= '0;
+      tap_hold <= '0;
+    end else begin
+      for (int j = 0; j < 4; j++) begin
+        if (tag_valid[4] && spine_tap == 2'(j)) begin
+          tap_lane[2 * j +: 2] <= tag_pipe[12] ? 2'd3 : 2'd0;
+          tap_hold[j]          <= tag_pipe[13] | tag_pipe[12];
+        end else if (!tap_hold[j]) begin
+          tap_lane[2 * j +: 2] <= tap_lane[2 * j +: 2] + 2'd1;
+        end
+      end
+    end
+  end
+
+  // ACCESS CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert ((write_request & read_request) == 8'd0);
+      assert (((bank_enable & ~bank_write) & ((bank_enable & ~bank_write) - 8'd1)) == 8'd0);
+      assert ((channel_valid & (channel_valid - 4'd1)) == 4'd0);
+      assert ((channel_valid != 4'd0) == tag_valid[4]);
+    end
+  end
+
+endmodule
