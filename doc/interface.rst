@@ -431,9 +431,13 @@ Requests that meet
    * - ``meta_ready`` low
      - The beat holds. Records behind it wait in the bridge.
    * - ``rst_px_n`` alone
-     - Resets the pixel side. The bridge is emptied on both sides. A record
-       that has started on the port finishes with ``meta_last``, and no
-       other record from before the reset is sent.
+     - Resets the pixel side. The bridge is emptied on both sides. The
+       ``clk_meta`` side sees the reset through a synchronizer, so a record
+       that it loads up to the third ``clk_meta`` edge after ``rst_px_n``
+       falls is still sent. A record that has started on the port, or was
+       loaded in that window, finishes whole with ``meta_last``. No other
+       record from before the reset is sent, and no record is ever sent in
+       part or mixed with another.
    * - ``rst_meta_n`` alone
      - ``meta_valid`` is low from the assertion. The bridge is emptied on both
        sides, and records made while it is blocked are dropped and counted by
@@ -444,11 +448,11 @@ Resets
 
 Both resets are asserted asynchronously and released through a two-stage
 synchronizer in their own clock. Each must stay low for at least 200 ns
-(10 ``clk_meta`` periods) with both clocks running. The bridge's pointers are
-cleared within about 106 ns of the assertion (three ``clk_meta`` and three
-``clk_px`` edges to block both sides and see the other side blocked, and one
-edge to clear), and the whole four-phase clear including its release takes
-about 171 ns.
+(10 ``clk_meta`` periods) with both clocks running. Each side of the bridge
+first accesses its pointers two of its own edges after the release, so the
+four-phase clear needs a reset of at least 5 ``clk_meta`` plus 4 ``clk_px``
+periods (134 ns). Both pointers are cleared within 4 ``clk_meta`` plus
+4 ``clk_px`` periods (114 ns) of the assertion.
 
 After ``rst_px_n`` rises, the pixel input accepts words from the third rising
 edge of ``clk_px``. Earlier edges are ignored. After ``rst_meta_n`` rises,
