@@ -1,0 +1,35 @@
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := help
+
+NUM_CORES ?= 4
+export NUM_CORES
+
+include flow/flow.mk
+
+PYTHON ?= python3
+SIGNOFF_CONFIG := signoff/stab.toml
+
+.PHONY: help cases bench mutants coverage ci
+
+help:
+	@echo "make cases      regenerate tests/cases from the reference model"
+	@echo "make bench      signoff design and bench checks on the RTL"
+	@echo "make place      flow through detailed placement"
+	@echo "make ci         the checks that run on every landing"
+
+# MODEL AND CASES
+cases:
+	$(PYTHON) model/make_cases.py tests/cases
+
+# FUNCTION
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+
+# CI
+ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci
+	$(MAKE) flow_ci
