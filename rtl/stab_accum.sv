@@ -1,0 +1,198 @@
+// Projection accumulator for the measurement band.
+module stab_accum (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        s_valid,
+  input  logic        s_sof,
+  input  logic [10:0] s_x,
+  input  logic [10:0] s_y,
+  input  logic [15:0] s_data,
+  input  logic [2:0]  cfg_band_log,
+  input  logic [10:0] cfg_h_x0,
+  input  logic [10:0] cfg_v_x0,
+  input  logic [3:0]  cfg_v_wlog,
+  input  logic [26:0] frame_read_data,
+  output logic        acc_read,
+  output logic [7:0]  acc_read_address,
+  output logic        acc_write,
+  output logic [8:0]  acc_write_address,
+  output logic [26:0] acc_write_data,
+  output logic        band_last,           // the last band sample was taken at the previous edge
+  output logic        band_done            // every entry of the band is written
+);
+
+  // CLOCK GATE
+  // The gate stays open during reset, so the flops behind it pass through their
+  // reset state on clock edges even when the reset never had a falling edge.
+  logic band_active;
+  logic gated_clk;
+
+  stab_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (s_sof | band_active | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  // WINDOW DECODE
+  logic [11:0] h_offset;
+  logic [11:0] v_offset;
+  logic        in_band;
+  logic        h_hit;
+  logic        v_hit;
+  logic        line_end;
+
+  assign h_offset = {1'b0, s_x} - {1'b0, cfg_h_x0};
+  assign v_offset = {1'b0, s_x} - {1'b0, cfg_v_x0};
+  assign in_band  = s_valid && ((s_y >> cfg_band_log) == 11'd0);
+  assign h_hit    = in_band && (h_offset[11:8] == 4'd0);
+  assign v_hit    = in_band && !v_offset[11] && ((v_offset[10:0] >> cfg_v_wlog) == 11'd0);
+  assign line_end = in_band && (s_x == 11'd2047);
+
+  // SAMPLE STAGE
+  logic        h_hit_1;
+  logic        v_hit_1;
+  logic        v_first_1;
+  logic        first_line_1;
+  logic        line_end_1;
+  logic [7:0]  index_1;
+  logic [6:0]  line_1;
+  logic [15:0] data_1;
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      h_hit_1      <= 1'b0;
+      v_hit_1      <= 1'b0;
+      v_first_1    <= 1'b0;
+      first_line_1 <= 1'b0;
+      line_end_1   <= 1'b0;
+      band_last    <= 1'b0;
+      index_1      <= '0;
+      line_1       <= '0;
+      data_1       <= '0;
+    end else begin
+      h_hit_1      <= h_hit;
+      v_hit_1      <= v_hit;
+      v_first_1    <= v_offset == 12'd0;
+      first_line_1 <= s_y == 11'd0;
+      line_end_1   <= line_end;
+      band_last    <= line_end && (s_y[6:0] == 7'((8'd1 << cfg_band_log) - 8'd1));
+      index_1      <= h_offset[7:0];
+      line_1       <= s_y[6:0];
+      data_1       <= s_data;
+    end
+  end
+
+  // Every band line after the first reads its entry back for the sum
+  assign acc_read         = h_hit_1 && !first_line_1;
+  assign acc_read_address = index_1;
+
+  // VERTICAL SUM
+  logic [26:0] v_sum;
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      v_sum <= '0;
+    end else if (v_hit_1) begin
+      v_sum <= (v_first_1 ? 27'd0 : v_sum) + 27'(data_1);
+    end
+  end
+
+  // READ WAIT
+  logic        h_hit_2;
+  logic        h_hit_3;
+  logic        first_line_2;
+  logic        first_line_3;
+  logic        line_end_2;
+  logic        line_end_3;
+  logic        line_end_4;
+  logic        band_end_2;
+  logic        band_end_3;
+  logic        band_end_4;
+  logic        band_end_5;
+  logic [7:0]  index_2;
+  logic [7:0]  index_3;
+  logic [6:0]  line_2;
+  logic [6:0]  line_3;
+  logic [6:0]  line_4;
+  logic [15:0] data_2;
+  logic [15:0] data_3;
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      h_hit_2      <= 1'b0;
+      h_hit_3      <= 1'b0;
+      first_line_2 <= 1'b0;
+      first_line_3 <= 1'b0;
+      line_end_2   <= 1'b0;
+      line_end_3   <= 1'b0;
+      line_end_4   <= 1'b0;
+      band_end_2   <= 1'b0;
+      band_end_3   <= 1'b0;
+      band_end_4   <= 1'b0;
+      band_end_5   <= 1'b0;
+      index_2      <= '0;
+      index_3      <= '0;
+      line_2       <= '0;
+      line_3       <= '0;
+      line_4       <= '0;
+      data_2       <= '0;
+      data_3       <= '0;
+    end else begin
+      h_hit_2      <= h_hit_1;
+      h_hit_3      <= h_hit_2;
+      first_line_2 <= first_line_1;
+      first_line_3 <= first_line_2;
+      line_end_2   <= line_end_1;
+      line_end_3   <= line_end_2;
+      line_end_4   <= line_end_3;
+      band_end_2   <= band_last;
+      band_end_3   <= band_end_2;
+      band_end_4   <= band_end_3;
+      band_end_5   <= band_end_4;
+      index_2      <= index_1;
+      index_3      <= index_2;
+      line_2       <= line_1;
+      line_3       <= line_2;
+      line_4       <= line_3;
+      data_2       <= data_1;
+      data_3       <= data_2;
+    end
+  end
+
+  // WRITE STAGE
+  // The vertical entry takes port B in the cycle after the last horizontal write of the line
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acc_write         <= 1'b0;
+      acc_write_address <= '0;
+      acc_write_data    <= '0;
+    end else begin
+      acc_write <= h_hit_3 || line_end_4;
+      if (h_hit_3) begin
+        acc_write_address <= {1'b0, index_3};
+        acc_write_data    <= (first_line_3 ? 27'd0 : frame_read_data) + 27'(data_3);
+      end else if (line_end_4) begin
+        acc_write_address <= {2'b10, line_4};
+        acc_write_data    <= v_sum;
+      end
+    end
+  end
+
+  // BAND STATE
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      band_active <= 1'b0;
+      band_done   <= 1'b0;
+    end else begin
+      band_done <= band_end_5;
+      if (s_sof) begin
+        band_active <= 1'b1;
+      end else if (band_done) begin
+        band_active <= 1'b0;
+      end
+    end
+  end
+
+endmodule
