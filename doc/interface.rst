@@ -230,6 +230,7 @@ once.
 
 - a check word that does not match
 - a header with a version other than 1, or with ``address + N`` above 8
+  (the packet is still consumed to the length that its header gives)
 - a data word with bits set outside its field, or a field outside its legal
   range, judged on the register set as the packet would leave it
 - a ``px_in_sol`` before the check word (the packet is cut)
@@ -425,9 +426,10 @@ Requests that meet
    * - Line bank slots
      - Each bank takes at most one access a cycle. The bank being written is
        never among the four tap banks of the line being read.
-   * - Record finds the bridge full (two records held)
-     - The record is dropped, and the next record that enters has
-       ``DROPPED``.
+   * - Record finds the bridge full
+     - The bridge holds the record on the port and two more. A record that
+       finds both entries taken is dropped, and the next record that enters
+       has ``DROPPED``.
    * - ``meta_ready`` low
      - The beat holds. Records behind it wait in the bridge.
    * - ``rst_px_n`` alone

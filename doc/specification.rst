@@ -238,9 +238,12 @@ a value has an axis. After the band of each frame, in order:
 
 1. If there is no reference, or it is not complete, or its settings differ
    from the frame's, the frame has ``NO_REFERENCE`` and ``INVALID``. The
-   frame's memory becomes the reference and ``Pr = P``.
+   frame's memory becomes the reference and ``Pr = P``. The frame is not
+   scored, so it reports neither a limit nor a weak peak, and the failure
+   count is unchanged.
 2. Otherwise, if either axis is at its limit or weak, the measurement failed.
-   The failure count increments. When it reaches ``FAIL_LIMIT``, the record
+   Both ``LIMIT`` and ``WEAK`` flags are set where both apply. The failure
+   count increments. When it reaches ``FAIL_LIMIT`` or more, the record
    has ``RESTART``, the frame's memory becomes the reference, and ``P``,
    ``Pr``, ``F`` and the count are set to 0. Otherwise the reference is kept,
    and the next band is written over the failed frame's memory.
@@ -259,14 +262,18 @@ fractional bits (40 bits)::
     S = F >>> 8
     correction = clamp(S - P)
 
-The clamp is +-1,536 on x and +-96 on y, and sets ``CLAMP_X`` or ``CLAMP_Y``.
+The filter step and the clamp run on every frame that is not aborted,
+with ``P`` held on frames that have ``NO_REFERENCE`` or a failed
+measurement. The clamp is +-1,536 on x and +-96 on y, and sets ``CLAMP_X``
+or ``CLAMP_Y``.
 The correction is loaded into the warp's pending register, which takes effect
 at the frame's first output picture line. ``P`` and ``Pr`` are 32 bits and
 wrap.
 
 A ``px_in_sof`` during the band or the scoring aborts the measurement. The
-record has ``ABORTED`` and ``INVALID``, the pending correction is kept, and
-the reference is cleared, so the next frame has no reference.
+record has ``ABORTED`` and ``INVALID``, zero measured fields and the kept
+pending correction in its correction fields. The reference is cleared, so
+the next frame has no reference.
 
 Warp
 ----

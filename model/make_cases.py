@@ -4,7 +4,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from stab_model import (  # noqa: E402
-    BAND_FLAT, BAND_PATTERN, BAND_SATURATED, LINE_PERIOD, LINE_SAMPLES, PICTURE_RAMP, PICTURE_TEXTURE,
+    BAND_FLAT, BAND_GRAIN, BAND_GRAIN_HALF, BAND_PATTERN, BAND_SATURATED, LINE_PERIOD, LINE_SAMPLES, PICTURE_RAMP, PICTURE_TEXTURE,
     RESET_REGISTERS, Arm, Block, Check, Idle, Line, ModelError, Ready, Scene, Segment, len_lines, packet)
 
 CASES = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
@@ -55,6 +55,7 @@ class Case:
         self.items = []
         self.settings = list(RESET_REGISTERS)
         self.expect_shift = []
+        self.expect_near = []
         self.blocks = []
 
     def line(self, sof, scene, words=None):
@@ -190,6 +191,8 @@ def case_config():
     case.blank(last[-1], packet(3, [1793]), 14)
     case.blank(last[-1], packet(5, [7]), 20)
     case.blank(last[-1], packet(7, [0]), 26)
+    case.blank(last[-1], packet(2, [0x0803]), 32)
+    case.blank(last[-1], packet(2, [1900]), 38)
     step = registers(ctrl=1, band_log=4, pic_lines=3, h_x0=906, v_wlog=10, smooth_shift=1)
     case.tail(last, full(step), 2, 2)
     case.write(step)
@@ -276,6 +279,25 @@ def case_passes():
     case.frame(pattern(0, 0, seed=59, band=BAND_FLAT))
     case.frame(pattern(15, 2, seed=60))
     case.expect_shift += [(1, 4, 1), (2, 0, 0), (3, 0, 0), (4, 5, -2), (6, 6, 3)]
+    return case
+
+
+def case_grain():
+    case = Case("grain")
+    base = registers(band_log=4, pic_lines=3, smooth_shift=2)
+    case.idle(200, place(full(base), 10))
+    case.write(base)
+
+    # a half-grain band lies half a sample and half a line beyond its shift, so the fits are far from zero
+    steps = [(BAND_GRAIN, 0, 0), (BAND_GRAIN_HALF, 3, 1), (BAND_GRAIN, 1, 0), (BAND_GRAIN_HALF, -2, -1),
+             (BAND_GRAIN, -4, 2)]
+    for index, (band, dx, dy) in enumerate(steps):
+        case.frame(pattern(dx, dy, seed=80 + index, band=band))
+        if index > 0:
+            half = (band == BAND_GRAIN_HALF) - (steps[index - 1][0] == BAND_GRAIN_HALF)
+            moved_x = 64 * (dx - steps[index - 1][1]) + 32 * half
+            moved_y = 64 * (dy - steps[index - 1][2]) + 32 * half
+            case.expect_near.append((index, moved_x, moved_y))
     return case
 
 
@@ -437,9 +459,19 @@ def verify_shifts(case, records):
                              (case.name, index, measured, 64 * dx, 64 * dy))
 
 
+def verify_near(case, records, tolerance=16):
+    by_index = {record.frame.index: record for record in records}
+    for index, moved_x, moved_y in case.expect_near:
+        measured = by_index[index].frame.measured
+        if abs(measured[0] - moved_x) > tolerance or abs(measured[1] - moved_y) > tolerance:
+            raise ModelError("%s: frame %d measured %s, the band moved (%d, %d)" %
+                             (case.name, index, measured, moved_x, moved_y))
+
+
 def write_case(case):
     records = simulate(case)
     verify_shifts(case, records)
+    verify_near(case, records)
     encoder = Encoder()
     frame_index = {}
     for block in case.blocks:
@@ -480,7 +512,7 @@ def describe(case, records, encoder):
     return "\n".join(lines)
 
 
-ALL = [case_workload, case_resets, case_config, case_warp, case_abort, case_passes]
+ALL = [case_workload, case_resets, case_config, case_warp, case_abort, case_passes, case_grain]
 
 
 def main():

@@ -40,10 +40,18 @@ FLAG_FIRST_PASS = 1 << 11
 BAND_PATTERN = 0
 BAND_FLAT = 1
 BAND_SATURATED = 2
+BAND_GRAIN = 3
+BAND_GRAIN_HALF = 4
 PICTURE_TEXTURE = 0
 PICTURE_RAMP = 1
 
 RECT_COLUMNS = [(956, 976), (1006, 1014), (1046, 1086)]
+
+# Grain bands carry one fixed film grain for every frame, so that frames differ only by their shift.
+GRAIN_SEED = 0x5EED
+GRAIN_BASE = 20000
+GRAIN_MASK = 0x0FFF
+GRAIN_ORIGIN = 4096
 
 
 class ModelError(Exception):
@@ -76,6 +84,10 @@ def texture(x, y, seed):
     return (h & 0xFFFF).astype(np.int64)
 
 
+def grain(column, row):
+    return texture(column + GRAIN_ORIGIN, row + GRAIN_ORIGIN, GRAIN_SEED) & GRAIN_MASK
+
+
 class Scene:
     """Content of the lines of one frame: band structure moved by (dx, dy), picture texture or ramp."""
 
@@ -102,6 +114,12 @@ class Scene:
             return np.full(LINE_SAMPLES, 30000, dtype=np.int64)
         column = x - self.dx
         row = y - self.dy
+        if self.band == BAND_GRAIN:
+            return GRAIN_BASE + grain(column, row)
+        if self.band == BAND_GRAIN_HALF:
+            # box average of four grain samples, the grain moved by a further half sample and half line
+            total = grain(column, row) + grain(column - 1, row) + grain(column, row - 1) + grain(column - 1, row - 1)
+            return GRAIN_BASE + (total >> 2)
         in_rect = np.zeros(LINE_SAMPLES, dtype=bool)
         for first, last in RECT_COLUMNS:
             in_rect |= (column >= first) & (column < last)
