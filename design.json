@@ -62,6 +62,8 @@
       "tests/cases/abort_pixels.hex",
       "tests/cases/config.hex",
       "tests/cases/config_pixels.hex",
+      "tests/cases/grain.hex",
+      "tests/cases/grain_pixels.hex",
       "tests/cases/passes.hex",
       "tests/cases/passes_pixels.hex",
       "tests/cases/resets.hex",
@@ -77,7 +79,8 @@
       "+test=config",
       "+test=warp",
       "+test=abort",
-      "+test=passes"
+      "+test=passes",
+      "+test=grain"
     ]
   },
   "spec": "doc/specification.rst",

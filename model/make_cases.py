@@ -284,7 +284,7 @@ def case_passes():
 
 def case_grain():
     case = Case("grain")
-    base = registers(band_log=4, pic_lines=3, smooth_shift=2)
+    base = registers(band_log=4, pic_lines=3, h_x0=1792, v_x0=1792, v_wlog=8, smooth_shift=2)
     case.idle(200, place(full(base), 10))
     case.write(base)
 
