@@ -1,0 +1,63 @@
+# DESIGN
+export DESIGN_NAME = stab_top
+export DESIGN_NICKNAME = stab
+export PLATFORM = ihp-sg13g2
+export PLATFORM_DIR = $(STAB_PLATFORM)/ihp-sg13g2
+export VERILOG_FILES = $(STAB_RTL)
+export SDC_FILE = $(STAB_ROOT)/flow/constraints/stab_func.sdc
+export NUM_CORES = 4
+
+# MACROS
+export LINE_BANK = RM_IHPSG13_1P_512x64_c2_bm_bist
+export PROFILE_MEMORY = RM_IHPSG13_2P_512x32_c2_bm_bist
+export MACRO_NAMES = $(LINE_BANK) $(PROFILE_MEMORY)
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_SLOW_LIBS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
+export ADDITIONAL_GDS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/gds/$(macro).gds)
+
+# SYNTHESIS
+# Mapping is done against the slow corner, where the clock has to be met
+export LIB_FILES = $(SLOW_LIB_FILES)
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8470
+export SYNTH_MEMORY_MAX_BITS = 4096
+export SKIP_REPORT_METRICS = 1
+
+# FLOORPLAN
+# The ABC buffers are removed before the outline is sized from the remaining cells and the macros
+export REMOVE_ABC_BUFFERS = 1
+export CORE_UTILIZATION = 53
+export CORE_ASPECT_RATIO = 1.5
+export CORE_MARGIN = 15
+export MACRO_HALO = 40
+export CHANNEL_WIDTH = 80
+export PIN_SIDE_KEEPOUT = 10
+export MACRO_GAP = 20
+export TIE_SEPARATION = 5
+
+# SCAN
+# Flops are swapped at the floorplan and stitched by location after the first placement pass
+export SCAN_INSERT = 1
+export SCAN_CHAINS = 8
+
+# POWER GRID
+export RAIL_WIDTH = 0.44
+export STRAP_PITCH = 75.6
+export METAL5_STRAP_WIDTH = 1.0
+export TOPMETAL1_STRAP_WIDTH = 4.0
+export MACRO_STRAP_WIDTH = 2.0
+export MACRO_STRAP_PITCH = 20.0
+
+# ROUTING
+# Metal5 is the highest signal layer, the platform copy enforces it as well
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# PLACEMENT
+export PLACE_DENSITY = 0.55
+export SETUP_SLACK_MARGIN = 0.05

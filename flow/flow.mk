@@ -1,0 +1,128 @@
+STAB_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+
+include $(STAB_ROOT)/flow/config.mk
+
+BUILD ?= $(STAB_ROOT)/build
+DESIGN_JSON ?= $(STAB_ROOT)/design.json
+PYTHON_EXE ?= python3
+OPENROAD ?= openroad
+SIGNOFF ?= signoff
+export STAB_ROOT
+export STAB_PLATFORM := $(BUILD)/platform
+export STAB_DIR := $(BUILD)/stab
+STAMPS := $(STAB_DIR)/stamps
+LOGS := $(STAB_DIR)/logs
+SCRIPTS := $(STAB_ROOT)/flow/scripts
+CONSTRAINTS ?= $(wildcard $(STAB_ROOT)/flow/constraints/*.sdc)
+KIT_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+RUN_OPENROAD = $(OPENROAD) -no_init -threads $(NUM_CORES) -exit
+RUN_STAGE = STAB_SCAN_FREE=1 $(RUN_OPENROAD)
+
+# RTL FROM design.json
+export STAB_RTL := $(shell $(PYTHON_EXE) -c 'import json, os, sys; d = json.load(open(sys.argv[1])); \
+  print(" ".join(f if os.path.isabs(f) else os.path.join(sys.argv[2], f) for f in d["files"]))' $(DESIGN_JSON) $(STAB_ROOT))
+
+# CONTENT STAMPS
+# A stamp file is rewritten only when the hash of its inputs' content and settings changes, so a stage reruns on
+# a real change and never on a touched file. Outputs get a .sha beside them, rewritten the same way.
+stamp = $(or $(shell mkdir -p $(STAMPS) && f=$(STAMPS)/$(1) && \
+  new=$$( (cat $(2) && echo '$(3)') | sha256sum | cut -c1-64) && \
+  { [ -f $$f ] && [ "$$(cat $$f)" = "$$new" ] || echo $$new > $$f; } && echo $$f),$(error $(1): an input is missing))
+publish = sha256sum < $(1) | cut -c1-64 > $(1).new && { cmp -s $(1).new $(1).sha && rm $(1).new || mv $(1).new $(1).sha; }
+settings = $(foreach name,$(1),$(name)=$($(name)))
+
+FLOORPLAN_SETTINGS := DESIGN_NAME MACRO_NAMES LINE_BANK PROFILE_MEMORY CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN \
+  MACRO_HALO CHANNEL_WIDTH PIN_SIDE_KEEPOUT MACRO_GAP TIE_SEPARATION REMOVE_ABC_BUFFERS SCAN_INSERT
+PDN_SETTINGS := RAIL_WIDTH STRAP_PITCH METAL5_STRAP_WIDTH TOPMETAL1_STRAP_WIDTH MACRO_STRAP_WIDTH MACRO_STRAP_PITCH
+PLACE_SETTINGS := PLACE_DENSITY SETUP_SLACK_MARGIN MAX_ROUTING_LAYER SCAN_INSERT SCAN_CHAINS
+
+PLATFORM_STAMP := $(call stamp,platform,$(STAB_ROOT)/flow/tech/setup_platform.py $(STAB_ROOT)/flow/cells/*.txt \
+  $(KIT_PLATFORM)/config.mk $(KIT_PLATFORM)/pdn.tcl,$(STAB_PLATFORM))
+SYNTH_STAMP := $(call stamp,synth,$(STAB_RTL) $(DESIGN_JSON) $(STAB_ROOT)/flow/config.mk,$(STAB_RTL))
+FLOORPLAN_STAMP := $(call stamp,floorplan,$(SCRIPTS)/load.tcl $(SCRIPTS)/floorplan.tcl $(SCRIPTS)/pins.tcl \
+  $(SDC_FILE),$(call settings,$(FLOORPLAN_SETTINGS)))
+PDN_STAMP := $(call stamp,pdn,$(SCRIPTS)/load.tcl $(SCRIPTS)/pdn.tcl,$(call settings,$(PDN_SETTINGS)))
+GLOBAL_PLACE_STAMP := $(call stamp,global_place,$(SCRIPTS)/load.tcl $(SCRIPTS)/global_place.tcl $(SCRIPTS)/pins.tcl $(SCRIPTS)/scan.tcl \
+  $(SDC_FILE),$(call settings,$(PLACE_SETTINGS)))
+DETAIL_PLACE_STAMP := $(call stamp,detail_place,$(SCRIPTS)/load.tcl $(SCRIPTS)/detail_place.tcl $(SDC_FILE),$(call settings,$(PLACE_SETTINGS)))
+CHECK_STAMP := $(call stamp,check,$(SCRIPTS)/load.tcl $(SCRIPTS)/check.tcl $(STAB_ROOT)/scripts/check_floorplan.py \
+  $(STAB_ROOT)/flow/config.mk $(CONSTRAINTS),$(CONSTRAINTS))
+
+PLATFORM_CONFIG := $(STAB_PLATFORM)/ihp-sg13g2/config.mk
+SYNTH_NETLIST := $(STAB_DIR)/1_synth.v
+FLOORPLAN_DB := $(STAB_DIR)/2_1_floorplan.odb
+PDN_DB := $(STAB_DIR)/2_3_pdn.odb
+GLOBAL_PLACE_DB := $(STAB_DIR)/3_1_place_gp.odb
+DETAIL_PLACE_DB := $(STAB_DIR)/3_3_place_dp.odb
+
+.PHONY: platform synth floorplan pdn global_place detail_place place flow_checks flow_early flow_ci cell_lists
+platform: $(PLATFORM_CONFIG)
+synth: $(SYNTH_NETLIST)
+floorplan: $(FLOORPLAN_DB)
+pdn: $(PDN_DB)
+global_place: $(GLOBAL_PLACE_DB)
+detail_place place: $(DETAIL_PLACE_DB)
+flow_checks: $(STAB_DIR)/checks.pass
+flow_early: $(STAB_DIR)/early.pass
+flow_ci: flow_checks flow_early
+
+# PLATFORM
+$(PLATFORM_CONFIG): $(PLATFORM_STAMP)
+	$(PYTHON_EXE) $(STAB_ROOT)/flow/tech/setup_platform.py --out $(STAB_PLATFORM)
+	$(call publish,$@)
+
+cell_lists:
+	$(PYTHON_EXE) $(STAB_ROOT)/flow/tech/setup_platform.py --out $(STAB_PLATFORM) --write-lists
+
+# SYNTHESIS
+# ORFS runs yosys with this configuration; only its netlist leaves the ORFS work folder
+ORFS_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(STAB_ROOT)/flow/config.mk \
+  WORK_HOME=$(STAB_DIR)/orfs YOSYS_EXE=$(shell command -v yosys) OPENROAD_EXE=$(shell command -v openroad)
+$(SYNTH_NETLIST): $(SYNTH_STAMP) $(PLATFORM_CONFIG).sha
+	mkdir -p $(LOGS)
+	$(ORFS_MAKE) clean_synth
+	$(ORFS_MAKE) do-yosys-canonicalize do-yosys > $(LOGS)/1_synth.log 2>&1
+	cp $(STAB_DIR)/orfs/results/ihp-sg13g2/stab/base/1_2_yosys.v $@
+	cp $(STAB_DIR)/orfs/reports/ihp-sg13g2/stab/base/synth_stat.txt $(STAB_DIR)/1_synth_stat.txt
+	$(call publish,$@)
+
+# OWN STAGES
+$(FLOORPLAN_DB): $(FLOORPLAN_STAMP) $(SYNTH_NETLIST).sha
+	mkdir -p $(LOGS)
+	$(RUN_STAGE) $(SCRIPTS)/floorplan.tcl 2>&1 | tee $(LOGS)/2_1_floorplan.log
+	$(call publish,$@)
+
+$(PDN_DB): $(PDN_STAMP) $(FLOORPLAN_DB).sha
+	$(RUN_STAGE) $(SCRIPTS)/pdn.tcl 2>&1 | tee $(LOGS)/2_3_pdn.log
+	$(call publish,$@)
+
+$(GLOBAL_PLACE_DB): $(GLOBAL_PLACE_STAMP) $(PDN_DB).sha
+	$(RUN_STAGE) $(SCRIPTS)/global_place.tcl 2>&1 | tee $(LOGS)/3_1_place_gp.log
+	$(call publish,$@)
+
+$(DETAIL_PLACE_DB): $(DETAIL_PLACE_STAMP) $(GLOBAL_PLACE_DB).sha
+	$(RUN_STAGE) $(SCRIPTS)/detail_place.tcl 2>&1 | tee $(LOGS)/3_3_place_dp.log
+	$(call publish,$@)
+
+%.sha: %
+	@$(call publish,$<)
+
+# CHECKS
+# Constraint warnings from the timer count as errors, as does anything left unconstrained or an unconnected supply
+$(STAB_DIR)/checks.pass: $(CHECK_STAMP) $(DETAIL_PLACE_DB).sha
+	rm -f $@
+	for sdc in $(CONSTRAINTS); do \
+	  SDC_FILE=$$sdc $(RUN_OPENROAD) $(SCRIPTS)/check.tcl 2>&1 | tee $(LOGS)/checks_$$(basename $$sdc .sdc).log; \
+	  if grep -E '^\[(WARNING|ERROR) (STA|ODB|ORD|PSM|DPL)-' $(LOGS)/checks_$$(basename $$sdc .sdc).log; then exit 1; fi; \
+	done
+	$(PYTHON_EXE) $(STAB_ROOT)/scripts/check_floorplan.py --floorplan $(FLOORPLAN_DB) --placed $(DETAIL_PLACE_DB) \
+	  --config $(STAB_ROOT)/flow/config.mk --platform $(PLATFORM_CONFIG)
+	touch $@
+
+$(STAB_DIR)/early.pass: $(DETAIL_PLACE_DB).sha $(STAB_ROOT)/signoff/stab.toml $(CONSTRAINTS)
+	rm -f $@
+	cd $(STAB_ROOT) && $(SIGNOFF) run signoff/stab.toml --early $(DETAIL_PLACE_DB) --out $(STAB_DIR)/early \
+	  2>&1 | tee $(LOGS)/early.log
+	touch $@

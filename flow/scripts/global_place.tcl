@@ -1,0 +1,27 @@
+source [file join [file dirname [info script]] load.tcl]
+load_design 2_3_pdn.odb
+
+# FIRST PASS
+# A quick pass without the pins places the logic, so that the scan chains can be ordered and the pins drawn to it
+set density $::env(PLACE_DENSITY)
+global_placement -skip_io -density $density
+
+# SCAN CHAINS
+if {$::env(SCAN_INSERT)} {
+  source [file join [file dirname [info script]] scan.tcl]
+}
+
+# PORT BUFFERS AND PINS
+buffer_ports -inputs -outputs
+source [file join [file dirname [info script]] pins.tcl]
+place_pins -hor_layers Metal3 -ver_layers Metal2
+
+# GLOBAL PLACEMENT
+global_placement -density $density -timing_driven -routability_driven
+estimate_parasitics -placement
+
+# New buffers join the supply nets
+global_connect
+
+report_stage global_place
+write_stage 3_1_place_gp

@@ -1,0 +1,97 @@
+include = "signoff/stab.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/stab/1_synth.v"
+odb = "build/stab/6_final.odb"
+gds = "build/stab/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/stab_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/stab_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# PORTS OUTSIDE THE SPECIFICATION'S BUDGETS
+[[timing.port]]
+name = "clk_*"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "rst_*"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Functional ports keep their budgets while the chains shift
+[[timing.port]]
+name = "px_in_*"
+modes = ["shift"]
+input_ns = [0.0, 3.4]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "px_out_*"
+modes = ["shift"]
+output_ns = [0.0, 3.8]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "meta_*"
+modes = ["shift"]
+input_ns = [0.0, 9.0]
+output_ns = [0.0, 9.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "full scan is swapped in at the floorplan and stitched by location after global placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_meta.write_gray", "u_meta.read_gray", "u_meta.px_blocked", "u_meta.meta_blocked"]
+reason = "Gray write and read pointers of the metadata bridge and its clear handshake, each bit through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_meta.entry_0", "u_meta.entry_1"]
+reason = "FIFO words are read into the record register only after the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_px_n", "rst_meta_n"]
+modes = ["func"]
+reason = "raw resets assert at once and release through reset synchronizers, and reach the bridge only through synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_px_n", "rst_meta_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers, so the tester drives every register's clear from the port and holds it during shift"
