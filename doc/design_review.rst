@@ -25,7 +25,7 @@ the revised plan. Bench runs are named by their ``+test`` argument.
      - Each profile memory records the measurement settings it was made with
        and a complete flag. A mismatch gives ``NO_REFERENCE`` and
        ``INVALID``, holds the path and makes the frame the new reference.
-     - Bench run ``settings``, each measurement register changed on still
+     - Bench run ``config``, each measurement register changed on still
        frames
    * - R2
      - high
@@ -37,7 +37,7 @@ the revised plan. Bench runs are named by their ``+test`` argument.
        four-phase handshake of S3. A started record finishes from a record
        register that only ``rst_meta_n`` clears. Records made while the
        bridge is blocked are dropped and flagged ``DROPPED``.
-     - Bench runs ``resets`` and ``bridge``
+     - Bench runs ``resets`` (every reset placed in each ``clk_meta`` cycle of a record) and ``passes`` (bridge full)
    * - R3
      - high
      - The far west bank bit is about 1.9 mm from the vertical filter and a
@@ -46,7 +46,7 @@ the revised plan. Bench runs are named by their ``+test`` argument.
        the sample latency changes as the tap banks rotate.
      - Every bank read word passes the same three registers (pin capture,
        channel mouth, filter input).
-     - Bench run ``edges`` at ``dy`` of -1.5 and +1.5 over at least eight
+     - Bench run ``warp`` at ``dy`` of -1.5 and +1.5 over at least eight
        lines, and an assertion that the spine mux never sees two words in a
        cycle
    * - R4
@@ -58,7 +58,7 @@ the revised plan. Bench runs are named by their ``+test`` argument.
      - Taps are clamped to samples 0 to 2,047 and to the frame's own picture
        lines, taken from the output-side settings. The model uses the same
        rule.
-     - Bench run ``edges``, a ramp image whose value encodes x and y,
+     - Bench run ``warp``, a ramp image whose value encodes x and y,
        corrections at the limits, one frame followed by idle and one
        followed back to back
    * - R5
@@ -81,7 +81,7 @@ the revised plan. Bench runs are named by their ``+test`` argument.
      - ``STAB_EN``, ``BAND_LOG`` and ``PIC_LINES`` have an output-side copy
        loaded at the output line 0. The vector waits in a pending register
        and applies from the first output picture line.
-     - Bench run ``frames``, a warp setting changed between back-to-back
+     - Bench run ``workload``, a warp setting changed between back-to-back
        frames, and band lines 126 and 127 checked uncorrected
    * - R7
      - medium
@@ -92,7 +92,7 @@ the revised plan. Bench runs are named by their ``+test`` argument.
      - A packet writes all its registers in one cycle. A check word sampled
        before the ``px_in_sof`` edge applies to that frame, and a write that
        meets the copy passes through to the live set.
-     - Bench run ``packets``, the packet end moved across the last eight
+     - Bench runs ``config`` and ``passes``, the packet end moved across the last eight
        blanking cycles
    * - R8
      - medium
@@ -104,8 +104,8 @@ the revised plan. Bench runs are named by their ``+test`` argument.
        32-bit words. The shift is the log2 of the samples per entry, not a
        setting, and the difference saturates to 16 bits. Out-of-range packet
        fields are packet errors.
-     - Bench runs ``overflow`` (full-scale band at the largest band and
-       window) and ``packets`` (out-of-range fields)
+     - Bench runs ``workload`` (full-scale band at the largest band and
+       window) and ``config`` (out-of-range fields)
    * - R9
      - medium
      - With realistic cells (about 4,000 scan flops and 2,100 tie cells) the
@@ -161,15 +161,17 @@ the revised plan. Bench runs are named by their ``+test`` argument.
        entry 128 moved by +8 peaked at 7.73.
      - Scores are taken on first differences with zero outside the profile.
        Mean removal and the profile totals were dropped.
-     - Bench run ``motion``, exact known shifts
+     - Bench runs ``passes`` (exact known shifts) and ``grain`` (whole and half shifts of a grain band)
    * - S3
      - high
      - ``rst_px_n`` cleared the read-side pointers asynchronously. During a
        record load this could send a record made of two frames.
      - Each domain synchronizes the condition "either reset asserted",
        assertion included, blocks loads and writes, and clears its pointer
-       only after it sees the other side blocked. The clear takes about
-       106 ns and the minimum reset length is 200 ns.
+       only after it sees the other side blocked. The clear needs a reset of
+       at least 134 ns and the minimum reset length is 200 ns. A record
+       that the ``clk_meta`` side loads before it sees ``rst_px_n`` (up to
+       the third ``clk_meta`` edge) is still sent, whole.
      - Bench run ``resets``, resets at minimum length, alone and together,
        started in every ``clk_meta`` cycle of a record
    * - S4
@@ -180,4 +182,22 @@ the revised plan. Bench runs are named by their ``+test`` argument.
      - After a failed measurement the last valid reference is kept and the
        next band reuses the failed frame's memory. ``FAIL_LIMIT`` failures in
        a row restart the path with ``RESTART``.
-     - Bench run ``fog``
+     - Bench run ``passes``, a fogged band between good frames, and ``FAIL_LIMIT`` failures giving ``RESTART``
+   * - S5
+     - low
+     - Found while building the bridge. A ``rst_px_n`` that falls within the
+       setup window of the one edge that writes a record into the bridge can
+       store a record whose fields are partly cleared.
+     - None yet. The window is a fraction of a nanosecond once a frame, and
+       only a reset in that window can open it. Listed as a known weakness.
+     - None. The bench cannot place a reset inside a setup window.
+   * - S6
+     - low
+     - Found while building the smoother. A ``px_in_sof`` in the last four
+       cycles before the correction load would leave the path half
+       updated.
+     - None needed at four lanes. A legal stream puts ``px_in_sof`` 2,353,
+       4,553 or 6,753 cycles after the band end, and the load comes 3,675,
+       3,883, 4,299 or 5,131 cycles after it for the four band heights.
+     - Latency figures in the bench's records. A change of ``LANES`` must
+       repeat this check.

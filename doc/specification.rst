@@ -128,9 +128,11 @@ of about 8 (estimate), and ``ceil(49 / LANES)`` passes cover one profile. The
 peak search runs during the passes and keeps the best score with both of its
 neighbours. The fit divides once per axis in a sequential divider.
 
-``LANES`` is the sizing parameter. We plan 4, the range is 4 to 6, and the
-value is set after the first synthesis to bring the placed cell count nearest
-32,000. Three lanes miss the latency limit (section Latency budget). The
+``LANES`` is the sizing parameter, with a range of 4 to 6 (three lanes miss
+the latency limit, section Latency budget). The first placement at four
+lanes already holds about 37,000 logic cells (46,723 instances, of which
+5,535 are tie cells and 4,099 buffers, run r01 in runs/), above the 32,000
+that the lane count was to approach, so ``LANES`` stays at 4. The
 correlator is clock gated outside the scoring.
 
 Path smoother
@@ -580,7 +582,9 @@ Floorplan
   arrive, and the horizontal filter and output registers sit toward the east
   edge. The pixel input registers and the packet decoder sit at the west edge
   above the west column.
-- Macro halos are 40 um. Halos, channels and pin positions are placed by
+- A channel is 80 um from bank edge to bank edge. Macro halos are 40 um on
+  the closed sides and 10 um on the pin side, so the capture flops can sit
+  next to the pins. Halos, channels and pin positions are placed by
   scripts that find macros by master name and pins by port name.
 - Signal routing uses Metal2 to Metal5. Over a macro only Metal5 (horizontal)
   is free, so vertical traffic uses the channels and the spine.
@@ -623,9 +627,11 @@ Area and outline:
      -
      - about 2,450 x 1,633 um
    * - Bank column height
-     - 4 banks, two channels of 40 + 80 + 40 um, 80 um between the pairs,
-       40 um top halo
-     - about 1,205 um
+     - 4 banks, two 80 um channels, 20 um between the pairs
+     - about 945 um
+   * - Core outline, run r01
+     - first synthesis, 52.9% utilization at 1.5:1
+     - 2,513.76 x 1,678.32 um
    * - Spine width
      - 2,450 - 2 x 784.48 - 2 x 40 um, the outer halos lying outside the
        core
@@ -670,6 +676,8 @@ vertical filter at the top of the spine:
      - about 1,380 um
 
 The lower channels' hop is longer than the 800 um a register that we planned
-for. Its timing is taken from placement in runs/. If it fails, a fourth
+for. At placement (run r01) every bank read path met the slow corner, the
+worst func path being a correlator multiplier at +0.37 ns, so three registers
+stand. If it fails, a fourth
 register is added on all eight bank paths alike, which keeps the paths equal
 and adds one cycle to ``C``.

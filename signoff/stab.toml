@@ -95,3 +95,8 @@ scheme = "other"
 from = ["rst_px_n", "rst_meta_n"]
 modes = ["shift"]
 reason = "scan_mode bypasses the reset synchronizers, so the tester drives every register's clear from the port and holds it during shift"
+
+# The locked planned size is 64,000 cells, twice the specification's 32,000, so the synthesized-cell bar is
+# tightened to 1.5 x 32,000 = 48,000 logic cells.
+[limits]
+size_ratio = 0.75

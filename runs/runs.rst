@@ -1,0 +1,30 @@
+Runs
+====
+
+One row for each run that decided something. Setup figures are func mode at
+slow_1p08V_125C with 5% OCV and 0.25 ns uncertainty. Area is the placed
+standard-cell area without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (mm2)
+     - Record
+   * - r01
+     - 0eef473
+     - detailed placement, scan stitched
+     - +0.366
+     - 0
+     - not timed (ideal clocks)
+     - not routed (placer's estimate 0.66% of tiles)
+     - not run
+     - 0.73 at floorplan, 0.77 placed
+     - r01_placed.rst
