@@ -6,6 +6,7 @@ NUM_CORES ?= 4
 export NUM_CORES
 
 include flow/flow.mk
+include scripts/checks.mk
 
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/stab.toml
@@ -16,6 +17,7 @@ help:
 	@echo "make cases      regenerate tests/cases from the reference model"
 	@echo "make bench      signoff design and bench checks on the RTL"
 	@echo "make place      flow through detailed placement"
+	@echo "make scan_shift_sim xprop_sim   the project's scan and four-state checks"
 	@echo "make ci         the checks that run on every landing"
 
 # MODEL AND CASES
@@ -33,3 +35,4 @@ mutants:
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) flow_ci
+	$(MAKE) scan_shift_sim xprop_sim

@@ -71,3 +71,16 @@ run. Congestion at the channel mouths is untested.
 
 The picture ``placed.png`` was made by ``scripts/layout_picture.tcl`` from
 the detailed placement and reduced to four grey levels with ImageMagick.
+
+Project checks on this database
+-------------------------------
+
+``make scan_shift_sim`` traced and shifted every chain of the placed netlist
+at the 40 ns shift clock (SCAN SHIFT PASS, chains of 727, 725, 723, 723, 723,
+723 and 717 ``clk_px`` flops and 138 ``clk_meta`` flops, 5,199 flops in
+all). ``make xprop_sim`` ran the RTL in Icarus from an unknown start through
+both resets, two frames and a mid-line ``rst_px_n``, with no control output
+unknown (XPROP PASS). Each check failed when given a bad input: a chain cut
+by moving one scan-data pin to a tie cell, a clock gate's test enable tied
+low, and a copy of the RTL with the reset of the line timer's output valid
+removed.
