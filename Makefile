@@ -11,7 +11,7 @@ include scripts/checks.mk
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/stab.toml
 
-.PHONY: help cases bench mutants coverage ci
+.PHONY: help cases bench mutants coverage ci tm2_check
 
 help:
 	@echo "make cases      regenerate tests/cases from the reference model"
@@ -36,3 +36,8 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) flow_ci
 	$(MAKE) scan_shift_sim xprop_sim
+
+# TOPMETAL2
+# The block draws no TopMetal2, and TM2.bR spacing is measured should a shape ever appear
+tm2_check:
+	$${PYTHON_EXE:-python3} scripts/check_topmetal2.py build/stab/6_final.gds
