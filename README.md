@@ -64,6 +64,8 @@ The test command, which CI runs:
 It runs `signoff run signoff/stab.toml --only lock,design,bench,mutants`,
 the flow through detailed placement with its constraint, placement and
 supply checks, the floorplan and scan check, and `signoff run --early` on the
-placed database. Other targets: `make cases` regenerates the bench cases from
+placed database, then the project's scan shift simulation through every
+chain and the four-state reset simulation. Other targets: `make cases` regenerates the bench cases from
 the model, `make bench` runs the bench alone, and `make synth`, `floorplan`,
-`pdn`, `global_place` and `place` run the flow stages into `build/stab/`.
+`pdn`, `global_place` and `place` run the flow stages into `build/stab/`, and
+`make tm2_check` holds the GDS to no TopMetal2 once it exists.
