@@ -1,0 +1,429 @@
+import argparse
+import csv
+import os
+import re
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+import numpy
+
+ROOT = Path(__file__).resolve().parent.parent
+FIT_LAYERS = ["Metal2", "Metal3", "Metal4", "Metal5"]
+ROUTING_LAYERS = ["Metal1"] + FIT_LAYERS
+VIAS = ["Via1", "Via2", "Via3", "Via4"]
+
+# TARGETS, the specification's extraction correlation
+NET_LENGTH_UM = 50.0
+CAPACITANCE_TOLERANCE = 0.10
+NET_SHARE = 0.90
+DELAY_TOLERANCE = 0.05
+ENDPOINTS = 200
+
+# Sign-off times the slow corner at maximum RC and the fast one at minimum RC. The kit's OpenRCX rules are nominal,
+# and sign-off scales their capacitance by these factors, so the fitted values carry the same spread.
+CAPACITANCE_SCALE = {"slow": 1.12, "fast": 0.88}
+
+
+class CannotRun(Exception):
+    pass
+
+
+# MAKE SETTINGS
+def read_settings(path):
+    settings = {}
+    for line in Path(path).read_text().splitlines():
+        match = re.match(r"\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
+        if match and not line.lstrip().startswith("#"):
+            settings[match[1]] = re.sub(r"\$\((\w+)\)", lambda name: settings.get(name[1], ""), match[2])
+    return settings
+
+
+def libraries(platform, sram_dir, macros):
+    slow = [platform / "lib/sg13g2_stdcell_slow_1p08V_125C.lib"]
+    fast = [platform / "lib/sg13g2_stdcell_fast_1p32V_m40C.lib"]
+    for macro in macros:
+        slow.append(sram_dir / f"{macro}_slow_1p08V_125C.lib")
+        fast.append(sram_dir / f"{macro}_fast_1p32V_m55C.lib")
+    missing = [str(path) for path in slow + fast if not path.is_file()]
+    if missing:
+        raise CannotRun(f"missing Liberty: {' '.join(missing)}")
+    return slow, fast
+
+
+def cut_resistance(tech_lef):
+    """{cut layer: ohms a cut} as the technology LEF states them."""
+    text = re.sub(r"#.*", "", Path(tech_lef).read_text())
+    cuts = {}
+    for name, body in re.findall(r"^\s*LAYER\s+(\w+)\s*\n(.*?)^\s*END\s+\1\b", text, re.M | re.S):
+        resistance = re.search(r"^\s*RESISTANCE\s+([\d.eE+-]+)", body, re.M)
+        if re.search(r"^\s*TYPE\s+CUT\b", body, re.M) and resistance:
+            cuts[name] = float(resistance[1])
+    if not cuts:
+        raise CannotRun(f"{tech_lef} gives no cut a resistance")
+    return cuts
+
+
+# OPENROAD SESSIONS
+def tcl_list(items):
+    return "{" + " ".join("{" + str(item) + "}" for item in items) + "}"
+
+
+def run_session(out, name, settings, threads):
+    script = out / f"{name}.tcl"
+    lines = [f"set {key} {{{value}}}" if not str(value).startswith("{") else f"set {key} {value}"
+             for key, value in settings.items()]
+    lines.append(f"source {{{ROOT / 'scripts/rc_correlation.tcl'}}}")
+    script.write_text("\n".join(lines) + "\n")
+    log = out / f"{name}.log"
+    with open(log, "w") as stream:
+        result = subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", str(threads), "-exit", str(script)],
+                                stdout=stream, stderr=subprocess.STDOUT, cwd=out)
+    text = log.read_text()
+    errors = [line for line in text.splitlines() if "[ERROR" in line or line.startswith("Error")]
+    if result.returncode or errors:
+        raise CannotRun(f"openroad {name} session failed ({log}): {errors[0] if errors else result.returncode}")
+
+
+# SPEF
+def read_spef(path):
+    """{net: (capacitance in fF, resistance in ohm)}"""
+    names = {}
+    nets = {}
+    capacitance_unit = resistance_unit = None
+    net = None
+    section = None
+    with open(path) as stream:
+        for line in stream:
+            fields = line.split()
+            if not fields:
+                continue
+            key = fields[0]
+            if key == "*C_UNIT":
+                capacitance_unit = float(fields[1]) * {"PF": 1e3, "FF": 1.0}[fields[2].upper()]
+            elif key == "*R_UNIT":
+                resistance_unit = float(fields[1]) * {"KOHM": 1e3, "OHM": 1.0}[fields[2].upper()]
+            elif key == "*NAME_MAP":
+                section = "names"
+            elif key == "*D_NET":
+                net = clean(names.get(fields[1], fields[1]))
+                nets[net] = [float(fields[2]) * capacitance_unit, 0.0]
+                section = None
+            elif key == "*RES":
+                section = "res"
+            elif key in ("*CAP", "*CONN"):
+                section = None
+            elif key == "*END":
+                net = None
+                section = None
+            elif section == "names" and key.startswith("*") and len(fields) == 2:
+                names[key] = fields[1]
+            elif section == "res" and net is not None and len(fields) == 4:
+                nets[net][1] += float(fields[3]) * resistance_unit
+    if capacitance_unit is None or resistance_unit is None or not nets:
+        raise CannotRun(f"{path} holds no parasitics")
+    return nets
+
+
+def clean(name):
+    return name.replace("\\", "")
+
+
+# SESSION OUTPUTS
+def read_nets(path):
+    """{net: (class, vias, {layer: length in um})}"""
+    nets = {}
+    for line in Path(path).read_text().splitlines():
+        fields = line.split()
+        lengths = {layer: float(value) for layer, value in zip(fields[3::2], fields[4::2])}
+        nets[clean(fields[0])] = (fields[1], int(fields[2]), lengths)
+    if not nets:
+        raise CannotRun(f"{path} lists no nets")
+    return nets
+
+
+def read_endpoints(path):
+    ends = {}
+    for line in Path(path).read_text().splitlines():
+        name, arrival, slack = line.split()
+        arrival, slack = float(arrival) * 1e9, float(slack) * 1e9
+        if name not in ends or slack < ends[name][1]:
+            ends[name] = (arrival, slack)
+    return ends
+
+
+# LEAST SQUARES
+def fit(rows, targets, columns):
+    """Per-unit values that fit each net's figure in relative terms, none negative."""
+    matrix = numpy.array(rows, dtype=float)
+    target = numpy.array(targets, dtype=float)
+    weight = 1.0 / target
+    # A layer that carries under 2% of the length is left out, since its value would rest on noise
+    length = sum(matrix[:, index].sum() for index, column in enumerate(columns) if column in ROUTING_LAYERS)
+    active = [index for index, column in enumerate(columns)
+              if matrix[:, index].sum() >= (0.02 * length if column in ROUTING_LAYERS else 1e-9)]
+    values = numpy.zeros(len(columns))
+    while active:
+        solution, *_ = numpy.linalg.lstsq(matrix[:, active] * weight[:, None], target * weight, rcond=None)
+        if (solution > 0).all():
+            values[active] = solution
+            break
+        active = [column for column, value in zip(active, solution) if value > 0]
+    return dict(zip(columns, values))
+
+
+def trimmed_fit(rows, targets, columns, band):
+    """The fit again on the nets that it already places within twice the band, so that outliers pull it less."""
+    values = fit(rows, targets, columns)
+    for _ in range(5):
+        matrix = numpy.array(rows, dtype=float)
+        ratio = matrix @ numpy.array([values[column] for column in columns]) / numpy.array(targets)
+        keep = abs(ratio - 1) <= 2 * band
+        if keep.sum() < len(targets) / 2:
+            break
+        values = fit(matrix[keep], numpy.array(targets)[keep], columns)
+    return values
+
+
+def read_rc_file(path):
+    """Layer values that the slow corner's estimate uses, whether the file sets each corner apart, and via lines."""
+    layers = {}
+    vias = []
+    per_corner = False
+    for line in Path(path).read_text().splitlines():
+        pattern = r"\s*set_layer_rc\s+(?:-corner\s+(\S+)\s+)?-layer\s+(\S+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)"
+        if match := re.match(pattern, line):
+            per_corner |= match[1] is not None
+            if match[1] in (None, "slow"):
+                layers[match[2]] = (float(match[3]), float(match[4]))
+        elif re.match(r"\s*set_layer_rc\s+-via\s", line):
+            vias.append(line.strip())
+    if not layers:
+        raise CannotRun(f"{path} sets no layer RC")
+    return layers, per_corner, vias
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("global_db", type=Path, help="global-routed database with its guides")
+    parser.add_argument("routed_db", type=Path, help="detail-routed database of the same run")
+    parser.add_argument("--sdc", type=Path, default=ROOT / "flow/constraints/stab_func.sdc")
+    parser.add_argument("--platform", type=Path, default=ROOT / "build/platform/ihp-sg13g2")
+    parser.add_argument("--sram-lib", type=Path,
+                        default=Path(os.environ.get("PDK_ROOT", "/nonexistent")) / "ihp-sg13g2/libs.ref/sg13g2_sram/lib")
+    parser.add_argument("--config", type=Path, default=ROOT / "flow/config.mk", help="settings that name the macros")
+    parser.add_argument("--rc", type=Path, help="layer RC of the stage estimates (default: flow/rc/layer_rc.tcl, "
+                        "else the platform's setRC.tcl)")
+    parser.add_argument("--rules", type=Path, help="OpenRCX rules (default: the platform's IHP_rcx_patterns.rules)")
+    parser.add_argument("--rc-out", type=Path, default=ROOT / "flow/rc/layer_rc.tcl")
+    parser.add_argument("--out", type=Path, default=ROOT / "build/rc")
+    parser.add_argument("--endpoints", type=int, default=ENDPOINTS)
+    parser.add_argument("--threads", type=int, default=4)
+    arguments = parser.parse_args()
+    try:
+        return correlate(arguments)
+    except (CannotRun, OSError, ValueError, KeyError) as error:
+        print(f"RC CORRELATION FAIL: cannot run: {error}")
+        return 1
+
+
+def correlate(arguments):
+    if shutil.which("openroad") is None:
+        raise CannotRun("openroad is not on the PATH")
+    platform = arguments.platform.resolve()
+    rc_file = arguments.rc or next((path for path in (ROOT / "flow/rc/layer_rc.tcl", platform / "setRC.tcl")
+                                    if path.is_file()), platform / "setRC.tcl")
+    rules = arguments.rules or platform / "IHP_rcx_patterns.rules"
+    for path in (arguments.global_db, arguments.routed_db, arguments.sdc, rc_file, rules, arguments.config):
+        if not path.is_file():
+            raise CannotRun(f"{path} does not exist")
+    macros = read_settings(arguments.config).get("MACRO_NAMES", "").split()
+    slow_libraries, fast_libraries = libraries(platform, arguments.sram_lib, macros)
+    out = arguments.out.resolve()
+    out.mkdir(parents=True, exist_ok=True)
+    for stale in [*out.glob("*.spef"), *out.glob("*.txt"), *out.glob("*.csv")]:
+        stale.unlink()
+    common = {
+        "sdc": arguments.sdc.resolve(),
+        "slow_libraries": tcl_list(slow_libraries),
+        "fast_libraries": tcl_list(fast_libraries),
+        "out": out,
+        "endpoint_count": arguments.endpoints,
+    }
+
+    # EXTRACTION ON THE ROUTED DATABASE
+    run_session(out, "extract", {**common, "database": arguments.routed_db.resolve(), "parasitics": "extract",
+                                 "rules": rules.resolve(), "capacitance_scale": CAPACITANCE_SCALE["slow"],
+                                 "cut_resistance": "{" + " ".join(f"{layer} {ohms}" for layer, ohms in
+                                                                  cut_resistance(platform / "lef/sg13g2_tech.lef").items()) + "}",
+                                 "reference_endpoints": ""}, arguments.threads)
+    extracted_ends = read_endpoints(out / "extract_endpoints.txt")
+    worst = sorted(extracted_ends, key=lambda name: extracted_ends[name][1])[:arguments.endpoints]
+    if len(worst) < arguments.endpoints:
+        raise CannotRun(f"only {len(worst)} setup endpoints are timed, {arguments.endpoints} are compared")
+    (out / "reference_endpoints.txt").write_text("\n".join(worst) + "\n")
+
+    # ESTIMATE ON THE GLOBAL-ROUTED DATABASE
+    run_session(out, "estimate", {**common, "database": arguments.global_db.resolve(), "parasitics": "estimate",
+                                  "rc_file": rc_file.resolve(), "reference_endpoints": out / "reference_endpoints.txt",
+                                  "probe_layers": tcl_list(ROUTING_LAYERS), "probe_vias": tcl_list(VIAS)},
+                arguments.threads)
+    estimated_ends = read_endpoints(out / "estimate_reference.txt")
+
+    extracted = read_spef(out / "extracted_slow.spef")
+    estimated = read_spef(out / "estimate_slow.spef")
+    global_nets = read_nets(out / "estimate_nets.txt")
+    routed_nets = read_nets(out / "extract_nets.txt")
+    estimate_lengths = {layer: read_spef(out / f"length_{layer}_slow.spef") for layer in ROUTING_LAYERS}
+    estimate_vias = read_spef(out / "vias_slow.spef")
+    for probe in [*out.glob("*_fast.spef"), *out.glob("length_*.spef"), out / "vias_slow.spef"]:
+        probe.unlink()
+    if not any(lengths for *_, lengths in global_nets.values()):
+        raise CannotRun(f"{arguments.global_db} has no global-route guides")
+    if not any(lengths for *_, lengths in routed_nets.values()):
+        raise CannotRun(f"{arguments.routed_db} has no detailed routes")
+
+    # NET CAPACITANCE
+    net_rows = []
+    for net, (net_class, _, guide_lengths) in global_nets.items():
+        if net not in extracted or net not in estimated or net not in routed_nets or routed_nets[net][0] != net_class:
+            continue
+        _, vias, routed_lengths = routed_nets[net]
+        net_rows.append({
+            "net": net, "class": net_class,
+            "routed_um": sum(routed_lengths.values()), "global_um": sum(guide_lengths.values()), "vias": vias,
+            "estimated_ff": estimated[net][0], "extracted_ff": extracted[net][0],
+            "estimated_ohm": estimated[net][1], "extracted_ohm": extracted[net][1],
+            "estimate_vias": round(estimate_vias.get(net, (0.0, 0.0))[1]),
+            "estimate_lengths": {layer: estimate_lengths[layer].get(net, (0.0,))[0] for layer in ROUTING_LAYERS},
+            "routed_lengths": routed_lengths,
+        })
+    long_nets = [row for row in net_rows if row["class"] == "signal" and row["routed_um"] > NET_LENGTH_UM
+                 and row["extracted_ff"] > 0]
+    if not long_nets:
+        raise CannotRun(f"no signal net longer than {NET_LENGTH_UM:g} um is in both parasitics")
+    for row in net_rows:
+        row["ratio"] = row["estimated_ff"] / row["extracted_ff"] if row["extracted_ff"] > 0 else float("nan")
+    within = sum(abs(row["ratio"] - 1) <= CAPACITANCE_TOLERANCE for row in long_nets)
+    net_share = within / len(long_nets)
+    ratios = numpy.array([row["ratio"] for row in long_nets])
+    print(f"nets: {len(net_rows)} compared, {len(long_nets)} signal nets longer than {NET_LENGTH_UM:g} um")
+    print(f"capacitance: {within} of {len(long_nets)} ({net_share:.1%}) within {CAPACITANCE_TOLERANCE:.0%} "
+          f"of OpenRCX, estimate/extracted median {numpy.median(ratios):.3f}, "
+          f"5th to 95th percentile {numpy.percentile(ratios, 5):.3f} to {numpy.percentile(ratios, 95):.3f}")
+
+    # ENDPOINT DELAY
+    end_rows = []
+    for name in worst:
+        if name not in estimated_ends:
+            raise CannotRun(f"endpoint {name} is not timed on the global-routed database")
+        extracted_arrival, extracted_slack = extracted_ends[name]
+        estimated_arrival, estimated_slack = estimated_ends[name]
+        end_rows.append({"endpoint": name, "extracted_arrival_ns": extracted_arrival,
+                         "estimated_arrival_ns": estimated_arrival, "extracted_slack_ns": extracted_slack,
+                         "estimated_slack_ns": estimated_slack,
+                         "error": (estimated_arrival - extracted_arrival) / extracted_arrival})
+    errors = numpy.array([row["error"] for row in end_rows])
+    delay_within = int((abs(errors) <= DELAY_TOLERANCE).sum())
+    worst_end = max(end_rows, key=lambda row: abs(row["error"]))
+    print(f"endpoints: {delay_within} of {len(end_rows)} within {DELAY_TOLERANCE:.0%} of the extracted data arrival, "
+          f"mean error {errors.mean():+.2%}, largest {worst_end['error']:+.2%} at {worst_end['endpoint']}")
+    print(f"worst setup slack: extracted {end_rows[0]['extracted_slack_ns']:.3f} ns, "
+          f"estimated {end_rows[0]['estimated_slack_ns']:.3f} ns at {end_rows[0]['endpoint']}")
+
+    # LAYER FIT
+    # Capacitance is fitted on the nets that the target counts, against the lengths that the estimate multiplies.
+    # Resistance is fitted the same way, with one value for every via between Metal1 and Metal5.
+    base_layers, per_corner, base_vias = read_rc_file(rc_file)
+    model = numpy.array([sum(base_layers.get(layer, (0.0, 0.0))[1] * 1e3 * row["estimate_lengths"][layer]
+                             for layer in ROUTING_LAYERS) / row["estimated_ff"] for row in long_nets])
+    print(f"estimate model: layer lengths times layer capacitance give {numpy.median(model):.3f} of the estimated "
+          f"capacitance (median), {(abs(model - 1) <= 0.02).mean():.1%} of long signal nets within 2%")
+    fitted = [row for row in net_rows if row["extracted_ff"] > 0 and row["routed_um"] > NET_LENGTH_UM]
+    capacitance = trimmed_fit([[row["estimate_lengths"][layer] for layer in ROUTING_LAYERS] for row in fitted],
+                              [row["extracted_ff"] for row in fitted], ROUTING_LAYERS, CAPACITANCE_TOLERANCE)
+    resistive = [row for row in fitted if row["extracted_ohm"] > 0]
+    resistance = trimmed_fit([[row["estimate_lengths"][layer] for layer in ROUTING_LAYERS] + [row["estimate_vias"]]
+                              for row in resistive], [row["extracted_ohm"] for row in resistive],
+                             ROUTING_LAYERS + ["via"], CAPACITANCE_TOLERANCE)
+    layers = {}
+    kept_scale = 1.0 if per_corner else CAPACITANCE_SCALE["slow"]
+    for layer in ROUTING_LAYERS:
+        base_resistance, base_capacitance = base_layers.get(layer, (0.0, 0.0))
+        base_capacitance *= kept_scale
+        # A layer with too little wire to fit keeps the value of the estimate, in set_layer_rc's kohm and pF per um
+        fitted_resistance = layer in FIT_LAYERS and resistance[layer] > 0
+        fitted_capacitance = layer in FIT_LAYERS and capacitance[layer] > 0
+        layers[layer] = ((resistance[layer] * 1e-3 if fitted_resistance else base_resistance,
+                          capacitance[layer] * 1e-3 if fitted_capacitance else base_capacitance),
+                         ", ".join(name + " kept" for name, fitted_value in (("resistance", fitted_resistance),
+                                   ("capacitance", fitted_capacitance)) if not fitted_value))
+    predicted = numpy.array([sum(capacitance[layer] * row["estimate_lengths"][layer] for layer in ROUTING_LAYERS)
+                             / row["extracted_ff"] for row in long_nets])
+    print(f"fit: {len(fitted)} nets for capacitance, {len(resistive)} for resistance, via {resistance['via']:.2f} ohm; "
+          f"with the fitted values {(abs(predicted - 1) <= CAPACITANCE_TOLERANCE).mean():.1%} of the long signal nets "
+          f"would lie within {CAPACITANCE_TOLERANCE:.0%}")
+    for layer, ((layer_resistance, layer_capacitance), kept) in layers.items():
+        base_resistance, base_capacitance = base_layers.get(layer, (0.0, 0.0))
+        print(f"  {layer}: {layer_resistance:.4e} kohm/um {layer_capacitance:.4e} pF/um "
+              f"(estimate had {base_resistance:.4e} {base_capacitance:.4e}){', ' + kept if kept else ''}")
+
+    # WIRE RC BY NET CLASS
+    # Placement estimates use one value per class, weighted by the layers that the class is routed on
+    wire = {}
+    for net_class in ("signal", "clock"):
+        totals = {layer: sum(row["routed_lengths"].get(layer, 0.0) for row in net_rows if row["class"] == net_class)
+                  for layer in FIT_LAYERS}
+        length = sum(totals.values())
+        if length <= 0:
+            raise CannotRun(f"no {net_class} net is routed on {FIT_LAYERS[0]} to {FIT_LAYERS[-1]}")
+        wire[net_class] = tuple(sum(layers[layer][0][index] * totals[layer] for layer in FIT_LAYERS) / length
+                                for index in (0, 1))
+
+    if resistance["via"] > 0:
+        base_vias = [line for line in base_vias if line.split()[2] not in VIAS]
+        base_vias += [f"set_layer_rc -via {via} -resistance {resistance['via'] * 1e-3:.5e}" for via in VIAS]
+    source = f"{arguments.global_db.name} and {arguments.routed_db.name} against {rules.name}"
+    write_rc_file(arguments.rc_out, layers, wire, base_vias, source)
+    write_csv(out / "rc_nets.csv", [{**{key: value for key, value in row.items() if not key.endswith("_lengths")},
+                                     **{f"estimate_{layer}_um": row["estimate_lengths"][layer] for layer in ROUTING_LAYERS}}
+                                    for row in net_rows])
+    write_csv(out / "rc_endpoints.csv", end_rows)
+    print(f"wrote {arguments.rc_out}, {out / 'rc_nets.csv'} and {out / 'rc_endpoints.csv'}")
+
+    passed = net_share >= NET_SHARE and delay_within == len(end_rows)
+    print(f"RC CORRELATION {'PASS' if passed else 'FAIL'}: capacitance {net_share:.1%} of nets within "
+          f"{CAPACITANCE_TOLERANCE:.0%} (target {NET_SHARE:.0%}), delay {delay_within} of {len(end_rows)} endpoints "
+          f"within {DELAY_TOLERANCE:.0%} (target all)")
+    return 0 if passed else 1
+
+
+def write_rc_file(path, layers, wire, vias, source):
+    scale = CAPACITANCE_SCALE["fast"] / CAPACITANCE_SCALE["slow"]
+    lines = [f"# Generated by scripts/rc_correlation.py from {source}. Do not edit.", ""]
+    for corner, factor in (("slow", 1.0), ("fast", scale)):
+        lines.append(f"# {corner.upper()} CORNER")
+        for layer, ((resistance, capacitance), _) in layers.items():
+            lines.append(f"set_layer_rc -corner {corner} -layer {layer} -resistance {resistance:.5e} "
+                         f"-capacitance {max(capacitance * factor, 1e-10):.5e}")
+        for net_class, (resistance, capacitance) in wire.items():
+            lines.append(f"set_wire_rc -corner {corner} -{net_class} -resistance {resistance:.5e} "
+                         f"-capacitance {capacitance * factor:.5e}")
+        lines.append("")
+    lines.append("# VIAS")
+    lines += vias
+    path.parent.mkdir(parents=True, exist_ok=True)
+    path.write_text("\n".join(lines) + "\n")
+
+
+def write_csv(path, rows):
+    with open(path, "w", newline="") as stream:
+        writer = csv.DictWriter(stream, fieldnames=list(rows[0]))
+        writer.writeheader()
+        for row in rows:
+            writer.writerow({key: f"{value:.6g}" if isinstance(value, float) else value for key, value in row.items()})
+
+
+if __name__ == "__main__":
+    sys.exit(main())
