@@ -681,3 +681,18 @@ worst func path being a correlator multiplier at +0.37 ns, so three registers
 stand. If it fails, a fourth
 register is added on all eight bank paths alike, which keeps the paths equal
 and adds one cycle to ``C``.
+
+Timing plan
+-----------
+
+- Setup is met at ``slow_1p08V_125C`` with maximum RC and hold at both
+  corners, the fast one being ``fast_1p32V_m40C`` with minimum RC (the
+  SRAMs' fast view is at -55 C). Both carry 5% OCV early and late on cells
+  and nets. Uncertainty is 0.25 ns for setup and 50 ps for hold.
+- Port registers sit at their edges, and budgets count from the mean clock
+  arrival at those registers.
+- The flow repairs at both corners and sources the SDC again after the clock
+  tree is built.
+- The estimation-stage layer RC is still the kit's. The correlation against
+  OpenRCX, which will replace it with the project's own values, needs a
+  detail-routed database and has not been run on this block.
