@@ -53,10 +53,39 @@ export TOPMETAL1_STRAP_WIDTH = 4.0
 export MACRO_STRAP_WIDTH = 2.0
 export MACRO_STRAP_PITCH = 20.0
 
+# CLOCK TREE
+# The library's fanout limit of 8 binds clock nets too. Leaves take seven registers, so that an SRAM clock pin
+# can join the leaf of its capture flops, and the root is buffered along its length.
+export CTS_CLUSTER_SIZE = 7
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_ROOT_BUF = sg13g2_buf_16
+# Setup reads about 0.6 ns worse at global route than after the tree, so repair there aims above zero
+export CTS_SETUP_MARGIN = 0.3
+export HOLD_SLACK_MARGIN = 0.1
+
 # ROUTING
 # Metal5 is the highest signal layer, the platform copy enforces it as well
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# GLOBAL ROUTE
+# Share of each layer held back from the global router, largest where pin access crowds. At 0.65, 0.5 and 0.15 the
+# router was still clearing overflow after 80 extra iterations; 0.5, 0.35 and 0.1 cleared it after 14.
+export METAL2_ADJUSTMENT = 0.5
+export METAL3_ADJUSTMENT = 0.35
+export UPPER_ADJUSTMENT = 0.1
+# Hold at the SRAM inputs reads up to 0.33 ns worse on routed wires than after the tree, so it is repaired again
+export GRT_HOLD_MARGIN = 0.05
+
+# DETAILED ROUTE AND FILL
+export DETAIL_ROUTE_ITERATIONS = 64
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# GDS
+# The SRAM layouts hold a few empty bit-cell frames, which are allowed to stay empty
+export GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
 # PLACEMENT
 export PLACE_DENSITY = 0.55

@@ -33,6 +33,9 @@ stamp = $(or $(shell mkdir -p $(STAMPS) && f=$(STAMPS)/$(1) && \
 publish = sha256sum < $(1) | cut -c1-64 > $(1).new && { cmp -s $(1).new $(1).sha && rm $(1).new || mv $(1).new $(1).sha; }
 settings = $(foreach name,$(1),$(name)=$($(name)))
 
+# Synthesis reruns on its own settings only, so that a change to a later stage's settings leaves the netlist alone
+SYNTH_SETTINGS := DESIGN_NAME MACRO_NAMES SDC_FILE SYNTH_HDL_FRONTEND SYNTH_HIERARCHICAL ABC_AREA ABC_CLOCK_PERIOD_IN_PS \
+  SYNTH_MEMORY_MAX_BITS
 FLOORPLAN_SETTINGS := DESIGN_NAME MACRO_NAMES LINE_BANK PROFILE_MEMORY CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN \
   MACRO_HALO CHANNEL_WIDTH PIN_SIDE_KEEPOUT MACRO_GAP TIE_SEPARATION REMOVE_ABC_BUFFERS SCAN_INSERT
 PDN_SETTINGS := RAIL_WIDTH STRAP_PITCH METAL5_STRAP_WIDTH TOPMETAL1_STRAP_WIDTH MACRO_STRAP_WIDTH MACRO_STRAP_PITCH
@@ -40,13 +43,26 @@ PLACE_SETTINGS := PLACE_DENSITY SETUP_SLACK_MARGIN MAX_ROUTING_LAYER SCAN_INSERT
 
 PLATFORM_STAMP := $(call stamp,platform,$(STAB_ROOT)/flow/tech/setup_platform.py $(STAB_ROOT)/flow/cells/*.txt \
   $(KIT_PLATFORM)/config.mk $(KIT_PLATFORM)/pdn.tcl,$(STAB_PLATFORM))
-SYNTH_STAMP := $(call stamp,synth,$(STAB_RTL) $(DESIGN_JSON) $(STAB_ROOT)/flow/config.mk,$(STAB_RTL))
+SYNTH_STAMP := $(call stamp,synth,$(STAB_RTL) $(DESIGN_JSON),$(STAB_RTL) $(call settings,$(SYNTH_SETTINGS)))
 FLOORPLAN_STAMP := $(call stamp,floorplan,$(SCRIPTS)/load.tcl $(SCRIPTS)/floorplan.tcl $(SCRIPTS)/pins.tcl \
   $(SDC_FILE),$(call settings,$(FLOORPLAN_SETTINGS)))
 PDN_STAMP := $(call stamp,pdn,$(SCRIPTS)/load.tcl $(SCRIPTS)/pdn.tcl,$(call settings,$(PDN_SETTINGS)))
 GLOBAL_PLACE_STAMP := $(call stamp,global_place,$(SCRIPTS)/load.tcl $(SCRIPTS)/global_place.tcl $(SCRIPTS)/pins.tcl $(SCRIPTS)/scan.tcl \
   $(SDC_FILE),$(call settings,$(PLACE_SETTINGS)))
 DETAIL_PLACE_STAMP := $(call stamp,detail_place,$(SCRIPTS)/load.tcl $(SCRIPTS)/detail_place.tcl $(SDC_FILE),$(call settings,$(PLACE_SETTINGS)))
+CTS_SETTINGS := CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_BUF_LIST CTS_ROOT_BUF CTS_SETUP_MARGIN \
+  HOLD_SLACK_MARGIN
+ROUTE_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER METAL2_ADJUSTMENT METAL3_ADJUSTMENT UPPER_ADJUSTMENT \
+  GRT_HOLD_MARGIN
+DETAIL_ROUTE_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER DETAIL_ROUTE_ITERATIONS FILL_CELLS
+GDS_SETTINGS := DESIGN_NAME MACRO_NAMES GDS_ALLOW_EMPTY
+CTS_STAMP := $(call stamp,cts,$(SCRIPTS)/load.tcl $(SCRIPTS)/cts.tcl $(SDC_FILE),$(call settings,$(CTS_SETTINGS)))
+GLOBAL_ROUTE_STAMP := $(call stamp,global_route,$(SCRIPTS)/load.tcl $(SCRIPTS)/global_route.tcl $(SDC_FILE),\
+  $(call settings,$(ROUTE_SETTINGS)))
+DETAIL_ROUTE_STAMP := $(call stamp,detail_route,$(SCRIPTS)/load.tcl $(SCRIPTS)/detail_route.tcl,\
+  $(call settings,$(DETAIL_ROUTE_SETTINGS)))
+FINAL_STAMP := $(call stamp,final,$(SCRIPTS)/load.tcl $(SCRIPTS)/final.tcl $(SDC_FILE),$(call settings,FILL_CELLS))
+GDS_STAMP := $(call stamp,gds,$(KIT_PLATFORM)/sg13g2.lyt $(KIT_PLATFORM)/sg13g2.map,$(call settings,$(GDS_SETTINGS)))
 CHECK_STAMP := $(call stamp,check,$(SCRIPTS)/load.tcl $(SCRIPTS)/check.tcl $(STAB_ROOT)/scripts/check_floorplan.py \
   $(STAB_ROOT)/flow/config.mk $(CONSTRAINTS),$(CONSTRAINTS))
 
@@ -56,14 +72,25 @@ FLOORPLAN_DB := $(STAB_DIR)/2_1_floorplan.odb
 PDN_DB := $(STAB_DIR)/2_3_pdn.odb
 GLOBAL_PLACE_DB := $(STAB_DIR)/3_1_place_gp.odb
 DETAIL_PLACE_DB := $(STAB_DIR)/3_3_place_dp.odb
+CTS_DB := $(STAB_DIR)/4_1_cts.odb
+GLOBAL_ROUTE_DB := $(STAB_DIR)/5_1_grt.odb
+DETAIL_ROUTE_DB := $(STAB_DIR)/5_3_fill.odb
+FINAL_DB := $(STAB_DIR)/6_final.odb
+FINAL_GDS := $(STAB_DIR)/6_final.gds
 
-.PHONY: platform synth floorplan pdn global_place detail_place place flow_checks flow_early flow_ci cell_lists
+.PHONY: platform synth floorplan pdn global_place detail_place place flow_checks flow_early flow_ci cell_lists \
+  cts global_route detail_route route final gds
 platform: $(PLATFORM_CONFIG)
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
 pdn: $(PDN_DB)
 global_place: $(GLOBAL_PLACE_DB)
 detail_place place: $(DETAIL_PLACE_DB)
+cts: $(CTS_DB)
+global_route: $(GLOBAL_ROUTE_DB)
+detail_route route: $(DETAIL_ROUTE_DB)
+final: $(FINAL_DB)
+gds: $(FINAL_GDS)
 flow_checks: $(STAB_DIR)/checks.pass
 flow_early: $(STAB_DIR)/early.pass
 flow_ci: flow_checks flow_early
@@ -104,6 +131,35 @@ $(GLOBAL_PLACE_DB): $(GLOBAL_PLACE_STAMP) $(PDN_DB).sha
 
 $(DETAIL_PLACE_DB): $(DETAIL_PLACE_STAMP) $(GLOBAL_PLACE_DB).sha
 	$(RUN_STAGE) $(SCRIPTS)/detail_place.tcl 2>&1 | tee $(LOGS)/3_3_place_dp.log
+	$(call publish,$@)
+
+$(CTS_DB): $(CTS_STAMP) $(DETAIL_PLACE_DB).sha
+	$(RUN_STAGE) $(SCRIPTS)/cts.tcl 2>&1 | tee $(LOGS)/4_1_cts.log
+	$(call publish,$@)
+
+$(GLOBAL_ROUTE_DB): $(GLOBAL_ROUTE_STAMP) $(CTS_DB).sha
+	$(RUN_STAGE) $(SCRIPTS)/global_route.tcl 2>&1 | tee $(LOGS)/5_1_grt.log
+	$(call publish,$@)
+
+$(DETAIL_ROUTE_DB): $(DETAIL_ROUTE_STAMP) $(GLOBAL_ROUTE_DB).sha
+	$(RUN_STAGE) $(SCRIPTS)/detail_route.tcl 2>&1 | tee $(LOGS)/5_2_route.log
+	$(call publish,$@)
+
+$(FINAL_DB): $(FINAL_STAMP) $(DETAIL_ROUTE_DB).sha
+	$(RUN_STAGE) $(SCRIPTS)/final.tcl 2>&1 | tee $(LOGS)/6_final.log
+	$(call publish,$@)
+
+# GDS
+# KLayout reads the DEF with the LEFs named in the technology file relative to the DEF's folder, so the file is
+# generated beside it. A LEF found elsewhere loses the signal vias with no more than a warning.
+$(FINAL_GDS): $(GDS_STAMP) $(FINAL_DB).sha
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_PLATFORM)/sg13g2.lyt \
+	  --output $(STAB_DIR)/klayout.lyt --reference-dir $(STAB_DIR) --map-files $(KIT_PLATFORM)/sg13g2.map \
+	  --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
+	klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(STAB_DIR)/6_final.def \
+	  -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(ADDITIONAL_GDS)" -rd seal_file= \
+	  -rd out_file=$@ -rd tech_file=$(STAB_DIR)/klayout.lyt -rd layer_map=$(KIT_PLATFORM)/sg13g2.map \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/6_gds.log
 	$(call publish,$@)
 
 %.sha: %

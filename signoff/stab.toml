@@ -1,5 +1,7 @@
 include = "signoff/stab.limits.toml"
 design = "design.json"
+# The tools' time-outs are sized for small blocks; ten macros and some 50,000 cells need three times as long
+patience = 3
 
 [files]
 synth = "build/stab/1_synth.v"

@@ -24,6 +24,18 @@ proc read_cell_list {path} {
   return $names
 }
 
+proc read_constraints {} {
+  read_sdc $::env(SDC_FILE)
+
+  # Repair stages free the scan controls, so that their nets get buffered and the shift paths are seen. One clk_px
+  # period bounds them in place of the tester's timing.
+  if {[info exists ::env(STAB_SCAN_FREE)]} {
+    set scan_controls [get_ports {scan_en scan_mode}]
+    unset_case_analysis $scan_controls
+    set_max_delay [get_property [get_clocks clk_px] period] -from $scan_controls
+  }
+}
+
 proc load_design {input} {
   global platform macros stage_dir
   if {[file extension $input] eq ".v"} {
@@ -38,15 +50,7 @@ proc load_design {input} {
     read_db $stage_dir/$input
   }
 
-  read_sdc $::env(SDC_FILE)
-
-  # Repair stages free the scan controls, so that their nets get buffered and the shift paths are seen. One clk_px
-  # period bounds them in place of the tester's timing.
-  if {[info exists ::env(STAB_SCAN_FREE)]} {
-    set scan_controls [get_ports {scan_en scan_mode}]
-    unset_case_analysis $scan_controls
-    set_max_delay [get_property [get_clocks clk_px] period] -from $scan_controls
-  }
+  read_constraints
 
   # Layer RC is the kit's until the correlation against OpenRCX replaces it
   source $platform/setRC.tcl
@@ -58,7 +62,9 @@ proc load_design {input} {
 proc report_stage {name} {
   puts "STAGE $name"
   report_worst_slack -max -digits 3
-  report_tns -digits 3
+  report_tns -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -min -digits 3
   report_design_area
 }
 
