@@ -28,3 +28,13 @@ standard-cell area without macros.
      - not run
      - 0.73 at floorplan, 0.77 placed
      - r01_placed.rst
+   * - r02
+     - 4144371
+     - routed, filled, GDS
+     - +0.576 (final), -0.014 at global route
+     - 0 (final), -0.014 at global route
+     - +0.060 (final), -0.022 at global route
+     - 0
+     - 0 router violations; kit deck in the sign-off run
+     - 0.85
+     - r02_routed.rst

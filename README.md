@@ -9,18 +9,23 @@ warp. Each frame's vector record leaves on a valid/ready port on the 50 MHz
 transport clock. The block is one flat level (`stab`, top `stab_top`) with
 eight 512x64 line banks and two 512x32 two-port profile memories.
 
-![Placed layout, run r01](runs/placed.png)
+![Routed layout, run r02, fill cells hidden](runs/routed.png)
 
-The block is **not signed off**. It is placed with scan inserted. Clock tree,
-routing, GDS and the whole sign-off run are the next work.
+The block is **not signed off**. It is placed with scan, clock tree, routing
+and GDS (run r02), and its first whole sign-off run is recorded in runs/ with
+every miss listed in `signoff/pending`. The extraction correlation and the
+stage-margin check are written but not yet run on the block, so the layer RC
+used for estimates is still the kit's.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| `clk_px` setup, slow corner, 5% OCV | 8.47 ns, WNS >= 0 at sign-off | +0.366 ns at detailed placement, ideal clocks | r01, 0eef473 |
+| `clk_px` setup, slow corner, 5% OCV | 8.47 ns, WNS >= 0 at sign-off | +0.366 ns placed (r01), -0.014 ns at global route, +0.576 ns routed and extracted by the flow (r02) | r01 0eef473, r02 4144371 |
 | `clk_meta` | 20 ns, asynchronous | met at placement | r01, 0eef473 |
-| Hold, fast corner | >= 0 | not yet measured (no clock tree) | |
+| Hold, both corners | >= 0 | +0.060 ns routed, flow's figure | r02, 4144371 |
+| Global route overflow | 0 | 0 | r02, 4144371 |
+| Router violations | 0 | 0 | r02, 4144371 |
 | Line period at the output | 2,200 cycles | 2,200 (`bench_line_cycles`) | bench, d94d196 |
 | Band end to vector loaded | <= 6,600 cycles | 5,131 at a 128-line band (`bench_vector_latency_cycles` 5,130 on the workload) | bench, d94d196 |
 | Sample latency | 4 x 2,200 + C, C < 120 | C = 64, every sample checked | bench, d94d196 |
