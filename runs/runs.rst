@@ -38,3 +38,13 @@ standard-cell area without macros.
      - 0 router violations; kit deck in the sign-off run
      - 0.85
      - r02_routed.rst
+   * - r03
+     - 4144371
+     - whole sign-off run on r02, stopped in DRC
+     - slack passed in both modes at every corner
+     - 0
+     - passed
+     - 0
+     - deck not finished
+     - 0.85
+     - r03_signoff.rst

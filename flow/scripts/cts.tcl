@@ -144,6 +144,11 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 unset_dont_use $plain_buffers
 set_dont_use $delay_cells
 
+# Delay cells put in at a driver take its whole net, such as a write-data bit to four line banks, whose slew then
+# breaks the SRAM pins' limit of 0.6 ns, so those nets are buffered again
+repair_design
+report_stage cts_hold
+
 # DETAILED PLACEMENT
 detailed_placement
 optimize_mirroring

@@ -23,8 +23,7 @@ report_checks -path_delay min -fields {fanout cap slew}
 
 # TIMING REPAIR ON ROUTED WIRES
 # Only the few endpoints that the routed wires break are repaired here, and the incremental router takes the nets
-# that the repair touches. A full repair_design on routed wires reroutes after every buffer and had not ended after
-# ten minutes.
+# that the repair touches
 global_route -start_incremental
 repair_timing -setup -setup_margin 0 -skip_last_gasp
 set delay_cells [get_lib_cells [read_cell_list $platform/hold_only.txt]]
@@ -34,6 +33,11 @@ set_dont_use $plain_buffers
 repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN)
 unset_dont_use $plain_buffers
 set_dont_use $delay_cells
+
+# The new delay cells' nets are buffered on placement estimates: on routed wires repair_design reroutes after every
+# buffer and had not ended after ten minutes
+estimate_parasitics -placement
+repair_design
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/5_1_congestion_repair.rpt
 global_connect

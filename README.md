@@ -33,7 +33,8 @@ used for estimates is still the kit's.
 | Cells | about 32,000 | about 37,000 logic cells at `LANES` = 4 | r01, 0eef473 |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | bench, d94d196 |
 | Coverage | 90% lines and branches | 100% lines, 99.5% branches | bench, d94d196 |
-| Static IR drop | 3% per rail | not yet measured | |
+| Sign-off run | SIGNOFF PASS | no verdict: every check but `electrical` passed (SRAM data-input slew, 132 pins at slow); DRC deck not finished | r03, 4144371 |
+| Static IR drop | 3% per rail | 0.07% with the grid fed at every pin; the chip-strap feed is open | r03, 4144371 |
 | RC correlation, stage margins | see the specification | not yet measured | |
 
 `signoff/pending` lists what is open. runs/ holds the run table and records.
