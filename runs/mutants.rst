@@ -1,0 +1,36 @@
+Mutant survivors
+================
+
+The run ``signoff run signoff/stab.toml --only lock,design,bench,mutants`` at
+commit d94d196 caught 27 of 30 mutants over all modules and 16 of 20 in
+control logic. The survivors were each read against the RTL line they name,
+and no legal input was found that shows them at an output. That reading is
+reasoning, not a proof.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no legal input shows it
+   * - Line timer ``phase == 35`` in place of 3 for the tap banks
+     - The inputs are settled by phase 3 and unchanged up to 35, and reads
+       start at phase 36. Only a line start inside phase 4 to 35 could tell,
+       and legal streams give that only after a gap of five lines or more,
+       when the period carries no output line.
+   * - ``u_corr.previous`` never reset
+     - It feeds the fit only for a peak at lag -24, which is a limit, so the
+       value is never used. The first scoring after a reset overwrites it.
+   * - ``u_smooth.reference_take`` never reset
+     - A one-cycle pulse whose next value is 0 while the smoother's inputs are
+       held in reset, and the smoother's clock runs during reset.
+   * - Abort ignoring ``corr_load``
+     - Differs only for a ``px_in_sof`` on the load edge, which no legal
+       stream gives at four lanes (design review, S6).
+   * - Weight unit ``start`` stuck at 1
+     - The correction holds while the weight clock runs, and recomputing
+       from it gives the same weights.
+   * - ``rec_meas_x`` loaded on every cycle
+     - The measured field can only change between the fit and the record
+       write on a frame with no reference, whose scores are all zero.
+   * - ``ref_index`` bit flipped on ``s_sof``
+     - The index is not read until the next band end reloads it.
