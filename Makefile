@@ -11,7 +11,7 @@ include scripts/checks.mk
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/stab.toml
 
-.PHONY: help cases bench mutants coverage ci tm2_check
+.PHONY: help cases bench mutants coverage ci tm2_check signoff power_sources rc_correlation stage_margins
 
 help:
 	@echo "make cases      regenerate tests/cases from the reference model"
@@ -19,6 +19,8 @@ help:
 	@echo "make place      flow through detailed placement"
 	@echo "make scan_shift_sim xprop_sim   the project's scan and four-state checks"
 	@echo "make ci         the checks that run on every landing"
+	@echo "make gds views  the flow to GDS and the hand-off views (build/stab/views)"
+	@echo "make signoff    the flow from a clean build to GDS and views, then sign-off and the project's own checks"
 
 # MODEL AND CASES
 cases:
@@ -41,3 +43,41 @@ ci:
 # The block draws no TopMetal2, and TM2.bR spacing is measured should a shape ever appear
 tm2_check:
 	$${PYTHON_EXE:-python3} scripts/check_topmetal2.py build/stab/6_final.gds
+
+# POWER FEED
+# The IR analysis is fed where the chip's TopMetal2 straps cross the block's TopMetal1 straps. The committed file is
+# generated from the final DEF and must equal a fresh one.
+power_sources: $(STAB_DIR)/6_final.def
+	mkdir -p build/signoff
+	$${PYTHON_EXE:-python3} scripts/power_sources.py $(STAB_DIR)/6_final.def --out build/signoff/stab.power.toml
+	cmp build/signoff/stab.power.toml signoff/stab.power.toml || \
+	  { echo "signoff/stab.power.toml differs from the layout's: copy build/signoff/stab.power.toml over it"; exit 1; }
+
+# EXTRACTION CORRELATION
+# Estimates with the committed layer RC against OpenRCX on the routed database; the refitted values go to the build
+# folder and replace flow/rc/layer_rc.tcl only by hand
+rc_correlation:
+	$${PYTHON_EXE:-python3} scripts/rc_correlation.py $(STAB_DIR)/5_1_grt.odb $(STAB_DIR)/6_final.odb \
+	  --platform $(STAB_PLATFORM)/ihp-sg13g2 --out build/rc --rc-out build/rc/layer_rc.tcl --threads $(NUM_CORES)
+
+# STAGE MARGINS
+stage_margins:
+	$${PYTHON_EXE:-python3} scripts/stage_margins.py --logs $(STAB_DIR)/logs --signoff build/signoff/full \
+	  --cts-endpoints $(STAB_DIR)/4_1_cts_endpoints.csv --platform $(STAB_PLATFORM)/ihp-sg13g2
+
+# SIGN-OFF
+# Rebuilds from whatever build/ holds (empty on a clean checkout) to GDS and the views, then runs the whole sign-off
+# and every own check, each even when an earlier one failed, and fails if any did. Takes hours.
+signoff:
+	$(MAKE) gds views
+	failed=""; \
+	$(MAKE) power_sources || failed="$$failed power_sources"; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full 2>&1 | tee build/signoff/full.log; \
+	grep -q '^SIGNOFF PASS' build/signoff/full.log || failed="$$failed signoff"; \
+	$(MAKE) scan_shift_sim SCAN_SHIFT_INPUT=$(STAB_DIR)/6_final.odb || failed="$$failed scan_shift_sim"; \
+	$(MAKE) xprop_sim || failed="$$failed xprop_sim"; \
+	$(MAKE) tm2_check || failed="$$failed tm2_check"; \
+	$(MAKE) rc_correlation || failed="$$failed rc_correlation"; \
+	$(MAKE) stage_margins || failed="$$failed stage_margins"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: sign-off and every own check passed"

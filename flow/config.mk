@@ -33,6 +33,9 @@ export SKIP_REPORT_METRICS = 1
 export REMOVE_ABC_BUFFERS = 1
 export CORE_UTILIZATION = 53
 export CORE_ASPECT_RATIO = 1.5
+# RTL FREEZE: the outline that the first synthesis gave at 53% and 1.5:1 (run r01) is fixed
+export CORE_WIDTH = 2513.76
+export CORE_HEIGHT = 1678.32
 export CORE_MARGIN = 15
 export MACRO_HALO = 40
 export CHANNEL_WIDTH = 80
@@ -64,6 +67,10 @@ export CTS_ROOT_BUF = sg13g2_buf_16
 # Setup reads about 0.6 ns worse at global route than after the tree, so repair there aims above zero
 export CTS_SETUP_MARGIN = 0.3
 export HOLD_SLACK_MARGIN = 0.1
+# Share of the slew and capacitance limits held back when nets are buffered after hold repair, since the routed
+# wires come out longer than the placement estimate
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # ROUTING
 # Metal5 is the highest signal layer, the platform copy enforces it as well
@@ -77,6 +84,7 @@ export METAL2_ADJUSTMENT = 0.5
 export METAL3_ADJUSTMENT = 0.35
 export UPPER_ADJUSTMENT = 0.1
 # Hold at the SRAM inputs reads up to 0.33 ns worse on routed wires than after the tree, so it is repaired again
+export GRT_SETUP_MARGIN = 0
 export GRT_HOLD_MARGIN = 0.05
 
 # DETAILED ROUTE AND FILL

@@ -15,6 +15,8 @@ export STAB_DIR := $(BUILD)/stab
 STAMPS := $(STAB_DIR)/stamps
 LOGS := $(STAB_DIR)/logs
 SCRIPTS := $(STAB_ROOT)/flow/scripts
+# Every stage loads its database through load.tcl, which reads the layer RC
+LOAD := $(SCRIPTS)/load.tcl $(STAB_ROOT)/flow/rc/layer_rc.tcl
 CONSTRAINTS ?= $(wildcard $(STAB_ROOT)/flow/constraints/*.sdc)
 KIT_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 RUN_OPENROAD = $(OPENROAD) -no_init -threads $(NUM_CORES) -exit
@@ -36,7 +38,8 @@ settings = $(foreach name,$(1),$(name)=$($(name)))
 # Synthesis reruns on its own settings only, so that a change to a later stage's settings leaves the netlist alone
 SYNTH_SETTINGS := DESIGN_NAME MACRO_NAMES SDC_FILE SYNTH_HDL_FRONTEND SYNTH_HIERARCHICAL ABC_AREA ABC_CLOCK_PERIOD_IN_PS \
   SYNTH_MEMORY_MAX_BITS
-FLOORPLAN_SETTINGS := DESIGN_NAME MACRO_NAMES LINE_BANK PROFILE_MEMORY CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN \
+FLOORPLAN_SETTINGS := DESIGN_NAME MACRO_NAMES LINE_BANK PROFILE_MEMORY CORE_UTILIZATION CORE_ASPECT_RATIO CORE_WIDTH \
+  CORE_HEIGHT CORE_MARGIN \
   MACRO_HALO CHANNEL_WIDTH PIN_SIDE_KEEPOUT MACRO_GAP TIE_SEPARATION REMOVE_ABC_BUFFERS SCAN_INSERT
 PDN_SETTINGS := RAIL_WIDTH STRAP_PITCH METAL5_STRAP_WIDTH TOPMETAL1_STRAP_WIDTH MACRO_STRAP_WIDTH MACRO_STRAP_PITCH
 PLACE_SETTINGS := PLACE_DENSITY SETUP_SLACK_MARGIN MAX_ROUTING_LAYER SCAN_INSERT SCAN_CHAINS
@@ -44,26 +47,26 @@ PLACE_SETTINGS := PLACE_DENSITY SETUP_SLACK_MARGIN MAX_ROUTING_LAYER SCAN_INSERT
 PLATFORM_STAMP := $(call stamp,platform,$(STAB_ROOT)/flow/tech/setup_platform.py $(STAB_ROOT)/flow/cells/*.txt \
   $(KIT_PLATFORM)/config.mk $(KIT_PLATFORM)/pdn.tcl,$(STAB_PLATFORM))
 SYNTH_STAMP := $(call stamp,synth,$(STAB_RTL) $(DESIGN_JSON),$(STAB_RTL) $(call settings,$(SYNTH_SETTINGS)))
-FLOORPLAN_STAMP := $(call stamp,floorplan,$(SCRIPTS)/load.tcl $(SCRIPTS)/floorplan.tcl $(SCRIPTS)/pins.tcl \
+FLOORPLAN_STAMP := $(call stamp,floorplan,$(LOAD) $(SCRIPTS)/floorplan.tcl $(SCRIPTS)/pins.tcl \
   $(SDC_FILE),$(call settings,$(FLOORPLAN_SETTINGS)))
-PDN_STAMP := $(call stamp,pdn,$(SCRIPTS)/load.tcl $(SCRIPTS)/pdn.tcl,$(call settings,$(PDN_SETTINGS)))
-GLOBAL_PLACE_STAMP := $(call stamp,global_place,$(SCRIPTS)/load.tcl $(SCRIPTS)/global_place.tcl $(SCRIPTS)/pins.tcl $(SCRIPTS)/scan.tcl \
+PDN_STAMP := $(call stamp,pdn,$(LOAD) $(SCRIPTS)/pdn.tcl,$(call settings,$(PDN_SETTINGS)))
+GLOBAL_PLACE_STAMP := $(call stamp,global_place,$(LOAD) $(SCRIPTS)/global_place.tcl $(SCRIPTS)/pins.tcl $(SCRIPTS)/scan.tcl \
   $(SDC_FILE),$(call settings,$(PLACE_SETTINGS)))
-DETAIL_PLACE_STAMP := $(call stamp,detail_place,$(SCRIPTS)/load.tcl $(SCRIPTS)/detail_place.tcl $(SDC_FILE),$(call settings,$(PLACE_SETTINGS)))
+DETAIL_PLACE_STAMP := $(call stamp,detail_place,$(LOAD) $(SCRIPTS)/detail_place.tcl $(SDC_FILE),$(call settings,$(PLACE_SETTINGS)))
 CTS_SETTINGS := CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_BUF_LIST CTS_ROOT_BUF CTS_SETUP_MARGIN \
-  HOLD_SLACK_MARGIN
+  HOLD_SLACK_MARGIN SLEW_MARGIN CAP_MARGIN
 ROUTE_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER METAL2_ADJUSTMENT METAL3_ADJUSTMENT UPPER_ADJUSTMENT \
-  GRT_HOLD_MARGIN
+  GRT_SETUP_MARGIN GRT_HOLD_MARGIN SLEW_MARGIN CAP_MARGIN
 DETAIL_ROUTE_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER DETAIL_ROUTE_ITERATIONS FILL_CELLS
 GDS_SETTINGS := DESIGN_NAME MACRO_NAMES GDS_ALLOW_EMPTY
-CTS_STAMP := $(call stamp,cts,$(SCRIPTS)/load.tcl $(SCRIPTS)/cts.tcl $(SDC_FILE),$(call settings,$(CTS_SETTINGS)))
-GLOBAL_ROUTE_STAMP := $(call stamp,global_route,$(SCRIPTS)/load.tcl $(SCRIPTS)/global_route.tcl $(SDC_FILE),\
+CTS_STAMP := $(call stamp,cts,$(LOAD) $(SCRIPTS)/cts.tcl $(STAB_ROOT)/scripts/endpoint_slacks.tcl $(SDC_FILE),$(call settings,$(CTS_SETTINGS)))
+GLOBAL_ROUTE_STAMP := $(call stamp,global_route,$(LOAD) $(SCRIPTS)/global_route.tcl $(SDC_FILE),\
   $(call settings,$(ROUTE_SETTINGS)))
-DETAIL_ROUTE_STAMP := $(call stamp,detail_route,$(SCRIPTS)/load.tcl $(SCRIPTS)/detail_route.tcl,\
+DETAIL_ROUTE_STAMP := $(call stamp,detail_route,$(LOAD) $(SCRIPTS)/detail_route.tcl,\
   $(call settings,$(DETAIL_ROUTE_SETTINGS)))
-FINAL_STAMP := $(call stamp,final,$(SCRIPTS)/load.tcl $(SCRIPTS)/final.tcl $(SDC_FILE),$(call settings,FILL_CELLS))
+FINAL_STAMP := $(call stamp,final,$(LOAD) $(SCRIPTS)/final.tcl $(SDC_FILE),$(call settings,FILL_CELLS))
 GDS_STAMP := $(call stamp,gds,$(KIT_PLATFORM)/sg13g2.lyt $(KIT_PLATFORM)/sg13g2.map,$(call settings,$(GDS_SETTINGS)))
-CHECK_STAMP := $(call stamp,check,$(SCRIPTS)/load.tcl $(SCRIPTS)/check.tcl $(STAB_ROOT)/scripts/check_floorplan.py \
+CHECK_STAMP := $(call stamp,check,$(LOAD) $(SCRIPTS)/check.tcl $(STAB_ROOT)/scripts/check_floorplan.py \
   $(STAB_ROOT)/flow/config.mk $(CONSTRAINTS),$(CONSTRAINTS))
 
 PLATFORM_CONFIG := $(STAB_PLATFORM)/ihp-sg13g2/config.mk
@@ -79,7 +82,7 @@ FINAL_DB := $(STAB_DIR)/6_final.odb
 FINAL_GDS := $(STAB_DIR)/6_final.gds
 
 .PHONY: platform synth floorplan pdn global_place detail_place place flow_checks flow_early flow_ci cell_lists \
-  cts global_route detail_route route final gds
+  cts global_route detail_route route final gds views
 platform: $(PLATFORM_CONFIG)
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
@@ -161,6 +164,31 @@ $(FINAL_GDS): $(GDS_STAMP) $(FINAL_DB).sha
 	  -rd out_file=$@ -rd tech_file=$(STAB_DIR)/klayout.lyt -rd layer_map=$(KIT_PLATFORM)/sg13g2.map \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/6_gds.log
 	$(call publish,$@)
+
+# HAND-OFF VIEWS
+# GDS, abstract LEF, netlist, and for each corner a timing model and the extracted SPEF, each corner in a session of
+# its own; each mode's constraints as the timer holds them. Written into $(STAB_DIR)/views.
+VIEWS_DIR := $(STAB_DIR)/views
+VIEW_CORNERS := slow typ fast
+VIEW_MODES := func shift
+VIEW_INPUTS := $(FINAL_DB).sha $(SCRIPTS)/views.tcl $(CONSTRAINTS)
+RUN_VIEW = VIEWS_DIR=$(VIEWS_DIR) $(RUN_OPENROAD) $(SCRIPTS)/views.tcl
+VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib) \
+  $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN_NAME)_$(mode).sdc) $(VIEWS_DIR)/$(DESIGN_NAME).gds
+views: $(VIEW_FILES)
+
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(VIEW_INPUTS)
+	mkdir -p $(VIEWS_DIR) $(LOGS)
+	VIEW_CORNER=$* $(RUN_VIEW) > $(LOGS)/views_$*.log 2>&1 || { tail -20 $(LOGS)/views_$*.log; exit 1; }
+	! grep -E '^\[ERROR' $(LOGS)/views_$*.log
+
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.sdc: $(VIEWS_DIR)/$(DESIGN_NAME)_slow.lib
+	VIEW_CORNER=slow VIEW_MODE=$* $(RUN_VIEW) > $(LOGS)/views_$*_sdc.log 2>&1 || { tail -20 $(LOGS)/views_$*_sdc.log; exit 1; }
+	! grep -E '^\[ERROR' $(LOGS)/views_$*_sdc.log
+
+$(VIEWS_DIR)/$(DESIGN_NAME).gds: $(FINAL_GDS).sha
+	mkdir -p $(VIEWS_DIR)
+	cp $(FINAL_GDS) $@
 
 %.sha: %
 	@$(call publish,$<)

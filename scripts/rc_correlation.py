@@ -277,8 +277,8 @@ def correlate(arguments):
     routed_nets = read_nets(out / "extract_nets.txt")
     estimate_lengths = {layer: read_spef(out / f"length_{layer}_slow.spef") for layer in ROUTING_LAYERS}
     estimate_vias = read_spef(out / "vias_slow.spef")
-    for probe in [*out.glob("*_fast.spef"), *out.glob("length_*.spef"), out / "vias_slow.spef"]:
-        probe.unlink()
+    for probe in {*out.glob("*_fast.spef"), *out.glob("length_*.spef"), out / "vias_slow.spef"}:
+        probe.unlink(missing_ok=True)
     if not any(lengths for *_, lengths in global_nets.values()):
         raise CannotRun(f"{arguments.global_db} has no global-route guides")
     if not any(lengths for *_, lengths in routed_nets.values()):

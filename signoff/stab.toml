@@ -1,4 +1,4 @@
-include = "signoff/stab.limits.toml"
+include = ["signoff/stab.limits.toml", "signoff/stab.power.toml"]
 design = "design.json"
 # The tools' time-outs are sized for small blocks; ten macros and some 50,000 cells need three times as long
 patience = 3
@@ -102,3 +102,10 @@ reason = "scan_mode bypasses the reset synchronizers, so the tester drives every
 # tightened to 1.5 x 32,000 = 48,000 logic cells.
 [limits]
 size_ratio = 0.75
+
+# RTL FREEZE
+# The outline that the first synthesis gave at 53% starting utilization and 1.5:1 (run r01): die 2,544.48 x
+# 1,708.56 um around a core of 2,513.76 x 1,678.32 um
+[[goal]]
+figure = "die_area_um2"
+max = 4347397

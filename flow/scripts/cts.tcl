@@ -145,8 +145,8 @@ unset_dont_use $plain_buffers
 set_dont_use $delay_cells
 
 # Delay cells put in at a driver take its whole net, such as a write-data bit to four line banks, whose slew then
-# breaks the SRAM pins' limit of 0.6 ns, so those nets are buffered again
-repair_design
+# breaks the SRAM pins' limit of 0.6 ns, so those nets are buffered again, with room for the routed wires
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 report_stage cts_hold
 
 # DETAILED PLACEMENT
@@ -160,4 +160,9 @@ report_stage cts_final
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 report_checks -path_delay max -fields {fanout cap slew}
+
+# ENDPOINT SLACKS
+# Every endpoint's worst setup and hold slack after the tree, which scripts/stage_margins.py holds against sign-off
+source $::env(STAB_ROOT)/scripts/endpoint_slacks.tcl
+write_endpoint_slacks $stage_dir/4_1_cts_endpoints.csv
 write_stage 4_1_cts

@@ -44,9 +44,20 @@ foreach inst [$block getInsts] {
 set site [[[ord::get_db] findMaster sg13g2_inv_2] getSite]
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
-set core_area [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
-set core_width [expr {ceil(sqrt($core_area * $::env(CORE_ASPECT_RATIO)) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+# The outline was sized once from the first synthesis at the starting utilization and aspect ratio, and is fixed
+# since RTL freeze; the sizing rule stays for a block without a fixed outline
+if {[info exists ::env(CORE_WIDTH)] && [info exists ::env(CORE_HEIGHT)]} {
+  set core_width $::env(CORE_WIDTH)
+  set core_height $::env(CORE_HEIGHT)
+  if {abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6 ||
+      abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6} {
+    error "the fixed core $core_width x $core_height um is off the site grid"
+  }
+} else {
+  set core_area [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
+  set core_width [expr {ceil(sqrt($core_area * $::env(CORE_ASPECT_RATIO)) / $site_width) * $site_width}]
+  set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+}
 set margin_x [expr {ceil($::env(CORE_MARGIN) / $site_width) * $site_width}]
 set margin_y [expr {ceil($::env(CORE_MARGIN) / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]

@@ -25,7 +25,7 @@ report_checks -path_delay min -fields {fanout cap slew}
 # Only the few endpoints that the routed wires break are repaired here, and the incremental router takes the nets
 # that the repair touches
 global_route -start_incremental
-repair_timing -setup -setup_margin 0 -skip_last_gasp
+repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -skip_last_gasp
 set delay_cells [get_lib_cells [read_cell_list $platform/hold_only.txt]]
 set plain_buffers [get_lib_cells {*/sg13g2_buf_*}]
 unset_dont_use $delay_cells
@@ -37,7 +37,7 @@ set_dont_use $delay_cells
 # The new delay cells' nets are buffered on placement estimates: on routed wires repair_design reroutes after every
 # buffer and had not ended after ten minutes
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/5_1_congestion_repair.rpt
 global_connect

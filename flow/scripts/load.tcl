@@ -52,8 +52,8 @@ proc load_design {input} {
 
   read_constraints
 
-  # Layer RC is the kit's until the correlation against OpenRCX replaces it
-  source $platform/setRC.tcl
+  # Layer RC fitted against OpenRCX on a routed run (scripts/rc_correlation.py), per corner
+  source $::env(STAB_ROOT)/flow/rc/layer_rc.tcl
 
   # Delay cells stay out of reach until hold repair frees them
   set_dont_use [concat [read_cell_list $platform/dont_use.txt] [read_cell_list $platform/hold_only.txt]]
