@@ -67,12 +67,13 @@ stage_margins:
 
 # SIGN-OFF
 # Rebuilds from whatever build/ holds (empty on a clean checkout) to GDS and the views, then runs the whole sign-off
-# and every own check, each even when an earlier one failed, and fails if any did. Takes hours.
+# and every own check, each even when an earlier one failed, and fails if any did. Takes hours. SIGNOFF_ARGS=--record
+# renews runs/signoff.csv after a change that moves the main figures.
 signoff:
 	$(MAKE) gds views
 	failed=""; \
 	$(MAKE) power_sources || failed="$$failed power_sources"; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full 2>&1 | tee build/signoff/full.log; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full $(SIGNOFF_ARGS) 2>&1 | tee build/signoff/full.log; \
 	grep -q '^SIGNOFF PASS' build/signoff/full.log || failed="$$failed signoff"; \
 	$(MAKE) scan_shift_sim SCAN_SHIFT_INPUT=$(STAB_DIR)/6_final.odb || failed="$$failed scan_shift_sim"; \
 	$(MAKE) xprop_sim || failed="$$failed xprop_sim"; \
