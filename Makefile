@@ -71,7 +71,7 @@ stage_margins:
 # renews runs/signoff.csv after a change that moves the main figures.
 signoff:
 	$(MAKE) gds views
-	failed=""; \
+	set +e; failed=""; \
 	$(MAKE) power_sources || failed="$$failed power_sources"; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full $(SIGNOFF_ARGS) 2>&1 | tee build/signoff/full.log; \
 	grep -q '^SIGNOFF PASS' build/signoff/full.log || failed="$$failed signoff"; \

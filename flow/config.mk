@@ -64,6 +64,8 @@ export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 100
 export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_ROOT_BUF = sg13g2_buf_16
+# Clock wires longer than this are buffered after the SRAM clock pins join the tree
+export CTS_MAX_WIRE_LENGTH = 400
 # Setup reads about 0.6 ns worse at global route than after the tree, so repair there aims above zero
 export CTS_SETUP_MARGIN = 0.3
 export HOLD_SLACK_MARGIN = 0.1

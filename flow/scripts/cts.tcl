@@ -117,6 +117,11 @@ foreach entry $sram_clocks {
     [[$sram_pin getMTerm] getName] [$best getName] $best_shared [llength $flops] [expr {$best_distance / 1000.0}]]
 }
 
+# LONG CLOCK WIRES
+# A hung SRAM clock pin, or a register that the builder leaves on a branch net, can lengthen a clock net until a
+# clock pin's slew passes sign-off's 150 ps at the typical corner. Such wires are buffered.
+repair_clock_nets -max_wire_length $::env(CTS_MAX_WIRE_LENGTH)
+
 global_connect
 detailed_placement
 estimate_parasitics -placement
@@ -127,6 +132,7 @@ read_constraints
 estimate_parasitics -placement
 report_clock_skew -setup
 report_clock_skew -hold
+report_clock_pin_slew
 report_stage cts
 
 # SETUP REPAIR
@@ -156,6 +162,7 @@ check_placement -verbose
 global_connect
 estimate_parasitics -placement
 
+report_clock_pin_slew
 report_stage cts_final
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end

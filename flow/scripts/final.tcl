@@ -26,6 +26,8 @@ define_process_corner -ext_model_index 0 slow
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
 write_spef $stage_dir/6_final.spef
 read_spef $stage_dir/6_final.spef
+report_check_types -max_slew -max_capacitance -violators
+report_clock_pin_slew
 report_stage final
 report_checks -path_delay max -group_path_count 10 -format end
 report_checks -path_delay min -group_path_count 10 -format end

@@ -44,6 +44,11 @@ global_connect
 estimate_parasitics -global_routing
 report_stage global_route_repair
 
+# Slew and capacitance as the global routes give them, for the log; the repair stays on placement estimates, since
+# on global-route parasitics the resizer legalized and rerouted after every buffer (two buffers a minute)
+report_check_types -max_slew -max_capacitance -violators
+report_clock_pin_slew
+
 # ANTENNAS
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
 check_placement -verbose

@@ -72,3 +72,28 @@ proc write_stage {name} {
   global stage_dir
   write_db $stage_dir/$name.odb
 }
+
+# CLOCK PIN SLEW
+# The worst slew over the loaded corners at any input pin of a clock net, with the pin, for the stage logs
+proc report_clock_pin_slew {} {
+  set worst 0.0
+  set worst_pin ""
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] || [[$iterm getMTerm] getIoType] eq "INPUT"} {
+        set pin [get_pins -quiet [$iterm getName]]
+        if {$pin ne ""} {
+          set slew [get_property $pin slew_max]
+          if {$slew > $worst} {
+            set worst $slew
+            set worst_pin [$iterm getName]
+          }
+        }
+      }
+    }
+  }
+  puts [format "clock pin slew: worst %.3f ns at %s" $worst $worst_pin]
+}
