@@ -104,11 +104,15 @@ Japura-STAB specification, section Resets.
 Power
 -----
 
-The block's supply pins, VDD and VSS, are its vertical TopMetal1 straps. We
-assume that the chip's horizontal TopMetal2 straps land on them as a VDD and
-VSS pair every 100 um across the block. That pitch is an assumption to be
-confirmed with the chip's grid, and the block's IR analysis feeds the grid
-only at those crossings. The block draws no TopMetal2, so the chip's straps
+The block's supply pins, VDD and VSS, are its vertical TopMetal1 straps,
+4 um wide, each net's straps 75.6 um apart and the two nets interleaved
+37.8 um apart. We assume that the chip's horizontal TopMetal2 straps land on
+them as a VDD and VSS pair every 100 um across the block: the VDD strap of
+each pair centred 50 um + k x 100 um above the die's lower edge and its VSS
+strap 10 um above it, each at most 5 um wide. That grid is an assumption to
+be confirmed with the chip's, and the block's IR analysis feeds the grid only
+at those crossings (561 on VDD, 578 on VSS), which scripts/power_sources.py
+writes into the sign-off configuration from the final DEF. The block draws no TopMetal2, so the chip's straps
 over it meet no block shapes. Where those straps are wider than 5 um and run
 side by side for more than 50 um, the chip keeps them 5 um apart (the kit's
 TM2.bR).

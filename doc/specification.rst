@@ -637,8 +637,8 @@ Area and outline:
        core
      - about 800 um
 
-The first synthesis replaces the cell estimate, and the outline follows from
-it and is fixed at RTL freeze.
+The first synthesis replaces the cell estimate, and the outline followed from
+it. It is fixed since RTL freeze (section RTL freeze).
 
 SRAM read margins at the slow corner (the views' clock-to-data times, with
 setup taken as about 0.3 ns):
@@ -693,6 +693,43 @@ Timing plan
   arrival at those registers.
 - The flow repairs at both corners and sources the SDC again after the clock
   tree is built.
-- The estimation-stage layer RC is still the kit's. The correlation against
-  OpenRCX, which will replace it with the project's own values, needs a
-  detail-routed database and has not been run on this block.
+- The block is one flat level, so sign-off times it flat: there is no
+  partition whose views would stand in for its logic.
+- Every stage estimates wires with per-layer resistance and capacitance
+  fitted against OpenRCX on the routed database of run r02
+  (scripts/rc_correlation.py, which writes flow/rc/layer_rc.tcl). The kit's
+  values had put Metal2 and Metal3 resistance three to five times above the
+  extracted figures, so global route read setup about 0.6 ns worse than the
+  extracted layout. The fit's own figures are in runs/ (record r04).
+- Each stage repairs to a margin of its own, set in flow/config.mk: setup
+  0.05 ns at placement, 0.3 ns after the clock tree and 0 at global route;
+  hold 0.1 ns after the tree and 0.05 ns at global route.
+  scripts/stage_margins.py checks that global-route setup WNS lies within
+  0.25 ns of the signed-off figure and that no endpoint which met its margin
+  after the tree fails at sign-off.
+
+- Signals cannot cross a line bank below Metal5, so a net between two bank
+  channels of one column runs round the bank through the spine, while every
+  estimate before routing draws it straight across. Such write-data nets
+  reached the SRAM pins over their slew limit in run r04. A scripted ECO
+  stage on the routed database (flow/scripts/eco.tcl) extracts the wires,
+  and on every net over its slew or capacitance limit puts a buffer at the
+  driver and one beside each SRAM's pins, then routes only the nets that
+  changed.
+
+RTL freeze
+----------
+
+The RTL is frozen from commit ec7f7a6 on, after the first whole sign-off run
+(r03) and its rebuild (r04) asked for no RTL change. Frozen with it:
+
+- the pipeline constant ``C = 64`` cycles (Japura-STAB interface, section
+  Output stream), which the testbench checks on every output sample;
+- the outline: a core of 2,513.76 x 1,678.32 um inside a die of 2,544.48 x
+  1,708.56 um (4,347,397 um2), sized from the first synthesis at 53%
+  starting utilization and 1.5:1 (run r01). The flow takes it as fixed
+  (CORE_WIDTH and CORE_HEIGHT), and sign-off holds the die area to it as a
+  goal.
+
+A later RTL change needs a reason from a report, a review finding or a
+failing test, named in its commit.

@@ -93,6 +93,11 @@ export GRT_HOLD_MARGIN = 0.05
 export DETAIL_ROUTE_ITERATIONS = 64
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
+# ECO
+# On each net over its slew or capacitance limit on the extracted wires, a buffer at the driver and one at each SRAM
+export ECO_PIN_BUFFER = sg13g2_buf_4
+export ECO_DRIVER_BUFFER = sg13g2_buf_8
+
 # GDS
 # The SRAM layouts hold a few empty bit-cell frames, which are allowed to stay empty
 export GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)

@@ -64,6 +64,8 @@ GLOBAL_ROUTE_STAMP := $(call stamp,global_route,$(LOAD) $(SCRIPTS)/global_route.
   $(call settings,$(ROUTE_SETTINGS)))
 DETAIL_ROUTE_STAMP := $(call stamp,detail_route,$(LOAD) $(SCRIPTS)/detail_route.tcl,\
   $(call settings,$(DETAIL_ROUTE_SETTINGS)))
+ECO_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER DETAIL_ROUTE_ITERATIONS FILL_CELLS ECO_PIN_BUFFER ECO_DRIVER_BUFFER
+ECO_STAMP := $(call stamp,eco,$(LOAD) $(SCRIPTS)/eco.tcl $(SDC_FILE),$(call settings,$(ECO_SETTINGS)))
 FINAL_STAMP := $(call stamp,final,$(LOAD) $(SCRIPTS)/final.tcl $(SDC_FILE),$(call settings,FILL_CELLS))
 GDS_STAMP := $(call stamp,gds,$(KIT_PLATFORM)/sg13g2.lyt $(KIT_PLATFORM)/sg13g2.map,$(call settings,$(GDS_SETTINGS)))
 CHECK_STAMP := $(call stamp,check,$(LOAD) $(SCRIPTS)/check.tcl $(STAB_ROOT)/scripts/check_floorplan.py \
@@ -78,11 +80,12 @@ DETAIL_PLACE_DB := $(STAB_DIR)/3_3_place_dp.odb
 CTS_DB := $(STAB_DIR)/4_1_cts.odb
 GLOBAL_ROUTE_DB := $(STAB_DIR)/5_1_grt.odb
 DETAIL_ROUTE_DB := $(STAB_DIR)/5_3_fill.odb
+ECO_DB := $(STAB_DIR)/5_4_eco.odb
 FINAL_DB := $(STAB_DIR)/6_final.odb
 FINAL_GDS := $(STAB_DIR)/6_final.gds
 
 .PHONY: platform synth floorplan pdn global_place detail_place place flow_checks flow_early flow_ci cell_lists \
-  cts global_route detail_route route final gds views
+  cts global_route detail_route route eco final gds views
 platform: $(PLATFORM_CONFIG)
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
@@ -92,6 +95,7 @@ detail_place place: $(DETAIL_PLACE_DB)
 cts: $(CTS_DB)
 global_route: $(GLOBAL_ROUTE_DB)
 detail_route route: $(DETAIL_ROUTE_DB)
+eco: $(ECO_DB)
 final: $(FINAL_DB)
 gds: $(FINAL_GDS)
 flow_checks: $(STAB_DIR)/checks.pass
@@ -148,7 +152,13 @@ $(DETAIL_ROUTE_DB): $(DETAIL_ROUTE_STAMP) $(GLOBAL_ROUTE_DB).sha
 	$(RUN_STAGE) $(SCRIPTS)/detail_route.tcl 2>&1 | tee $(LOGS)/5_2_route.log
 	$(call publish,$@)
 
-$(FINAL_DB): $(FINAL_STAMP) $(DETAIL_ROUTE_DB).sha
+# ECO on the routed database: the nets that the extracted wires show over their slew or capacitance limits
+$(ECO_DB): $(ECO_STAMP) $(DETAIL_ROUTE_DB).sha
+	ECO_PHASE=extract $(RUN_STAGE) $(SCRIPTS)/eco.tcl 2>&1 | tee $(LOGS)/5_4_eco_extract.log
+	ECO_PHASE=repair $(RUN_STAGE) $(SCRIPTS)/eco.tcl 2>&1 | tee $(LOGS)/5_4_eco.log
+	$(call publish,$@)
+
+$(FINAL_DB): $(FINAL_STAMP) $(ECO_DB).sha
 	$(RUN_STAGE) $(SCRIPTS)/final.tcl 2>&1 | tee $(LOGS)/6_final.log
 	$(call publish,$@)
 

@@ -48,3 +48,13 @@ standard-cell area without macros.
      - deck not finished
      - 0.85
      - r03_signoff.rst
+   * - r04
+     - b928527
+     - clean rebuild (``make signoff``), fitted layer RC, fixed outline; whole sign-off
+     - +0.241 sign-off; +0.048 at global route
+     - 0
+     - +0.041 sign-off (fast)
+     - 0
+     - kit deck clean; LVS passed
+     - 0.84
+     - r04_release.rst

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] load.tcl]
 set ::clock_tree_built 1
-load_design 5_3_fill.odb
+load_design 5_4_eco.odb
 
 # SUPPLIES AND ROUTES
 global_connect
