@@ -152,10 +152,16 @@ $(DETAIL_ROUTE_DB): $(DETAIL_ROUTE_STAMP) $(GLOBAL_ROUTE_DB).sha
 	$(RUN_STAGE) $(SCRIPTS)/detail_route.tcl 2>&1 | tee $(LOGS)/5_2_route.log
 	$(call publish,$@)
 
-# ECO on the routed database: the nets that the extracted wires show over their slew or capacitance limits
+# ECO on the routed database: the nets that the extracted wires show over their slew or capacitance limits, in two
+# passes
 $(ECO_DB): $(ECO_STAMP) $(DETAIL_ROUTE_DB).sha
-	ECO_PHASE=extract $(RUN_STAGE) $(SCRIPTS)/eco.tcl 2>&1 | tee $(LOGS)/5_4_eco_extract.log
-	ECO_PHASE=repair $(RUN_STAGE) $(SCRIPTS)/eco.tcl 2>&1 | tee $(LOGS)/5_4_eco.log
+	for pass in 1 2; do \
+	  input=$$([ $$pass = 1 ] && echo 5_3_fill || echo 5_4_eco_1); output=5_4_eco_$$pass; \
+	  ECO_INPUT=$$input ECO_OUTPUT=$$output ECO_PHASE=extract $(RUN_STAGE) $(SCRIPTS)/eco.tcl 2>&1 \
+	    | tee $(LOGS)/$${output}_extract.log; \
+	  ECO_INPUT=$$input ECO_OUTPUT=$$output ECO_PHASE=repair $(RUN_STAGE) $(SCRIPTS)/eco.tcl 2>&1 | tee $(LOGS)/$$output.log; \
+	done
+	cp $(STAB_DIR)/5_4_eco_2.odb $@
 	$(call publish,$@)
 
 $(FINAL_DB): $(FINAL_STAMP) $(ECO_DB).sha

@@ -1,6 +1,9 @@
 source [file join [file dirname [info script]] load.tcl]
 set ::clock_tree_built 1
-load_design 5_3_fill.odb
+# ECO_INPUT and ECO_OUTPUT name the databases of one pass; a pass's new routes can leave a few nets over their
+# limits, which the next pass takes
+set eco $::env(ECO_OUTPUT)
+load_design $::env(ECO_INPUT).odb
 set block [ord::get_db_block]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -17,8 +20,8 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 if {$::env(ECO_PHASE) eq "extract"} {
   define_process_corner -ext_model_index 0 nominal
   extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-  write_spef $stage_dir/5_4_eco_nominal.spef
-  set file [open $stage_dir/5_4_eco_nominal.spef]
+  write_spef $stage_dir/${eco}_nominal.spef
+  set file [open $stage_dir/${eco}_nominal.spef]
   set text [read $file]
   close $file
   foreach {corner scale} {slow 1.12 fast 0.88} {
@@ -26,15 +29,15 @@ if {$::env(ECO_PHASE) eq "extract"} {
     if {![regsub {\*C_UNIT 1 PF} $scaled "*C_UNIT $scale PF" scaled]} {
       error "the extracted SPEF has no C_UNIT of 1 PF"
     }
-    set file [open $stage_dir/5_4_eco_$corner.spef w]
+    set file [open $stage_dir/${eco}_$corner.spef w]
     puts -nonewline $file $scaled
     close $file
   }
-  file delete $stage_dir/5_4_eco_nominal.spef
+  file delete $stage_dir/${eco}_nominal.spef
   exit
 }
 foreach corner {slow fast} {
-  read_spef -corner $corner $stage_dir/5_4_eco_$corner.spef
+  read_spef -corner $corner $stage_dir/${eco}_$corner.spef
 }
 puts "ECO: violators on the routed wires before repair"
 report_check_types -max_slew -max_capacitance -violators
@@ -45,8 +48,8 @@ report_stage eco_before
 # on the extracted wires
 proc violating_nets {} {
   global stage_dir
-  report_check_types -max_slew -max_capacitance -violators > $stage_dir/5_4_eco_violators.rpt
-  set file [open $stage_dir/5_4_eco_violators.rpt]
+  report_check_types -max_slew -max_capacitance -violators > $stage_dir/${eco}_violators.rpt
+  set file [open $stage_dir/${eco}_violators.rpt]
   set nets {}
   foreach line [split [read $file] "\n"] {
     if {[string match "*VIOLATED*" $line] && ![regexp {^\S+\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line]} {
@@ -70,7 +73,7 @@ proc violating_nets {} {
 set nets [violating_nets]
 if {[llength $nets] == 0} {
   puts "ECO: no net over its limits, the routed database stands"
-  write_stage 5_4_eco
+  write_stage $eco
   exit
 }
 set before {}
@@ -140,17 +143,17 @@ global_route -end_incremental
 global_connect
 
 # DETAILED ROUTE AND ANTENNAS
-detailed_route -output_drc $stage_dir/5_4_eco_drc.rpt -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1
+detailed_route -output_drc $stage_dir/${eco}_drc.rpt -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1
 set round 0
 while {[check_antennas] && $round < 3} {
   repair_antennas sg13g2_antennanp -iterations 1
-  detailed_route -output_drc $stage_dir/5_4_eco_drc.rpt -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1
+  detailed_route -output_drc $stage_dir/${eco}_drc.rpt -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1
   incr round
 }
-check_antennas -report_file $stage_dir/5_4_eco_antennas.rpt
+check_antennas -report_file $stage_dir/${eco}_antennas.rpt
 
 # FILL
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-write_stage 5_4_eco
+write_stage $eco
