@@ -47,7 +47,7 @@ report_stage eco_before
 # The nets of every pin over its slew limit and every driver over its capacitance limit, as the timer reports them
 # on the extracted wires
 proc violating_nets {} {
-  global stage_dir
+  global stage_dir eco
   report_check_types -max_slew -max_capacitance -violators > $stage_dir/${eco}_violators.rpt
   set file [open $stage_dir/${eco}_violators.rpt]
   set nets {}
