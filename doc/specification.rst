@@ -713,15 +713,20 @@ Timing plan
   estimate before routing draws it straight across. Such write-data nets
   reached the SRAM pins over their slew limit in run r04. A scripted ECO
   stage on the routed database (flow/scripts/eco.tcl) extracts the wires,
-  and on every net over its slew or capacitance limit puts a buffer at the
-  driver and one beside each SRAM's pins, then routes only the nets that
-  changed.
+  and on every net over its slew or capacitance limit, or reaching an SRAM
+  input slower than 0.535 ns (90% of the SRAMs' limit at slow), puts a
+  buffer at the driver and one beside each SRAM's pins, then routes only the
+  nets that changed. It runs three passes, since each pass's new routes
+  pushed a net or two just over the limit (runs r05 and its follow-up
+  passes).
 
 RTL freeze
 ----------
 
-The RTL is frozen from commit ec7f7a6 on, after the first whole sign-off run
-(r03) and its rebuild (r04) asked for no RTL change. Frozen with it:
+The RTL is frozen as it stands since commit 04ea18a, its last change. The
+freeze was declared at commit ec7f7a6, once the first whole sign-off run
+(r03) asked for no RTL change, and the rebuild r04 asked for none either:
+their misses are answered in the flow. Frozen with it:
 
 - the pipeline constant ``C = 64`` cycles (Japura-STAB interface, section
   Output stream), which the testbench checks on every output sample;

@@ -97,6 +97,10 @@ export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 # On each net over its slew or capacitance limit on the extracted wires, a buffer at the driver and one at each SRAM
 export ECO_PIN_BUFFER = sg13g2_buf_4
 export ECO_DRIVER_BUFFER = sg13g2_buf_8
+# Each pass's new routes left a few nets over (r05: 347 violator lines, then 7 pins, then 3 pins)
+export ECO_PASSES = 3
+# SRAM inputs slower than this (90% of the SRAMs' 0.5952 ns at slow) are buffered too
+export ECO_SRAM_SLEW = 0.535
 
 # GDS
 # The SRAM layouts hold a few empty bit-cell frames, which are allowed to stay empty

@@ -64,7 +64,8 @@ GLOBAL_ROUTE_STAMP := $(call stamp,global_route,$(LOAD) $(SCRIPTS)/global_route.
   $(call settings,$(ROUTE_SETTINGS)))
 DETAIL_ROUTE_STAMP := $(call stamp,detail_route,$(LOAD) $(SCRIPTS)/detail_route.tcl,\
   $(call settings,$(DETAIL_ROUTE_SETTINGS)))
-ECO_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER DETAIL_ROUTE_ITERATIONS FILL_CELLS ECO_PIN_BUFFER ECO_DRIVER_BUFFER
+ECO_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER DETAIL_ROUTE_ITERATIONS FILL_CELLS ECO_PIN_BUFFER ECO_DRIVER_BUFFER \
+  ECO_PASSES ECO_SRAM_SLEW
 ECO_STAMP := $(call stamp,eco,$(LOAD) $(SCRIPTS)/eco.tcl $(SDC_FILE),$(call settings,$(ECO_SETTINGS)))
 FINAL_STAMP := $(call stamp,final,$(LOAD) $(SCRIPTS)/final.tcl $(SDC_FILE),$(call settings,FILL_CELLS))
 GDS_STAMP := $(call stamp,gds,$(KIT_PLATFORM)/sg13g2.lyt $(KIT_PLATFORM)/sg13g2.map,$(call settings,$(GDS_SETTINGS)))
@@ -152,16 +153,18 @@ $(DETAIL_ROUTE_DB): $(DETAIL_ROUTE_STAMP) $(GLOBAL_ROUTE_DB).sha
 	$(RUN_STAGE) $(SCRIPTS)/detail_route.tcl 2>&1 | tee $(LOGS)/5_2_route.log
 	$(call publish,$@)
 
-# ECO on the routed database: the nets that the extracted wires show over their slew or capacitance limits, in two
-# passes
+# ECO on the routed database: the nets that the extracted wires show over their slew or capacitance limits, in
+# ECO_PASSES passes, each taking what the previous one's new routes left over
 $(ECO_DB): $(ECO_STAMP) $(DETAIL_ROUTE_DB).sha
-	for pass in 1 2; do \
-	  input=$$([ $$pass = 1 ] && echo 5_3_fill || echo 5_4_eco_1); output=5_4_eco_$$pass; \
+	input=5_3_fill; \
+	for pass in $$(seq $(ECO_PASSES)); do \
+	  output=5_4_eco_$$pass; \
 	  ECO_INPUT=$$input ECO_OUTPUT=$$output ECO_PHASE=extract $(RUN_STAGE) $(SCRIPTS)/eco.tcl 2>&1 \
 	    | tee $(LOGS)/$${output}_extract.log; \
 	  ECO_INPUT=$$input ECO_OUTPUT=$$output ECO_PHASE=repair $(RUN_STAGE) $(SCRIPTS)/eco.tcl 2>&1 | tee $(LOGS)/$$output.log; \
-	done
-	cp $(STAB_DIR)/5_4_eco_2.odb $@
+	  input=$$output; \
+	done; \
+	cp $(STAB_DIR)/$$input.odb $@
 	$(call publish,$@)
 
 $(FINAL_DB): $(FINAL_STAMP) $(ECO_DB).sha

@@ -112,18 +112,20 @@ Clock slew: the one register over the limit was left by the tree builder on
 a branch net that also drives three leaf buffers 700 um away, 0.28 pF in
 all.
 
-Fixes for the next run
-----------------------
+What was tried next
+-------------------
 
-- Each channel's share of a net that reaches line banks in more than one
-  channel, or from a driver in another channel, gets a buffer in the spine
-  just beyond that channel's mouth, so that the estimate follows the route
-  (detailed-placement stage, 395 buffers on 293 nets). Buffers placed at the
-  mouth itself were legalized into the channel's own rows, and global route
-  then failed to clear its overflow, so they stand beyond the bank's halo,
-  spread along the spine.
-- Clock wires longer than 400 um are buffered once the SRAM clock pins have
-  joined the tree.
-- Repairing slew on the global routes inside the incremental router was
-  tried and stopped: it legalized and rerouted after every buffer, about two
-  buffers a minute.
+- Channel buffers at placement: each bank channel's share of a net that
+  reaches line banks in more than one channel got a buffer in the spine at
+  that channel's mouth, so that the estimate would follow the route (395
+  buffers on 293 nets). Placed at the mouth, they were legalized into the
+  channel's own rows; placed beyond the bank's halo, global route still
+  needed over 30 extra iterations against 7 before, with its overflow at
+  the channel mouths and over the banks. Both were stopped, and the code
+  was not kept.
+- Repairing slew on the global routes: the resizer legalized and rerouted
+  after every buffer, about two buffers a minute, and was stopped.
+- Kept: clock wires longer than 400 um are buffered once the SRAM clock pins
+  have joined the tree, and a scripted ECO stage on the routed database
+  buffers the nets that the extracted wires show over their limits (run
+  r05).

@@ -58,3 +58,13 @@ standard-cell area without macros.
      - kit deck clean; LVS passed
      - 0.84
      - r04_release.rst
+   * - r05
+     - 7f49b33 to detailed route, 51fc0b6 for ECO to sign-off
+     - clock-wire repair, two-pass electrical ECO; whole sign-off
+     - +0.119 sign-off; +0.036 at global route
+     - 0
+     - +0.022 sign-off (fast)
+     - 0
+     - kit deck clean; LVS passed
+     - 0.85
+     - r05_eco.rst

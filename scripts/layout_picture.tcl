@@ -1,4 +1,5 @@
-# Run as: openroad -no_init -exit scripts/layout_picture.tcl with LAYOUT_ODB and LAYOUT_PNG set
+# Run as: openroad -no_init -exit scripts/layout_picture.tcl with LAYOUT_ODB and LAYOUT_PNG set, and
+# QT_QPA_PLATFORM=offscreen where there is no display
 read_db $::env(LAYOUT_ODB)
 set resolution [expr {[info exists ::env(LAYOUT_RESOLUTION)] ? $::env(LAYOUT_RESOLUTION) : 5}]
 set view [expr {[info exists ::env(LAYOUT_VIEW)] ? $::env(LAYOUT_VIEW) : "cells"}]

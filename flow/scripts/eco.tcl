@@ -45,7 +45,7 @@ report_stage eco_before
 
 # VIOLATING NETS
 # The nets of every pin over its slew limit and every driver over its capacitance limit, as the timer reports them
-# on the extracted wires
+# on the extracted wires, and of every SRAM input slower than ECO_SRAM_SLEW
 proc violating_nets {} {
   global stage_dir eco
   report_check_types -max_slew -max_capacitance -violators > $stage_dir/${eco}_violators.rpt
@@ -64,6 +64,22 @@ proc violating_nets {} {
     }
   }
   close $file
+  # SRAM inputs within a margin of their limit count too, since a pass's new routes can push a net just over it
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set pin [sta::find_pin [$iterm getName]]
+      if {$pin ne "NULL" && [get_property $pin slew_max] > $::env(ECO_SRAM_SLEW)} {
+        dict set nets [get_full_name [get_nets -of_objects $pin]] 1
+      }
+    }
+  }
   return [dict keys $nets]
 }
 

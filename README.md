@@ -14,11 +14,36 @@ eight 512x64 line banks and two 512x32 two-port profile memories.
 The block is **not signed off**. It is routed and streamed to GDS from a
 clean checkout by `make signoff`, with the RTL frozen (C = 64, outline
 fixed), and its whole sign-off runs are recorded in runs/ with every miss
-listed in `signoff/pending`. RUNS_SUMMARY
+listed in `signoff/pending`. The latest whole run (r05, commit 51fc0b6)
+passed every check but `electrical`: three line-bank data inputs are
+0.026 ns over their 0.5952 ns slew limit at the slow corner, down from 336
+pins in r04. The ECO stage has since been set to three passes that also take
+SRAM inputs near the limit; that setting has not had a whole sign-off run.
 
 ## Targets and results
 
-TARGETS_TABLE
+Figures are sign-off's unless marked as the flow's.
+
+| Target | Specification | Measured | Run, commit |
+|---|---|---|---|
+| `clk_px` setup, slow corner, 5% OCV, max RC | 8.47 ns, WNS >= 0 at sign-off | +0.119 ns (+0.036 ns at global route, the flow's) | r05, 51fc0b6 |
+| Hold, all corners, min RC at fast | >= 0 | +0.022 ns (fast) | r05, 51fc0b6 |
+| `clk_meta` | 20 ns, asynchronous | met (39 of 39 slack items, both modes, every corner) | r05, 51fc0b6 |
+| Slew, capacitance, fanout | Liberty and SDC limits | 3 SRAM data pins over slew at slow (worst 0.6213 ns against 0.5952); r04 had 336 | r05, 51fc0b6 |
+| Clock-pin slew at typical | <= 150 ps | met (r04: 223 ps at one pin) | r05, 51fc0b6 |
+| Global route overflow / router violations | 0 / 0 | 0 / 0, also after each ECO pass | r05, 51fc0b6 |
+| Kit DRC deck, LVS | clean | clean: 862 rules of the kit's deck, no marker (SRAMs as black boxes, density not checked); LVS 190,668 instances, 49,971 nets, 97 ports matched | r05, 51fc0b6 |
+| Static IR drop, fed at the assumed TopMetal2 crossings | 3% per rail | 0.08% (0.95 mV) at 50.1 mW | r05, 51fc0b6 |
+| Line period at the output | 2,200 cycles | 2,200 (`bench_line_cycles`) | r05, 51fc0b6 |
+| Band end to vector loaded | <= 6,600 cycles | 5,131 at a 128-line band | r05, 51fc0b6 |
+| Sample latency | 4 x 2,200 + C, C < 120 | C = 64, every sample checked | bench, d94d196 |
+| Outline | 1.5:1 at 53%, fixed at RTL freeze | die 2,544.48 x 1,708.56 um, core 2,513.76 x 1,678.32 um | r01 0eef473, r05 51fc0b6 |
+| Cells | about 32,000 | 37,079 logic cells at `LANES` = 4 | r04, b928527 |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | r04, b928527 |
+| Coverage | 90% lines and branches | 100% lines, 99.5% branches (388 of 390) | r04, b928527 |
+| Extraction correlation | 90% of long nets within 10%; 200 worst endpoints within 5% | 45.6% of nets; 198 of 200 endpoints (largest +5.30%) | r05, 51fc0b6 |
+| Stage margins | global route within 0.25 ns of sign-off | -0.083 ns (+0.036 at global route, +0.119 at sign-off); no endpoint that met its margin after the tree fails | r05, 51fc0b6 |
+| Sign-off run | SIGNOFF PASS | FAIL: electrical open (3 pins); clocks failed only on a stale pending row, now removed; every other check passed | r05, 51fc0b6 |
 
 `signoff/pending` lists what is open. runs/ holds the run table and records.
 
