@@ -9,7 +9,7 @@ warp. Each frame's vector record leaves on a valid/ready port on the 50 MHz
 transport clock. The block is one flat level (`stab`, top `stab_top`) with
 eight 512x64 line banks and two 512x32 two-port profile memories.
 
-![Routed layout, fill cells hidden](runs/routed.png)
+![Routed layout, run r05, fill cells hidden](runs/routed.png)
 
 The block is **not signed off**. It is routed and streamed to GDS from a
 clean checkout by `make signoff`, with the RTL frozen (C = 64, outline
@@ -43,7 +43,7 @@ Figures are sign-off's unless marked as the flow's.
 | Coverage | 90% lines and branches | 100% lines, 99.5% branches (388 of 390) | r04, b928527 |
 | Extraction correlation | 90% of long nets within 10%; 200 worst endpoints within 5% | 45.6% of nets; 198 of 200 endpoints (largest +5.30%) | r05, 51fc0b6 |
 | Stage margins | global route within 0.25 ns of sign-off | -0.083 ns (+0.036 at global route, +0.119 at sign-off); no endpoint that met its margin after the tree fails | r05, 51fc0b6 |
-| Sign-off run | SIGNOFF PASS | FAIL: electrical open (3 pins); clocks failed only on a stale pending row, now removed; every other check passed | r05, 51fc0b6 |
+| Sign-off run | SIGNOFF PASS | FAIL: electrical open (3 pins); clocks failed only on a stale pending row, now removed; every other check passed or had nothing to judge | r05, 51fc0b6 |
 
 `signoff/pending` lists what is open. runs/ holds the run table and records.
 
