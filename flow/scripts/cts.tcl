@@ -2,11 +2,10 @@ source [file join [file dirname [info script]] load.tcl]
 load_design 3_3_place_dp.odb
 
 # CLOCK TREE
-# Levels are balanced so that the branches behind the clock gates end with the free ones. The SRAM clock pins stay
-# on the net, so that the builder gives the macros a tree of their own and delays its root to the registers' mean
-# arrival, and buffers its own long wires.
+# The SRAM clock pins stay on the net, so that the builder gives the macros a tree of their own and delays its root
+# to the registers' mean arrival, and buffers its own long wires.
 repair_clock_inverters
-clock_tree_synthesis -sink_clustering_enable -balance_levels -repair_clock_nets -apply_ndr none \
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -apply_ndr none \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
@@ -54,8 +53,9 @@ foreach port {clk_px clk_meta} {
 
 # BANK CROSSINGS
 # A clock net whose driver and loads sit in two channels of one bank column cannot cross the bank between them below
-# Metal5, so its route runs out to the spine and back, which the builder does not see. Such nets get a buffer at each
-# of the two channel mouths, on the spine side.
+# Metal5, so its route runs out to the spine and back, which the builder does not see. Such nets get one buffer at
+# the far channel's mouth, on the spine side. A second buffer at the near mouth delayed those branches against the
+# rest (fast-corner skew 0.291 ns after the tree against 0.260 ns with one).
 proc bank_between {banks driver_x driver_y load_x load_y} {
   foreach box $banks {
     lassign $box x_min y_min x_max y_max
@@ -114,13 +114,9 @@ proc buffer_bank_crossings {bank_master offset buffer} {
     }
     set load_y [expr {$sum_y / [llength $crossing]}]
     set name [$net getName]
-    set far [insert_buffer -buffer_cell $buffer -net [get_nets $name] -load_pins $crossing \
-      -location [list $spine_x $load_y] -buffer_name ${name}_mouth_far -net_name ${name}_mouth_far]
-    set far_input [get_pins -of_objects [get_cells $far] -filter "direction == input"]
-    insert_buffer -buffer_cell $buffer -net [get_nets $name] -load_pins $far_input \
-      -location [list $spine_x $driver_y] -buffer_name ${name}_mouth_near -net_name ${name}_mouth_near
-    puts [format "%s: %d loads across a bank, buffers at x %.0f, y %.0f and %.0f" $name [llength $crossing] \
-      $spine_x $driver_y $load_y]
+    insert_buffer -buffer_cell $buffer -net [get_nets $name] -load_pins $crossing \
+      -location [list $spine_x $load_y] -buffer_name ${name}_mouth_far -net_name ${name}_mouth_far
+    puts [format "%s: %d loads across a bank, buffer at x %.0f, y %.0f" $name [llength $crossing] $spine_x $load_y]
     incr count
   }
   puts "clock nets buffered round a bank: $count"
