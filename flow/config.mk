@@ -92,6 +92,10 @@ export UPPER_ADJUSTMENT = 0.1
 # Hold at the SRAM inputs reads up to 0.33 ns worse on routed wires than after the tree, so it is repaired again
 export GRT_SETUP_MARGIN = 0
 export GRT_HOLD_MARGIN = 0.05
+# Steiner length under which a net's global-route timing takes the Steiner estimate (flow/scripts/route_parasitics.tcl).
+# On r07 the global routes read nets under 20 um 1.36 to 1.94 times their extracted capacitance, the Steiner
+# estimate 0.89 to 0.97 times.
+export SHORT_NET_LENGTH = 20
 
 # DETAILED ROUTE AND FILL
 export DETAIL_ROUTE_ITERATIONS = 64

@@ -505,7 +505,10 @@ def correlate(arguments):
     for path in (arguments.global_db, arguments.routed_db, arguments.sdc, rc_file, rules, arguments.config):
         if not path.is_file():
             raise CannotRun(f"{path} does not exist")
-    macros = read_settings(arguments.config).get("MACRO_NAMES", "").split()
+    settings = read_settings(arguments.config)
+    macros = settings.get("MACRO_NAMES", "").split()
+    if not settings.get("SHORT_NET_LENGTH"):
+        raise CannotRun(f"{arguments.config} sets no SHORT_NET_LENGTH")
     slow_libraries, fast_libraries = libraries(platform, arguments.sram_lib, macros)
     out = arguments.out.resolve()
     out.mkdir(parents=True, exist_ok=True)
@@ -534,6 +537,8 @@ def correlate(arguments):
     # ESTIMATE ON THE GLOBAL-ROUTED DATABASE
     run_session(out, "estimate", {**common, "database": arguments.global_db.resolve(), "parasitics": "estimate",
                                   "rc_file": rc_file.resolve(), "reference_endpoints": out / "reference_endpoints.txt",
+                                  "route_parasitics": ROOT / "flow/scripts/route_parasitics.tcl",
+                                  "short_net_length": settings["SHORT_NET_LENGTH"],
                                   "probe_layers": tcl_list(ROUTING_LAYERS), "probe_vias": tcl_list(VIAS)},
                 arguments.threads)
     estimated_ends = read_endpoints(out / "estimate_reference.txt")

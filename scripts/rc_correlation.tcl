@@ -11,10 +11,12 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # PARASITICS
-# The extracted capacitance is scaled as sign-off scales it for the slow corner, before the timer reads it
+# The estimate is the global-route stage's own, short nets on Steiner trees (flow/scripts/route_parasitics.tcl). The
+# extracted capacitance is scaled as sign-off scales it for the slow corner, before the timer reads it.
 if {$parasitics eq "estimate"} {
   source $rc_file
-  estimate_parasitics -global_routing -spef_file $out/estimate.spef
+  source $route_parasitics
+  estimate_route_parasitics $out estimate $short_net_length $rc_file
 } else {
   # The rules hold no via resistance, so the cuts take the technology LEF's, as at sign-off, whatever the flow set
   dict for {layer ohms} $cut_resistance {

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] route_parasitics.tcl]
 set ::clock_tree_built 1
 load_design 4_1_cts.odb
 
@@ -12,9 +13,11 @@ set_global_routing_layer_adjustment Metal3 $::env(METAL3_ADJUSTMENT)
 set_global_routing_layer_adjustment Metal4-Metal5 $::env(UPPER_ADJUSTMENT)
 
 # GLOBAL ROUTE
+set parasitics_dir $stage_dir/5_1_parasitics
+set rc_file $::env(STAB_ROOT)/flow/rc/layer_rc.tcl
 pin_access
 global_route -congestion_iterations 100 -congestion_report_file $stage_dir/5_1_congestion.rpt -verbose
-estimate_parasitics -global_routing
+estimate_route_parasitics $parasitics_dir stage $::env(SHORT_NET_LENGTH) $rc_file
 report_stage global_route
 report_checks -path_delay max -group_path_count 10 -format end
 report_checks -path_delay min -group_path_count 10 -format end
@@ -41,7 +44,7 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/5_1_congestion_repair.rpt
 global_connect
-estimate_parasitics -global_routing
+estimate_route_parasitics $parasitics_dir stage $::env(SHORT_NET_LENGTH) $rc_file
 report_stage global_route_repair
 
 # Slew and capacitance as the global routes give them, for the log; the repair stays on placement estimates, since
@@ -55,7 +58,7 @@ check_placement -verbose
 global_connect
 check_antennas -report_file $stage_dir/5_1_antennas.rpt
 
-estimate_parasitics -global_routing
+estimate_route_parasitics $parasitics_dir stage $::env(SHORT_NET_LENGTH) $rc_file
 report_stage global_route_final
 report_checks -path_delay max -group_path_count 10 -format end
 report_checks -path_delay min -group_path_count 10 -format end
