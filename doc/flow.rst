@@ -66,11 +66,13 @@ prints a ``STAGE`` block (setup and hold WNS and TNS, area) into its log in
        buffered, setup and hold repair to their margins, electrical repair
      - ``4_1_cts.odb``, ``4_1_cts_endpoints.csv``
    * - ``global_route``
-     - ``global_route.tcl``
-     - Global route, setup and hold repair on the routed wires, antenna
-       repair
+     - ``global_route.tcl``, ``route_parasitics.tcl``,
+       ``merge_parasitics.py``
+     - Global route, timing on the global routes with short nets on Steiner
+       trees (section Layer RC), setup and hold repair, antenna repair
      - ``5_1_grt.odb``, ``5_1_route.guide``, ``5_1_congestion.rpt``,
-       ``5_1_antennas.rpt``
+       ``5_1_antennas.rpt``, ``5_1_parasitics/stage_slow.spef`` and
+       ``_fast.spef``
    * - ``route``
      - ``detail_route.tcl``
      - Detailed route, antenna rounds, fill
@@ -484,11 +486,58 @@ for one flanked on both sides, and one value per layer lies between the
 two. Two further attempts, layer values chosen for the largest share
 within 10% and each net scaled by the guide occupancy along it
 (``scripts/rc_attempts.py``), reached 47.0% and 53.6% on r07. The miss is
-listed in ``signoff/pending``, and record r07 has the figures. The error on
-the critical paths is of another kind: the estimate draws a pin-access wire
-from every pin to the centre of its gcell, so nets under 50 um read about
-1.35 times their routed capacitance, and those nets carry most of the
-endpoint error.
+listed in ``signoff/pending``, and record r07 has the figures.
+
+Short nets
+~~~~~~~~~~
+
+The error on the critical paths is of another kind. The global router
+draws every net through whole gcells, 7.2 um squares here, with a wire from
+each pin to the centre of its gcell. A net of a few microns therefore reads
+several gcell widths, and on r07 the global routes read nets under 10 um
+of routed length 1.94 times their extracted capacitance and nets of 10 to 20 um 1.36 times
+(medians). The correlator's product paths, some 34 stages of such nets,
+read 0.4 ns slow, and global route put r07's setup WNS at -0.035 ns against
++0.359 ns at sign-off. No value per layer can cure this without spoiling
+the long nets, since the same layers carry both.
+
+Global route therefore times on a merged estimate
+(``flow/scripts/route_parasitics.tcl``). Each net whose Steiner length is
+under ``SHORT_NET_LENGTH`` (20 um) takes the Steiner estimate of the
+placement stages, and every other net its global routes.
+``merge_parasitics.py`` merges the two SPEF files of each corner and the
+timer reads the result. The repair at global route works on the same
+parasitics and estimates the nets that it changes from their global routes.
+The limit of 20 um is where the two estimates err about equally.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Steiner length (r07, 49,022 signal nets)
+     - Global routes / extracted
+     - Steiner estimate / extracted
+   * - under 10 um
+     - 1.93
+     - 0.96
+   * - 10 to 20 um
+     - 1.36
+     - 0.90
+   * - 20 to 35 um
+     - 1.15
+     - 0.86
+   * - 35 to 50 um
+     - 1.05
+     - 0.85
+   * - over 50 um
+     - 0.97 to 1.02
+     - 0.85 to 0.88
+
+On r07's global-routed database the merged estimate put setup WNS at
++0.325 ns against sign-off's +0.359 ns, and the 200 worst endpoints' data
+arrival within -1.5% to +0.9% of the extracted one (global routes alone:
++0.3% to +4.8%). The long nets' capacitance share is that of the global
+routes, since nets over 50 um keep them. ``make rc_correlation`` measures
+the merged estimate, as the flow uses it.
 
 Fitting again
 ~~~~~~~~~~~~~
@@ -704,8 +753,13 @@ r06's placement this gave 0.377 ns of skew at slow against 1.49 ns with
   ``CTS_MAX_WIRE_LENGTH``, which feeds every sink alike;
 - a tree net whose driver and loads sit in two channels of one bank column.
   It cannot cross the bank below Metal5 and runs round it through the
-  spine, which the builder's straight-line estimate does not see. It gets a
-  buffer at each channel mouth, ``CTS_MOUTH_OFFSET`` into the spine.
+  spine, which the builder's straight-line estimate does not see. It gets
+  one buffer at the far channel's mouth, ``CTS_MOUTH_OFFSET`` into the
+  spine, for the loads across the bank. Up to run r07 a second buffer stood
+  at the near mouth. It delayed those branches against the rest, and r07's
+  fast-corner skew, 0.352 ns, missed its 0.35 ns budget. On r07's placement
+  the single buffer gave 0.260 ns after the tree against 0.291 ns, with
+  the same worst clock-pin slew at global route.
 
 Buffering every long clock wire after the builder (``repair_clock_nets``)
 also buffers the macros' tree, whose wires cross the core, and on r06 it
