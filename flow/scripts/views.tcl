@@ -66,4 +66,5 @@ write_timing_model -library_name ${design}_$corner -cell_name $design $views/${d
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
   write_verilog -remove_cells $::env(FILL_CELLS) $views/$design.v
+  write_verilog -include_pwr_gnd $views/${design}_pg.v
 }
