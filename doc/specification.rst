@@ -713,6 +713,10 @@ Timing plan
   values had put Metal2 and Metal3 resistance three to five times above the
   extracted figures, so global route read setup about 0.6 ns worse than the
   extracted layout. The fit's own figures are in runs/ (record r04).
+- Global route times nets under 20 um of Steiner length on their Steiner
+  estimate and the rest on their global routes, since the global router
+  draws short nets through whole gcells and read them 1.4 to 1.9 times
+  their routed capacitance (run r07, flow guide section Layer RC).
 - Each stage repairs to a margin of its own, set in flow/config.mk: setup
   0.05 ns at placement, 0.3 ns after the clock tree and 0 at global route;
   hold 0.1 ns after the tree and 0.05 ns at global route.
@@ -728,7 +732,8 @@ Timing plan
   feeds every sink, so its buffers move no skew. A tree net whose driver and
   loads sit in two channels of one bank column runs round the bank through
   the spine, which the builder does not see (0.33 ns slew at slow on the
-  global routes of run r06), so it gets a buffer at each channel mouth.
+  global routes of run r06), so it gets a buffer at the far channel's
+  mouth.
 - Each SRAM clock pin arrives within 0.30 ns before and 0.35 ns after the
   mean arrival at its own port registers (those wired to its address, data,
   enable and output pins), at every corner. A late macro clock costs the
