@@ -15,8 +15,9 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 # their limits are buffered on those parasitics, and only the nets whose pins were added or moved are routed again.
 
 # PARASITICS
-# OpenRCX's nominal rules, with sign-off's capacitance factor of each corner in the SPEF's unit. Extraction leaves
-# wires that the detailed router then refuses (DRT-1010), so it runs in a session of its own (ECO_PHASE extract).
+# OpenRCX's nominal rules, with sign-off's capacitance factor of each corner raised by ECO_CAP_MARGIN percent in the
+# SPEF's unit. Extraction leaves wires that the detailed router then refuses (DRT-1010), so it runs in a session of
+# its own (ECO_PHASE extract).
 if {$::env(ECO_PHASE) eq "extract"} {
   define_process_corner -ext_model_index 0 nominal
   extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
@@ -24,7 +25,8 @@ if {$::env(ECO_PHASE) eq "extract"} {
   set file [open $stage_dir/${eco}_nominal.spef]
   set text [read $file]
   close $file
-  foreach {corner scale} {slow 1.12 fast 0.88} {
+  set margin [expr {1 + $::env(ECO_CAP_MARGIN) / 100.0}]
+  foreach {corner scale} [list slow [expr {1.12 * $margin}] fast [expr {0.88 * $margin}]] {
     set scaled $text
     if {![regsub {\*C_UNIT 1 PF} $scaled "*C_UNIT $scale PF" scaled]} {
       error "the extracted SPEF has no C_UNIT of 1 PF"
