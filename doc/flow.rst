@@ -283,8 +283,8 @@ The settings are in ``flow/config.mk``, by stage.
    * - ``ECO_PIN_BUFFER``, ``ECO_DRIVER_BUFFER``
      - buf_4, buf_8
      - The ECO's buffer at each SRAM and at the driver
-   * - ``ECO_PASSES``, ``ECO_SRAM_SLEW``
-     - 3, 0.535
+   * - ``ECO_PASSES``, ``ECO_SRAM_SLEW``, ``ECO_CAP_MARGIN``
+     - 3, 0.535, 2%
      - Section Traps, ECO convergence
    * - ``GDS_ALLOW_EMPTY``
      - SRAM bit-cell frames
@@ -810,6 +810,15 @@ The stage now runs three passes with the threshold (``ECO_PASSES``,
 put in 17, 1 and 0 buffers, and sign-off's electrical check passed. A
 later block should plan three passes and expect the last to find
 nothing.
+
+In r08 the passes put in 22, 2 and 0 buffers, and sign-off still found
+``u_lbuf.write_address[1]`` at 300.3 fF against 300 fF. The ECO's own
+extraction gave the same net 299.05 fF with the rise pin capacitance and
+300.29 fF with the fall one, and the timer's violator report judged it on
+the smaller. The ECO therefore scales each corner's extracted wire
+capacitance ``ECO_CAP_MARGIN`` (2%) above sign-off's factor before it
+looks for violators. On r08's final database this flags that net and one
+buffer at 610 fF against 600 fF, and nothing else.
 
 Smaller traps
 ~~~~~~~~~~~~~
