@@ -814,8 +814,8 @@ nothing.
 In r08 the passes put in 22, 2 and 0 buffers, and sign-off still found
 ``u_lbuf.write_address[1]`` at 300.3 fF against 300 fF. The ECO's own
 extraction gave the same net 299.05 fF with the rise pin capacitance and
-300.29 fF with the fall one, and the timer's violator report judged it on
-the smaller. The ECO therefore scales each corner's extracted wire
+300.29 fF with the fall one, and the timer's violator report did not list
+it. The ECO therefore scales each corner's extracted wire
 capacitance ``ECO_CAP_MARGIN`` (2%) above sign-off's factor before it
 looks for violators. On r08's final database this flags that net and one
 buffer at 610 fF against 600 fF, and nothing else.

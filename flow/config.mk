@@ -109,9 +109,9 @@ export ECO_DRIVER_BUFFER = sg13g2_buf_8
 export ECO_PASSES = 3
 # SRAM inputs slower than this (90% of the SRAMs' 0.5952 ns at slow) are buffered too
 export ECO_SRAM_SLEW = 0.535
-# Wire capacitance is judged this many percent above sign-off's extraction. The timer checks a driver's load with
-# the pin capacitance of one edge, sign-off with the larger of rise and fall: r08's u_lbuf.write_address[1] passed
-# the ECO and read 300.3 fF against 300 fF at sign-off.
+# Wire capacitance is judged this many percent above sign-off's extraction. r08's u_lbuf.write_address[1] carried
+# 299.05 fF with its loads' rise pin capacitance and 300.29 fF with the fall one, passed the ECO's violator report
+# and read 300.3 fF against 300 fF at sign-off.
 export ECO_CAP_MARGIN = 2
 
 # GDS
