@@ -6,7 +6,7 @@ worked concrete cases through it step by step, recomputed its budgets and
 reported only faults they could show, and the plan was then fixed. The rows
 R1 to R13 come from that review and the rows S1 to S4 from a second reading of
 the revised plan. The rows T1 to T4 come from a reading of the sign-off runs
-r04 and r05 after RTL freeze. Bench runs are named by their ``+test`` argument.
+r04 and r05 after RTL freeze, and T5 to T7 from runs r07 and r08. Bench runs are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -240,3 +240,30 @@ r04 and r05 after RTL freeze. Bench runs are named by their ``+test`` argument.
        micron, and two further attempts aim at the larger term (runs/,
        record r07).
      - ``make rc_correlation`` on run r07
+   * - T5
+     - medium
+     - Global route read setup WNS at -0.035 ns in r07 against +0.359 ns at
+       sign-off, 0.394 ns apart against the 0.25 ns window. The global router
+       draws short nets through whole 7.2 um gcells with a wire from each pin
+       to the gcell centre, and read nets under 20 um 1.4 to 1.9 times their
+       routed capacitance, on correlator paths of 34 such stages.
+     - Global route times nets under 20 um of Steiner length on their
+       Steiner estimate and the rest on their global routes (flow guide,
+       section Layer RC).
+     - ``make stage_margins`` on run r09
+   * - T6
+     - low
+     - The ``clk_px`` skew at the fast corner was 0.352 ns in r07 against its
+       0.35 ns budget. The two buffers on each clock net that runs round a
+       line bank delayed those branches against the rest.
+     - One buffer at the far channel's mouth.
+     - ``make clock_tree`` on run r09
+   * - T7
+     - medium
+     - Sign-off found ``u_lbuf.write_address[1]`` at 300.3 fF against
+       300 fF in r08. The ECO's extraction gave 299.05 fF with the loads'
+       rise pin capacitance and 300.29 fF with the fall one, and its
+       violator report did not list the net.
+     - The ECO judges wire capacitance 2% above sign-off's extraction
+       (``ECO_CAP_MARGIN``).
+     - Electrical check of the sign-off run r09

@@ -57,7 +57,7 @@ once extracted, as expected with the kit's layer RC. That gap is what the
 extraction correlation has to close. The small global-route misses were left
 to the routed database, where they are gone.
 
-The picture ``routed.png`` was made by ``scripts/layout_picture.tcl`` with
+The picture then in ``runs/routed.png``, since replaced by later runs', was made by ``scripts/layout_picture.tcl`` with
 ``LAYOUT_VIEW=routed`` (fill cells hidden) and reduced to four grey levels.
 
 Not checked in this record: the whole sign-off run, which is recorded

@@ -59,7 +59,7 @@ capacitance.
 Detailed routing and both ECO passes ended with no router violation and no
 antenna violation (259 antenna diodes in the final netlist).
 
-The picture ``routed.png`` was made from this run's final database by
+The picture then in ``runs/routed.png``, since replaced by later runs', was made from this run's final database by
 ``scripts/layout_picture.tcl`` (``LAYOUT_VIEW=routed``, resolution 3.3 um a
 pixel, ``QT_QPA_PLATFORM=offscreen``) and reduced to four grey levels.
 

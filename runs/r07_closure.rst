@@ -297,7 +297,7 @@ signoff/pending.
 Pictures
 --------
 
-runs/routed.png is r07's layout (macros named, standard cells coloured by
+runs/r07_routed.png is r07's layout (macros named, standard cells coloured by
 unit, pin edges marked), runs/r07_density.png its placement density and
 runs/r07_congestion.png its global-route usage, all from ``make pictures``
 on the run's databases. Global route had no overflow.
