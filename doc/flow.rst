@@ -477,6 +477,11 @@ arrival.
      - 0.77 to 1.37, median 0.993
      - 200 of 200
      - +4.81%
+   * - r09 (merged estimate)
+     - 4,601 of 10,268 (44.8%)
+     - 0.77 to 1.38, median 0.993
+     - 200 of 200
+     - +2.89%
 
 The script splits each net's error into route length and capacitance per
 routed micron. In r07 the per-micron term carries 81% of the spread, and
@@ -630,6 +635,11 @@ mode, setup at slow and hold at both corners (ns):
      - -0.315 / +0.076
      - -0.035 / +0.075
      - +0.359 / +0.069
+   * - r09 (merged estimate)
+     - +0.350 / +0.084
+     - +0.141 / +0.072
+     - +0.127 / +0.068
+     - +0.123 / +0.039
 
 Setup fell by 0.50, 0.48 and 0.43 ns from the tree to global route in
 runs r02, r04 and r05, and in r04 and r05 the repair at global route
@@ -652,10 +662,13 @@ against sign-off's +0.241 ns (difference -0.193 ns), and in r05 +0.036 ns
 against +0.119 ns (difference -0.083 ns). In r07 it failed: global route
 read -0.035 ns against +0.359 ns (difference -0.394 ns), because its worst
 paths are correlator multipliers of some 34 stages whose short nets the
-estimate over-reads (section Correlation). In all three runs no endpoint
-timed after the tree failed at sign-off, because no endpoint failed at
-all. A later block whose worst paths are deep arithmetic should expect the
-same gap until the estimate counts pin access as the router does.
+estimate over-reads (section Correlation). In r09, with the merged
+estimate (section Short nets), global route read +0.127 ns against
++0.123 ns at sign-off on the same endpoint, 0.004 ns apart, and the check
+passed. Global route then had nothing to repair, so sign-off's WNS fell
+from r07's +0.359 ns to +0.123 ns: r07's extra margin came from repairing
+paths that the estimate misread. In every run no endpoint timed after the
+tree failed at sign-off, because no endpoint failed at all.
 
 Traps
 -----
@@ -848,8 +861,10 @@ even when an earlier one failed, and the target fails if sign-off is not
 SIGNOFF PASS or any own check fails. ``SIGNOFF_ARGS=--record`` renews
 ``runs/signoff.csv``. Run r07 took 73 minutes from synthesis to the
 views, 62 minutes of sign-off on 8 threads, most of it in the kit's DRC
-deck, and about 5 minutes of own checks. Each open miss stands in
-``signoff/pending`` with its figure.
+deck, and about 5 minutes of own checks. Run r08 took 81 minutes from
+synthesis to the views, and r09's sign-off and own checks 80 minutes
+beside other runs. Each open miss stands in ``signoff/pending`` with its
+figure.
 
 .. list-table::
    :header-rows: 1
@@ -857,7 +872,7 @@ deck, and about 5 minutes of own checks. Each open miss stands in
 
    * - Check
      - What it covers
-     - Run r07
+     - Run r09
    * - ``power_sources``
      - Writes the IR analysis's feed points (the assumed chip TopMetal2
        straps crossing the block's TopMetal1 straps) from the final DEF, and
@@ -881,15 +896,15 @@ deck, and about 5 minutes of own checks. Each open miss stands in
      - PASS
    * - ``rc_correlation``
      - The specification's extraction correlation (section Layer RC)
-     - FAIL, 46.4%
+     - FAIL, 44.8% of long nets (endpoints pass)
    * - ``stage_margins``
      - The specification's stage-margin targets (section Stage margins)
-     - FAIL, 0.394 ns
+     - PASS, 0.004 ns
    * - ``clock_tree``
      - Skew, insertion delay and each SRAM clock pin against its port
        registers, per clock, mode and corner on the views' SPEF, against
        ``flow/clock_budgets.txt``
-     - FAIL, 0.352 ns at fast against 0.35 ns
+     - PASS, 0.346 ns at fast against 0.35 ns
    * - ``model_check``
      - Port-to-register and register-to-port slacks of the Liberty models
        against the routed block with the same SPEF, within 10 ps, at slow

@@ -26,8 +26,8 @@ Pins
 
 Signal pins are 0.2 um wide and reach 0.72 um into the die from its edge,
 on Metal3 on the west and east edges and on Metal2 on the north and south
-edges. Positions are pin centres in the routed layouts of runs r05 and r07,
-which place every pin alike.
+edges. Positions are pin centres in the routed layouts of runs r05, r07
+and r09, which place every pin alike.
 
 .. list-table::
    :header-rows: 1
@@ -143,9 +143,9 @@ Clocks and port budgets
   the pin.
 - The block was signed off with 0.25 ns setup and 50 ps hold uncertainty and
   5% OCV on cells and nets. Its insertion delay on each clock port is in
-  the Liberty views. Run r07 gave a ``clk_px`` skew of 0.737 ns inside the
-  block and of 0.494 ns between the port registers at the slow corner, with
-  insertion delays of 2.5 to 3.3 ns (budgets in the Japura-STAB
+  the Liberty views. Run r09 gave a ``clk_px`` skew of 0.696 ns inside the
+  block and of 0.448 ns between the port registers at the slow corner, with
+  insertion delays of 2.5 to 3.2 ns (budgets in the Japura-STAB
   specification, section Timing plan).
 - Sign-off assumes a ``sg13g2_buf_4`` driving every input, clocks and resets
   included, and 10 fF on every output.
@@ -282,7 +282,7 @@ Power
 
 The block's supply pins, VDD and VSS, are its vertical TopMetal1 straps,
 4 um wide, each net's straps 75.6 um apart and the two nets interleaved
-37.8 um apart. In runs r05 and r07 the 33 VDD straps lie at x = 72.06 + k x 75.6 um
+37.8 um apart. In runs r05, r07 and r09 the 33 VDD straps lie at x = 72.06 + k x 75.6 um
 (up to 2,491.26 um) and the 34 VSS straps at x = 34.26 + k x 75.6 um (up to
 2,529.06 um), each running from about y = 14.5 to 1,694.1 um.
 
@@ -299,8 +299,8 @@ and the IR analysis is repeated. The block draws no TopMetal2,
 so the chip's straps over it meet no block shapes.
 
 The block's static IR drop is held within 3% of the supply on each of VDD
-and VSS, measured from the TopMetal1 pins. Run r07 gave 0.85 mV (0.07%) at
-53.2 mW. The drops of the levels add, so
+and VSS, measured from the TopMetal1 pins. Run r09 gave 1.0 mV (0.08%) at
+52.8 mW. The drops of the levels add, so
 the chip's own drop down to those pins comes on top of the block's and must
 be budgeted at chip level.
 
@@ -345,9 +345,10 @@ Hand-off views
 
 ``make gds views`` writes the views into ``build/stab/views``, and
 ``make signoff`` builds them as well. The LEF, the timing models and the
-SDC of run r07 are committed under ``release/views``, where sign-off holds
-them equal to the rebuilt ones, and ``release/README.md`` gives the size and
-checksum of r07's GDS, netlist and SPEF.
+SDC of run r09 are committed under ``release/views``, where sign-off holds
+them equal to the rebuilt ones, and ``release/README.md`` and the release
+notes (doc/release.rst) give the size and checksum of r09's GDS, netlists
+and SPEF.
 
 .. list-table::
    :header-rows: 1
@@ -359,7 +360,9 @@ checksum of r07's GDS, netlist and SPEF.
    * - ``stab_top.lef``
      - Abstract with pins and obstructions
    * - ``stab_top.v``
-     - Netlist without fill cells
+     - Netlist without fill cells and supply pins
+   * - ``stab_top_pg.v``
+     - Netlist with fill cells and supply pins
    * - ``stab_top_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - Timing models, one per corner
    * - ``stab_top_slow.spef``, ``_typ.spef``, ``_fast.spef``
@@ -399,8 +402,8 @@ Setup is timed at the slow model and hold at the fast and slow models, with
 the chip's own 5% OCV and uncertainty on top. The models carry no OCV of
 their own (on run r05's layout the block's derates took up to 0.16 ns off
 the pixel port slacks at slow). ``make model_check`` times seven port
-arcs in each model and in the routed block with the same SPEF, and in run
-r07 they agreed within 10 ps at slow and fast. The models cover ``func``
+arcs in each model and in the routed block with the same SPEF, and in runs
+r07 and r09 they agreed within 10 ps at slow and fast. The models cover ``func``
 only. In ``shift``, and wherever the chip times flat, it reads
 ``stab_top.v`` with the corner's SPEF, the kit's cell and SRAM Liberty and
 ``stab_top_shift.sdc`` or ``stab_top_func.sdc``.

@@ -88,3 +88,23 @@ standard-cell area without macros.
      - kit deck clean; LVS passed
      - 0.87
      - r07_closure.rst
+   * - r08
+     - 5cfeda9 (views at 0fb3468), sign-off at 5d50997
+     - fresh-clone flow to GDS and views (far-mouth clock buffer, merged global-route estimate); sign-off stopped after an electrical miss
+     - +0.127 at global route; sign-off's slack check passed
+     - 0
+     - +0.068 at global route
+     - 0
+     - not reached
+     - 0.87
+     - r09_closure.rst
+   * - r09
+     - r08 to detailed route, c895ec7 for ECO to views, sign-off at c398ffa
+     - ECO with the capacitance margin; whole sign-off (SIGNOFF PASS), own checks; release 1.0
+     - +0.123 sign-off; +0.127 at global route
+     - 0
+     - +0.039 sign-off (fast)
+     - 0
+     - kit deck clean; LVS passed
+     - 0.87
+     - r09_closure.rst
