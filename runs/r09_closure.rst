@@ -52,9 +52,8 @@ record check (setup 0.123 ns against r07's recorded 0.359 ns), before
 r09's record was committed, and one started at 701fd62 was stopped after
 two minutes to run again with the pending list committed. r08's own
 release run was stopped with its sign-off. Sign-off does not judge the
-project's own
-pending rows, so the release bar passed while the correlation row stays
-open.
+project's own pending rows, so the release bar passed while the
+correlation row stays open.
 
 Main figures
 ------------
