@@ -491,7 +491,7 @@ for one flanked on both sides, and one value per layer lies between the
 two. Two further attempts, layer values chosen for the largest share
 within 10% and each net scaled by the guide occupancy along it
 (``scripts/rc_attempts.py``), reached 47.0% and 53.6% on r07. The miss is
-listed in ``signoff/pending``, and record r07 has the figures.
+listed in ``signoff/pending``, and records r07 and r09 have the figures.
 
 Short nets
 ~~~~~~~~~~
@@ -542,7 +542,9 @@ On r07's global-routed database the merged estimate put setup WNS at
 arrival within -1.5% to +0.9% of the extracted one (global routes alone:
 +0.3% to +4.8%). The long nets' capacitance share is that of the global
 routes, since nets over 50 um keep them. ``make rc_correlation`` measures
-the merged estimate, as the flow uses it.
+the merged estimate, as the flow uses it. In run r09, the first built with
+it, global route read +0.127 ns against +0.123 ns at sign-off on the same
+endpoint, and the largest endpoint error was +2.89%.
 
 Fitting again
 ~~~~~~~~~~~~~
