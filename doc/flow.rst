@@ -94,8 +94,9 @@ prints a ``STAGE`` block (setup and hold WNS and TNS, area) into its log in
      - Stream-out with the cell and SRAM layouts
      - ``6_final.gds``
    * - ``views``
-     - ``views.tcl``
-     - One session per corner (slow, typical, fast)
+     - ``views.tcl``, ``lef_antenna.py``
+     - One session per corner (slow, typical, fast); antenna data and
+       clock use added to the abstract's pins from the routed database
      - ``views/``: GDS, abstract LEF, netlist, Liberty and SPEF per corner,
        SDC per mode
 

@@ -100,6 +100,17 @@ Keep-outs
 - The abstract LEF covers Metal1 to TopMetal1 over the whole outline with
   obstructions. Inside the block, signals use Metal2 to Metal5 and the grid
   uses Metal1, Metal5 and TopMetal1.
+- Antennas: each signal pin of the abstract carries the block's side of its
+  net, written from the routed database by ``flow/scripts/lef_antenna.py``:
+  the block's own wire area per layer (``ANTENNAPARTIALMETALAREA``), the
+  diffusion on the net (``ANTENNADIFFAREA``, the driver of each output) and
+  the gate area of the cells that each input reaches (``ANTENNAGATEAREA``
+  under ``ANTENNAMODEL OXIDE1``). The chip's antenna check and repair add
+  its own wires to these. Diffusion on an input is a diode that the block's
+  own antenna repair placed (in run r09's abstract, on ``rst_px_n`` and
+  ``rst_meta_n`` only); any other input whose chip wire breaks the ratio
+  gets its diode on the chip side of the pin. ``clk_px`` and ``clk_meta``
+  are marked ``USE CLOCK``.
 - The block draws no TopMetal2, so the chip can route its power straps and
   signals over the block on TopMetal2. Where chip TopMetal2 lines are wider
   than 5 um and run side by side for more than 50 um, they keep 5 um apart
@@ -358,7 +369,7 @@ and SPEF.
    * - ``stab_top.gds``
      - The layout, with the cell and SRAM layouts
    * - ``stab_top.lef``
-     - Abstract with pins and obstructions
+     - Abstract with pins, their antenna data and obstructions
    * - ``stab_top.v``
      - Netlist without fill cells and supply pins
    * - ``stab_top_pg.v``

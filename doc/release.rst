@@ -72,29 +72,30 @@ folder, ``build/stab/views``.
        typical ``9e18088faac64e28a2dbceffc880a5f307916fcef8e73ce3f4ca75b567ea1b75``,
        fast ``ec4381efdc5693a6e4b3818af92b3a742ccafb421caf58da297026e83b0515dd``
    * - ``stab_top.lef`` (committed)
-     - abstract, pins on their edges, Metal1 to TopMetal1 obstructions
-     - 18,849,
-       ``88129a91f51c36d54a65922d0e884ef43d1cfcfb68e09ffb53365a0a75b81c0a``
+     - abstract, pins on their edges with antenna data, Metal1 to TopMetal1
+       obstructions
+     - 33,481,
+       ``dbdcd9ebac01462fa673b5be32bc768f05ec249d696779b16f9426c0ec45b430``
    * - ``stab_top_slow.lib`` (committed)
      - timing model at slow_1p08V_125C, written with that corner alone
-     - 83,423,
-       ``28e281be55b10e83098fe213f5cd4f50552042b32056ed6b4016b538875cde94``
+     - 83,494,
+       ``7f6ae9d4d48f7045b1f9f03bb78200fd2f070c6935c655b99d7642b159b21164``
    * - ``stab_top_typ.lib`` (committed)
      - timing model at typ_1p20V_25C
-     - 83,421,
-       ``abad3e5131e2fd1fafec68158e1d9688b9593a888346a7075e08155be3847f47``
+     - 83,492,
+       ``6b16e7d9bc57e6770e9c52112a258034dc36a2d1ce6048467180dd8d8be9b1d8``
    * - ``stab_top_fast.lib`` (committed)
      - timing model at fast_1p32V_m40C
-     - 83,423,
-       ``39dade4ee31098513655e138cb9690af717de9f6f57199d6bad9c04d5b4209a0``
+     - 83,494,
+       ``492915e70a53c163b6457027ba95c0e70359b14cfdbeb0981949b702a1adeb31``
    * - ``stab_top_func.sdc`` (committed)
      - func mode's constraints from the final timing session
-     - 87,786,
-       ``ae6145e6e5b58628107d473733772a137f724e84adc4d4e1893349dea657320e``
+     - 87,883,
+       ``2c078ffeeb152034f0df3753a6fb5c10f33cc3fb265b751859e59dc992046484``
    * - ``stab_top_shift.sdc`` (committed)
      - shift mode's constraints from the final timing session
-     - 87,806,
-       ``8af2317e89fb8035f78af523b68a2ad9f3f0e067006d6c31ea0b2af959857215``
+     - 87,903,
+       ``4484eb2a73b611114e400c458d0b212148be5194b562dc6da8dc731f91d8be8b``
 
 The constraints as the flow reads them are ``flow/constraints/stab_func.sdc``
 and ``stab_shift.sdc``. The technology set-up (``flow/tech/setup_platform.py``),

@@ -191,7 +191,7 @@ $(FINAL_GDS): $(GDS_STAMP) $(FINAL_DB).sha
 VIEWS_DIR := $(STAB_DIR)/views
 VIEW_CORNERS := slow typ fast
 VIEW_MODES := func shift
-VIEW_INPUTS := $(FINAL_DB).sha $(SCRIPTS)/views.tcl $(CONSTRAINTS)
+VIEW_INPUTS := $(FINAL_DB).sha $(SCRIPTS)/views.tcl $(SCRIPTS)/lef_antenna.py $(CONSTRAINTS)
 RUN_VIEW = VIEWS_DIR=$(VIEWS_DIR) $(RUN_OPENROAD) $(SCRIPTS)/views.tcl
 VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib) \
   $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN_NAME)_$(mode).sdc) $(VIEWS_DIR)/$(DESIGN_NAME).gds
@@ -201,6 +201,11 @@ $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(VIEW_INPUTS)
 	mkdir -p $(VIEWS_DIR) $(LOGS)
 	VIEW_CORNER=$* $(RUN_VIEW) > $(LOGS)/views_$*.log 2>&1 || { tail -20 $(LOGS)/views_$*.log; exit 1; }
 	! grep -E '^\[ERROR' $(LOGS)/views_$*.log
+	if [ $* = slow ]; then \
+	  VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) -python -exit $(SCRIPTS)/lef_antenna.py > $(LOGS)/views_lef.log 2>&1 \
+	    || { tail -20 $(LOGS)/views_lef.log; exit 1; }; \
+	  ! grep -E '^\[ERROR' $(LOGS)/views_lef.log; \
+	fi
 
 $(VIEWS_DIR)/$(DESIGN_NAME)_%.sdc: $(VIEWS_DIR)/$(DESIGN_NAME)_slow.lib
 	VIEW_CORNER=slow VIEW_MODE=$* $(RUN_VIEW) > $(LOGS)/views_$*_sdc.log 2>&1 || { tail -20 $(LOGS)/views_$*_sdc.log; exit 1; }
