@@ -20,6 +20,7 @@ help:
 	@echo "make scan_shift_sim xprop_sim   the project's scan and four-state checks"
 	@echo "make clock_tree the clock trees' skew and insertion delay against their budgets"
 	@echo "make model_check the hand-off timing models against the routed block"
+	@echo "make antenna_strict the kit's antenna deck, protection judged layer by layer, on the views' GDS"
 	@echo "make ci         the checks that run on every landing"
 	@echo "make gds views  the flow to GDS and the hand-off views (build/stab/views)"
 	@echo "make signoff    the flow from a clean build to GDS and views, then sign-off and the project's own checks"
@@ -80,6 +81,7 @@ signoff:
 	$(MAKE) scan_shift_sim SCAN_SHIFT_INPUT=$(STAB_DIR)/6_final.odb || failed="$$failed scan_shift_sim"; \
 	$(MAKE) xprop_sim || failed="$$failed xprop_sim"; \
 	$(MAKE) tm2_check || failed="$$failed tm2_check"; \
+	$(MAKE) antenna_strict || failed="$$failed antenna_strict"; \
 	$(MAKE) rc_correlation || failed="$$failed rc_correlation"; \
 	$(MAKE) stage_margins || failed="$$failed stage_margins"; \
 	$(MAKE) clock_tree || failed="$$failed clock_tree"; \

@@ -105,14 +105,19 @@ export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 # On each net over its slew or capacitance limit on the extracted wires, a buffer at the driver and one at each SRAM
 export ECO_PIN_BUFFER = sg13g2_buf_4
 export ECO_DRIVER_BUFFER = sg13g2_buf_8
-# Each pass's new routes left a few nets over (r05: 347 violator lines, then 7 pins, then 3 pins)
-export ECO_PASSES = 3
+# Each pass's new routes left a few nets over (r05: 347 violator lines, then 7 pins, then 3 pins), and a pass that
+# adds SRAM diodes or buffers reroutes nets that the next pass checks again
+export ECO_PASSES = 4
 # SRAM inputs slower than this (90% of the SRAMs' 0.5952 ns at slow) are buffered too
 export ECO_SRAM_SLEW = 0.535
 # Wire capacitance is judged this many percent above sign-off's extraction. r08's u_lbuf.write_address[1] carried
 # 299.05 fF with its loads' rise pin capacitance and 300.29 fF with the fall one, passed the ECO's violator report
 # and read 300.3 fF against 300 fF at sign-off.
 export ECO_CAP_MARGIN = 2
+# SRAM inputs whose cumulative antenna ratio with the pin's own metal lies within this many percent of the limit get
+# a diode of ECO_DIODE_CELL beside the pin (OpenROAD's check leaves the SRAM's own metal out; eco.tcl)
+export ECO_SRAM_ANTENNA_MARGIN = 10
+export ECO_DIODE_CELL = sg13g2_antennanp
 
 # GDS
 # The SRAM layouts hold a few empty bit-cell frames, which are allowed to stay empty

@@ -66,7 +66,7 @@ GLOBAL_ROUTE_STAMP := $(call stamp,global_route,$(LOAD) $(SCRIPTS)/global_route.
 DETAIL_ROUTE_STAMP := $(call stamp,detail_route,$(LOAD) $(SCRIPTS)/detail_route.tcl,\
   $(call settings,$(DETAIL_ROUTE_SETTINGS)))
 ECO_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER DETAIL_ROUTE_ITERATIONS FILL_CELLS ECO_PIN_BUFFER ECO_DRIVER_BUFFER \
-  ECO_PASSES ECO_SRAM_SLEW ECO_CAP_MARGIN
+  ECO_PASSES ECO_SRAM_SLEW ECO_CAP_MARGIN ECO_SRAM_ANTENNA_MARGIN ECO_DIODE_CELL ADDITIONAL_LEFS
 ECO_STAMP := $(call stamp,eco,$(LOAD) $(SCRIPTS)/eco.tcl $(SDC_FILE),$(call settings,$(ECO_SETTINGS)))
 FINAL_STAMP := $(call stamp,final,$(LOAD) $(SCRIPTS)/final.tcl $(SDC_FILE),$(call settings,FILL_CELLS))
 GDS_STAMP := $(call stamp,gds,$(KIT_PLATFORM)/sg13g2.lyt $(KIT_PLATFORM)/sg13g2.map,$(call settings,$(GDS_SETTINGS)))

@@ -51,6 +51,16 @@ model_check:
 	done; \
 	if [ -n "$$failed" ]; then echo "model_check: failed at$$failed"; exit 1; fi
 
+# STRICT ANTENNA CHECK
+# The kit's antenna deck with protection judged layer by layer, on the views' GDS. Takes about 20 minutes.
+ANTENNA_STRICT_GDS ?= $(VIEWS_DIR)/$(DESIGN_NAME).gds
+
+.PHONY: antenna_strict
+
+antenna_strict:
+	$(PYTHON_EXE) $(CHECKS_ROOT)/scripts/antenna_strict.py $(ANTENNA_STRICT_GDS) --top $(DESIGN_NAME) \
+	  --work $(CHECKS_BUILD)/antenna_strict --threads $(NUM_CORES)
+
 # LAYOUT PICTURES
 # The layout picture and the placement density map of PICTURES_INPUT, and its global-route congestion map. The
 # congestion map comes from PICTURES_GRT_INPUT instead when PICTURES_INPUT holds no global-route results, which

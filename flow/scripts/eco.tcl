@@ -85,12 +85,119 @@ proc violating_nets {} {
   return [dict keys $nets]
 }
 
+# SRAM INPUT ANTENNAS
+# OpenROAD's antenna check leaves out an SRAM input's own metal, which the SRAM's LEF gives as the pin's
+# ANTENNAMAXAREACAR (9 to 73 on these macros), so a net that it reads under the cumulative limit can break the kit's
+# rule at the gate inside the SRAM. In run r09 the kit's deck, with protection judged layer by layer, read two
+# port-A address nets of a profile memory at 222.4 and 214.3 against 200, where OpenROAD read 177.5 and 157.9 and
+# the pins add 44.6 and 56.1. Each SRAM input whose largest unprotected cumulative ratio, plus its pin's own, is
+# above the limit less ECO_SRAM_ANTENNA_MARGIN percent gets a diode just outside the SRAM's pin edge.
+proc sram_pin_car {} {
+  set car {}
+  foreach lef $::env(ADDITIONAL_LEFS) {
+    set file [open $lef]
+    set text [read $file]
+    close $file
+    # Line by line: each PIN's largest ANTENNAMAXAREACAR, zero where it gives none
+    set macro ""
+    set pin ""
+    foreach line [split $text "\n"] {
+      if {[regexp {^\s*MACRO\s+(\S+)} $line -> name]} {
+        set macro $name
+      } elseif {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+        set pin $name
+        dict set car $macro $pin 0.0
+      } elseif {$pin ne "" && [regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin} {
+        set pin ""
+      } elseif {$pin ne "" && [regexp {^\s*ANTENNAMAXAREACAR\s+([0-9.]+)} $line -> value]} {
+        dict set car $macro $pin [expr {max([dict get $car $macro $pin], $value)}]
+      }
+    }
+    if {$macro eq ""} {
+      error "ECO: no MACRO in $lef"
+    }
+  }
+  return $car
+}
+
+proc sram_antenna_pins {} {
+  global stage_dir eco
+  set car [sram_pin_car]
+  set margin [expr {1 - $::env(ECO_SRAM_ANTENNA_MARGIN) / 100.0}]
+  set report $stage_dir/${eco}_sram_antenna.rpt
+  set found {}
+  set checked 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {![dict exists $car $master]} {
+      error "ECO: no antenna data for the macro $master"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set pin [[$iterm getMTerm] getName]
+      if {![dict exists $car $master $pin]} {
+        error "ECO: no antenna data for $master/$pin"
+      }
+      check_antennas -net [$net getName] -verbose -report_file $report
+      set file [open $report]
+      set lines [split [read $file] "\n"]
+      close $file
+      # The SRAM pin's part of the report: each layer's cumulative area ratio and the limit that applies to it,
+      # which is the limit without a diode where nothing protects the pin up to that layer
+      set target [string map {\\ {}} [$iterm getName]]
+      set inside 0
+      set seen 0
+      set worst 0.0
+      set limit 0.0
+      foreach line $lines {
+        if {[regexp {^\s+Pin:\s+(\S+)} $line -> name]} {
+          set inside [expr {[string map {\\ {}} $name] eq $target}]
+          set seen [expr {$seen || $inside}]
+          continue
+        }
+        if {$inside && [regexp {Cumulative area ratio:\s+([0-9.]+)} $line -> ratio]} {
+          set cumulative $ratio
+          continue
+        }
+        if {$inside && [info exists cumulative] \
+            && [regexp {Required ratio:\s+([0-9.]+) \(Cumulative area\)} $line -> required]} {
+          if {$required > 0 && $required <= 1000 && $cumulative > $worst} {
+            set worst $cumulative
+            set limit $required
+          }
+          unset cumulative
+        }
+      }
+      if {!$seen} {
+        error "ECO: the antenna report of [$net getName] has no part for [$iterm getName]"
+      }
+      incr checked
+      set total [expr {$worst + [dict get $car $master $pin]}]
+      if {$limit > 0 && $total > $limit * $margin} {
+        puts [format "ECO: SRAM antenna %s net %s cumulative %.1f + pin %.1f = %.1f against %.0f" \
+          [$iterm getName] [$net getName] $worst [dict get $car $master $pin] $total $limit]
+        lappend found $iterm
+      }
+    }
+  }
+  file delete $report
+  puts "ECO: $checked SRAM inputs checked for antennas, [llength $found] over the limit less the margin"
+  return $found
+}
+
 # BUFFERS
 # On each such net a strong buffer takes the long wire at the driver, and each SRAM on the net gets a buffer just
 # outside its pin edge for its own pins, so that no SRAM pin waits on the wire round the banks
 set nets [violating_nets]
-if {[llength $nets] == 0} {
-  puts "ECO: no net over its limits, the routed database stands"
+set antenna_pins [sram_antenna_pins]
+if {[llength $nets] == 0 && [llength $antenna_pins] == 0} {
+  puts "ECO: no net over its limits and no SRAM input over its antenna limit, the routed database stands"
   write_stage $eco
   exit
 }
@@ -134,6 +241,36 @@ foreach name $nets {
   incr count
 }
 puts "ECO: $count buffers on [llength $nets] nets"
+
+# DIODES
+# One beside each such SRAM input, just outside the pin edge; the legalizer finds it a site
+set diode_master [[ord::get_db] findMaster $::env(ECO_DIODE_CELL)]
+if {$diode_master eq "NULL"} {
+  error "ECO: no diode cell $::env(ECO_DIODE_CELL)"
+}
+set diode_pins {}
+foreach mterm [$diode_master getMTerms] {
+  if {[$mterm getSigType] eq "SIGNAL"} {
+    lappend diode_pins [$mterm getName]
+  }
+}
+if {[llength $diode_pins] != 1} {
+  error "ECO: the diode cell $::env(ECO_DIODE_CELL) has signal pins {$diode_pins}, expected one"
+}
+set diode_pin [lindex $diode_pins 0]
+set diodes 0
+foreach iterm $antenna_pins {
+  set box [[$iterm getInst] getBBox]
+  set pin_box [$iterm getBBox]
+  set y [expr {abs([$pin_box yCenter] - [$box yMin]) < abs([$pin_box yCenter] - [$box yMax]) \
+    ? [$box yMin] - 8 * $dbu : [$box yMax] + 4 * $dbu}]
+  set diode [odb::dbInst_create $block $diode_master eco_sram_diode_${eco}_$diodes]
+  $diode setLocation [$pin_box xCenter] $y
+  $diode setPlacementStatus PLACED
+  [$diode findITerm $diode_pin] connect [$iterm getNet]
+  incr diodes
+}
+puts "ECO: $diodes diodes beside SRAM inputs"
 detailed_placement
 
 # Every net on a new, moved or resized cell loses its wires and is routed again
