@@ -836,6 +836,33 @@ capacitance ``ECO_CAP_MARGIN`` (2%) above sign-off's factor before it
 looks for violators. On r08's final database this flags that net and one
 buffer at 610 fF against 600 fF, and nothing else.
 
+SRAM antennas
+~~~~~~~~~~~~~
+
+The flow repairs antennas by OpenROAD's ``check_antennas`` and
+``repair_antennas``, and sign-off's DRC runs the kit's antenna deck. Both
+passed r09's layout. ``make antenna_strict`` runs the kit's deck with
+protection judged layer by layer, since a gate is exposed while the lower
+metals are etched and before a higher metal joins its driver. On r09's GDS
+it found two input nets of ``u_profile.g_memory[0]`` over the kit's
+cumulative ratio of 200 (Ant.b), unprotected through Metal3 because their
+drivers join only on Metal4: ``A_ADDR[0]`` at 222.4 and ``A_ADDR[1]`` at
+214.3. The SRAM's own metal is part of that. Its LEF gives each input an
+``ANTENNAMAXAREACAR`` (44.6 and 56.1 on these pins, 4.4 to 82.4 over all
+the SRAM inputs), and OpenROAD's check leaves it out:
+``check_antennas -verbose`` on r09's final database read the two nets at
+177.5 and 157.9 at the SRAM pin, and the sums, 222.1 and 213.9, are the
+deck's figures within 0.4.
+
+The ECO stage therefore reads, in each pass, every SRAM input's largest
+unprotected cumulative ratio from ``check_antennas -verbose``, adds the
+pin's ``ANTENNAMAXAREACAR`` from the SRAM's LEF, and puts a diode
+(``ECO_DIODE_CELL``) just outside the pin edge where the sum is above the
+limit less ``ECO_SRAM_ANTENNA_MARGIN`` (10%). The pass then routes the
+diode's net again with the buffers' nets. A pass that adds diodes or
+buffers reroutes nets, so the stage runs four passes (``ECO_PASSES``), and
+``antenna_strict`` on the final GDS is the judge.
+
 Smaller traps
 ~~~~~~~~~~~~~
 
@@ -913,6 +940,12 @@ figure.
        against the routed block with the same SPEF, within 10 ps, at slow
        and fast
      - PASS
+   * - ``antenna_strict``
+     - The kit's antenna deck, copied at run time with each layer's
+       protection judged only from diffusion joined up to that layer, on
+       the views' GDS; fails on any item (section SRAM antennas). Seen
+       passing on a 100 um clip of r09's logic and failing on r09's GDS
+     - FAIL, two nets at 222.4 and 214.3 against 200
 
 CI (``make ci``) runs ``signoff run`` for lock, design, bench, coverage and
 mutants, then the flow through detailed placement and these checks:
