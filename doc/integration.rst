@@ -358,7 +358,7 @@ Hand-off views
 ``make signoff`` builds them as well. The LEF, the timing models and the
 SDC of run r09 are committed under ``release/views``, where sign-off holds
 them equal to the rebuilt ones, and ``release/README.md`` and the release
-notes (doc/release.rst) give the size and checksum of r09's GDS, netlists
+notes (Japura-STAB release 1.0) give the size and checksum of r09's GDS, netlists
 and SPEF.
 
 .. list-table::

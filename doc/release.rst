@@ -101,7 +101,7 @@ The constraints as the flow reads them are ``flow/constraints/stab_func.sdc``
 and ``stab_shift.sdc``. The technology set-up (``flow/tech/setup_platform.py``),
 the cell lists (``flow/cells/``), the correlated layer RC
 (``flow/rc/layer_rc.tcl``) and the stage margins (``flow/config.mk``) are in
-the repository and described in doc/flow.rst. doc/integration.rst gives the
+the repository and described in the Japura-STAB flow guide. The Japura-STAB integration notes give the
 pin map, clocks, resets, scan, power and the use of the timing models.
 
 Rebuilding
@@ -151,7 +151,7 @@ block's use at the figures above.
   run leaves out the kit's extra DRC rules above 10,000 cells, and r09's
   whole sign-off run ran them, clean. The kit's metal density rules were
   not run. The block carries filler cells but no metal fill, and the chip
-  places nothing inside its outline (doc/integration.rst), so metal
+  places nothing inside its outline (Japura-STAB integration notes), so metal
   density inside the block is unchecked until the chip's own DRC.
 - Equivalence and sign-off's RTL comparison hold ``scan_en`` and
   ``scan_mode`` at 0. Scan is checked by the project's own shift
@@ -159,7 +159,7 @@ block's use at the figures above.
   (``u_warp.u_weights.square[1]``) rests on 20,000 random cycles rather
   than a proof.
 - The IR figure assumes the chip's TopMetal2 straps and feed points of
-  doc/integration.rst, and glitch power is left out of the activity.
+  the Japura-STAB integration notes, and glitch power is left out of the activity.
 - A fresh-clone ``make signoff`` of the release commit has not been run.
   r09 reran the stages from the ECO on r08's build, whose inputs before
   the ECO are those of the release commit.

@@ -186,8 +186,8 @@ Global-route estimate and stage margins
 ---------------------------------------
 
 Global route now times nets under 20 um of Steiner length on their
-Steiner estimate and the rest on their global routes (doc/flow.rst, section
-Short nets); on its three estimates 30,433, 30,179 and 30,172 of 50,393
+Steiner estimate and the rest on their global routes (Japura-STAB flow guide,
+section Short nets); on its three estimates 30,433, 30,179 and 30,172 of 50,393
 nets took the Steiner estimate. ``make stage_margins``::
 
   4_1_cts.log           cts_final                  0.350      0.000     0.084     0.000

@@ -23,7 +23,7 @@ open in `signoff/pending`: the extraction correlation holds its endpoint
 half (200 of 200 endpoints within 5%, largest +2.89%) but only 44.8% of
 long nets lie within 10% in capacitance against 90%, after four attempts.
 Sign-off does not judge the project's own rows, so its release bar passes
-while that row is open. The release notes are doc/release.rst.
+while that row is open. The release notes are *Japura-STAB release 1.0* (in `doc/`).
 
 Run r09 is r08's build (`make gds views` from synthesis in a fresh clone,
 commit 5cfeda9, checkout at 0fb3468 for the view stage) with the ECO,
@@ -106,8 +106,9 @@ the model, `make bench` runs the bench alone, and `make synth`, `floorplan`,
 the hand-off views (GDS, abstract LEF, two netlists, Liberty and SPEF for
 the slow, typical and fast corners, SDC for each mode) into
 `build/stab/views/`,
-and `make tm2_check`, `rc_correlation`, `stage_margins`, `clock_tree`,
-`model_check` and `power_sources` run the project's own layout checks.
+and `make tm2_check`, `antenna_strict`, `rc_correlation`, `stage_margins`,
+`clock_tree`, `model_check` and `power_sources` run the project's own layout
+checks.
 `make pictures` draws the layout, placement density and congestion maps of
 a build, and `python3 scripts/path_excerpts.py build/signoff/full/timing`
 prints the worst path of each group from a sign-off run.
@@ -119,15 +120,17 @@ The closing check, outside CI:
 It rebuilds from an empty `build/` to GDS and the views, runs
 `signoff run signoff/stab.toml` whole (planted faults and the committed
 views included), then the scan shift simulation on the routed database,
-the four-state simulation, the TopMetal2 check, the extraction
-correlation, the stage-margin check, the clock-tree budgets and the
-timing-model check, and fails if sign-off is not SIGNOFF PASS or any own
-check fails. In run r07 it took 2 h 20 min: 73 minutes of flow, 62 of
-sign-off and about 5 of own checks. Run r08 took 81 minutes from synthesis
-to the views, and r09's sign-off with its own checks 80 minutes beside
-other runs; r09 ended `make signoff: failed: rc_correlation`, the open row.
+the four-state simulation, the TopMetal2 check, the strict antenna check,
+the extraction correlation, the stage-margin check, the clock-tree budgets
+and the timing-model check, and fails if sign-off is not SIGNOFF PASS or
+any own check fails. Run r10, a fresh clone of commit ab892d3 with an empty
+home folder, took 2 h 55 min beside other runs: 91 minutes from synthesis
+to the views, 73 of sign-off (66 of them in the kit's DRC deck) and 10 of
+own checks, and ended `make signoff: failed: rc_correlation`, the open row.
+The strict antenna check, added after r10, takes about 20 minutes more.
 `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
 
 Sign-off is the installed `signoff` command; no check of its own stands in
-for any of its checks. The flow is described for later blocks in
-doc/flow.rst, and the chip integration in doc/integration.rst.
+for any of its checks. The flow is described for later blocks in the
+*Japura-STAB flow guide*, and the chip integration in the *Japura-STAB
+integration notes* (both in `doc/`).
