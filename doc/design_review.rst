@@ -267,3 +267,14 @@ r04 and r05 after RTL freeze, and T5 to T7 from runs r07 and r08. Bench runs are
      - The ECO judges wire capacitance 2% above sign-off's extraction
        (``ECO_CAP_MARGIN``).
      - Electrical check of the sign-off run r09
+   * - T8
+     - medium
+     - The kit's antenna deck with protection judged layer by layer found
+       ``A_ADDR[0]`` and ``A_ADDR[1]`` of ``u_profile.g_memory[0]`` at
+       cumulative ratios of 222.4 and 214.3 against 200 in r09's GDS, where
+       sign-off's antenna check and the kit's deck passed. OpenROAD's ratio
+       leaves out the SRAM input's own metal, which its LEF gives.
+     - The ECO adds the pin's ``ANTENNAMAXAREACAR`` to OpenROAD's largest
+       unprotected ratio and puts a diode beside each SRAM input within
+       10% of the limit (flow guide, section SRAM antennas).
+     - ``make antenna_strict`` on run r11

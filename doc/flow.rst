@@ -863,6 +863,25 @@ diode's net again with the buffers' nets. A pass that adds diodes or
 buffers reroutes nets, so the stage runs four passes (``ECO_PASSES``), and
 ``antenna_strict`` on the final GDS is the judge.
 
+Run r11, the first whole run with these diodes, shows why one pass is not
+enough. Its first pass, on the routed database that r09 and r10 also had,
+put diodes on ``A_ADDR[3]``, ``[4]``, ``[6]`` and ``[7]`` of
+``u_profile.g_memory[0]`` (sums of 185.9 to 253.7, all above the 180 at
+which the margin acts). Routing that pass's buffered nets again moved the
+wires of ``A_ADDR[0]`` and ``[1]``, which the second pass then read at
+216.5 and 220.3 and gave diodes. The third and fourth passes found no SRAM
+input over 180. Six diodes in all, and ``antenna_strict`` on r11's GDS
+found no item.
+
+The check is slow: it runs ``check_antennas -net`` once for each of the
+2,884 SRAM input nets, about 20 minutes of every pass, so r11's ECO took
+74 minutes over four passes where r10's, without it, took 32. A later
+block should run ``check_antennas`` once for the whole design and read
+each SRAM input's figure from that report. A comment in ``eco.tcl`` gives
+the SRAM inputs' ``ANTENNAMAXAREACAR`` as 9 to 73; the LEFs give 4.4 to
+82.4, as above. The comment was left unchanged, since a change to the
+script's text reruns the ECO stage.
+
 Smaller traps
 ~~~~~~~~~~~~~
 
@@ -889,12 +908,15 @@ checkout) to GDS and the views, then runs ``signoff run signoff/stab.toml``
 whole into ``build/signoff/full`` and every own check below. Each check runs
 even when an earlier one failed, and the target fails if sign-off is not
 SIGNOFF PASS or any own check fails. ``SIGNOFF_ARGS=--record`` renews
-``runs/signoff.csv``. Run r07 took 73 minutes from synthesis to the
-views, 62 minutes of sign-off on 8 threads, most of it in the kit's DRC
-deck, and about 5 minutes of own checks. Run r08 took 81 minutes from
-synthesis to the views, and r09's sign-off and own checks 80 minutes
-beside other runs. Each open miss stands in ``signoff/pending`` with its
-figure.
+``runs/signoff.csv``. Run r10, a fresh clone before the SRAM diodes,
+took 91 minutes from synthesis to the views, 73 of sign-off (66 of them in
+the kit's DRC deck) and 10 of own checks, beside other runs. Run r11, a
+fresh clone with them, took 2 h 18 min from synthesis to the views, 74
+minutes of it in the ECO (section SRAM antennas), 68 minutes of sign-off
+(61 in the DRC deck) and 30 of own checks, of which ``antenna_strict``
+took 21. Each open miss stands in ``signoff/pending`` with its figure.
+Sign-off refuses ``--record`` and ``--release`` in one run: record first,
+commit ``runs/signoff.csv``, then run ``--release``.
 
 .. list-table::
    :header-rows: 1
@@ -902,7 +924,7 @@ figure.
 
    * - Check
      - What it covers
-     - Run r09
+     - Run r11
    * - ``power_sources``
      - Writes the IR analysis's feed points (the assumed chip TopMetal2
        straps crossing the block's TopMetal1 straps) from the final DEF, and
@@ -926,7 +948,7 @@ figure.
      - PASS
    * - ``rc_correlation``
      - The specification's extraction correlation (section Layer RC)
-     - FAIL, 44.8% of long nets (endpoints pass)
+     - FAIL, 44.9% of long nets (endpoints pass)
    * - ``stage_margins``
      - The specification's stage-margin targets (section Stage margins)
      - PASS, 0.004 ns
@@ -934,7 +956,7 @@ figure.
      - Skew, insertion delay and each SRAM clock pin against its port
        registers, per clock, mode and corner on the views' SPEF, against
        ``flow/clock_budgets.txt``
-     - PASS, 0.346 ns at fast against 0.35 ns
+     - PASS, 0.347 ns at fast against 0.35 ns
    * - ``model_check``
      - Port-to-register and register-to-port slacks of the Liberty models
        against the routed block with the same SPEF, within 10 ps, at slow
@@ -945,7 +967,8 @@ figure.
        protection judged only from diffusion joined up to that layer, on
        the views' GDS; fails on any item (section SRAM antennas). Seen
        passing on a 100 um clip of r09's logic and failing on r09's GDS
-     - FAIL, two nets at 222.4 and 214.3 against 200
+       (two nets at 222.4 and 214.3 against 200)
+     - PASS, no item
 
 CI (``make ci``) runs ``signoff run`` for lock, design, bench, coverage and
 mutants, then the flow through detailed placement and these checks:

@@ -817,9 +817,10 @@ Verification plan
   equivalence, crossings, timing in both modes at every corner, the
   electrical limits, the layout decks, the grid and IR drop, and the goals.
 - The project's own scripts cover the rest: scan shift through every chain,
-  four-state reset, TopMetal2 spacing, extraction correlation, stage
-  margins, the clock trees against their budgets, and the timing models
-  against the block.
+  four-state reset, TopMetal2 spacing, antenna ratios with each SRAM
+  input's own metal and protection judged layer by layer, extraction
+  correlation, stage margins, the clock trees against their budgets, and
+  the timing models against the block.
 
 Planted faults
 ~~~~~~~~~~~~~~

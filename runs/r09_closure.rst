@@ -249,7 +249,7 @@ did not run.
 Pictures
 --------
 
-runs/routed.png is r09's layout (macros named, standard cells coloured by
+runs/r09_routed.png is r09's layout (macros named, standard cells coloured by
 unit, pin edges marked), runs/r09_density.png its placement density and
 runs/r09_congestion.png its global-route usage, from ``make pictures`` on
 the run's databases. Global route had no overflow, and detailed routing

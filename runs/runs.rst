@@ -108,3 +108,23 @@ standard-cell area without macros.
      - kit deck clean; LVS passed
      - 0.87
      - r09_closure.rst
+   * - r10
+     - ab892d3
+     - fresh-clone ``make signoff`` from an empty build: stage databases equal r09's, SIGNOFF PASS, own checks
+     - +0.123 sign-off; +0.127 at global route
+     - 0
+     - +0.039 sign-off (fast)
+     - 0
+     - kit deck clean; LVS passed
+     - 0.87
+     - r10_rebuild.rst
+   * - r11
+     - 86e0ddf (flow), 593ba3a (sign-off), 76b3e1b (release run)
+     - fresh-clone release build with the SRAM input diodes: GDS, views, whole sign-off (SIGNOFF PASS), own checks, release run; release 1.0
+     - +0.123 sign-off; +0.127 at global route
+     - 0
+     - +0.036 sign-off (fast)
+     - 0
+     - kit deck clean; LVS passed; strict antenna check clean
+     - 0.87
+     - r11_release.rst

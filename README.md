@@ -9,61 +9,69 @@ warp. Each frame's vector record leaves on a valid/ready port on the 50 MHz
 transport clock. The block is one flat level (`stab`, top `stab_top`) with
 eight 512x64 line banks and two 512x32 two-port profile memories.
 
-![Routed layout of run r09: macros named, standard cells coloured by unit, pin edges marked](runs/routed.png)
+![Routed layout of run r11: macros named, standard cells coloured by unit, pin edges marked](runs/routed.png)
 
-**Version 1.0.** The release is the layout of run r09, signed off by the
-machine's `signoff` command: `make signoff` on r09's build ended in
-**SIGNOFF PASS** for `stab` in both modes (`func` and `shift`), with DRC
-clean on the kit's deck, LVS matched and no pin over its electrical limits,
-and the project's own checks (scan shift, four-state, TopMetal2, stage
-margins, clock-tree budgets, timing models) pass. The release run, `signoff
-run signoff/stab.toml --release` on the same build at commit c63c6db, ended
-in **SIGNOFF PASS** (32 checks, the record among them). One own check stays
-open in `signoff/pending`: the extraction correlation holds its endpoint
-half (200 of 200 endpoints within 5%, largest +2.89%) but only 44.8% of
-long nets lie within 10% in capacitance against 90%, after four attempts.
-Sign-off does not judge the project's own rows, so its release bar passes
-while that row is open. The release notes are *Japura-STAB release 1.0* (in `doc/`).
+**Version 1.0.** The release is the layout of run r11, a fresh clone of
+commit 86e0ddf built from an empty `build/` with `make gds views`, and
+signed off by the machine's `signoff` command at commit 593ba3a (the
+views of that build committed, no stage rerun): the whole sign-off ended
+in **SIGNOFF PASS** for `stab` in both modes (`func` and `shift`), with DRC
+clean on the kit's deck with its extra rules, LVS matched and no pin over
+its electrical limits, and the project's own checks (scan shift,
+four-state, TopMetal2, strict antenna, stage margins, clock-tree budgets,
+timing models) pass. The release run, `signoff run signoff/stab.toml
+--release` at commit 76b3e1b (r11's record committed), ended in
+**SIGNOFF PASS** (32 checks, the record among them). One own check stays open in `signoff/pending`: the
+extraction correlation holds its endpoint half (200 of 200 endpoints
+within 5%, largest +2.89%) but only 44.9% of long nets lie within 10% in
+capacitance against 90%, after four attempts. Sign-off does not judge the
+project's own rows, so its release bar passes while that row is open. The
+release notes are *Japura-STAB release 1.0* (in `doc/`).
 
-Run r09 is r08's build (`make gds views` from synthesis in a fresh clone,
-commit 5cfeda9, checkout at 0fb3468 for the view stage) with the ECO,
-final, GDS and view stages rerun at commit c895ec7, and sign-off at
-c398ffa. A fresh-clone `make signoff` of the release commit has not been
-run; the stages are deterministic at a fixed thread count, and two builds
-at 8 threads gave identical databases through the clock tree.
+Run r11 is the rebuild from a clean checkout: `make gds views` in a fresh
+clone at 86e0ddf, whose timing models and SDC differed from the committed
+ones and were committed at 593ba3a; then `make signoff NUM_CORES=8` in the
+same clone, which found every stage up to date. That target's sign-off
+asked for `--record` and `--release` together, which sign-off refuses, so
+the record and release runs followed as commands of their own (record
+runs/r11_release.rst). Run r10 had rebuilt r09's databases byte for byte
+from a fresh clone before the SRAM input diodes were added.
 
 ## Targets and results
 
-Figures are from run r09 and are sign-off's unless marked as the flow's or
+Figures are from run r11 and are sign-off's unless marked as the flow's or
 an own check's.
 
 | Target | Specification | Measured |
 |---|---|---|
 | `clk_px` setup, slow corner, 5% OCV, max RC | 8.47 ns, WNS >= 0 | +0.123 ns (+0.127 ns at global route, the flow's) |
-| Hold, all corners, min RC at fast | >= 0 | +0.039 ns (fast) |
+| Hold, all corners, min RC at fast | >= 0 | +0.036 ns (fast) |
 | `clk_meta`, scan shift | 20 ns, 40 ns | met in both modes at every corner (39 of 39 slack items) |
-| Slew, capacitance, fanout | Liberty and SDC limits | met; smallest margins `u_lbuf.write_address[8]` 290.5 fF against 300 fF and an SRAM address input at 0.524 ns against 0.595 ns; 27 ECO buffers |
+| Slew, capacitance, fanout | Liberty and SDC limits | met; smallest margins `u_lbuf.channel_data[247]` 287.7 fF against 300 fF and an SRAM address input at 0.518 ns against 0.595 ns; 37 ECO buffers |
 | Clock-pin slew at typical | <= 150 ps | 67.7 ps |
-| Clock tree, `clk_px` skew slow / typical / fast (own check) | 0.75 / 0.50 / 0.35 ns | 0.696 / 0.465 / 0.346 ns |
-| SRAM clock against its port registers (own check) | 0.30 ns early to 0.35 ns late | -0.05 to +0.20 ns |
+| Clock tree, `clk_px` skew slow / typical / fast (own check) | 0.75 / 0.50 / 0.35 ns | 0.697 / 0.465 / 0.347 ns |
+| SRAM clock against its port registers (own check) | 0.30 ns early to 0.35 ns late | -0.05 to +0.21 ns |
 | Global route overflow / router violations | 0 / 0 | 0 / 0 |
 | Kit DRC deck, LVS | clean | clean (SRAMs as the kit's black boxes), matched |
+| Antenna ratios, including each SRAM input's own metal (strict antenna check, own) | kit's rules (cumulative 200) | no item; r09's layout had two SRAM address nets at 222.4 and 214.3, now given diodes by the ECO |
 | Static IR drop, fed at the assumed TopMetal2 crossings | 3% per rail | 0.08% (1.0 mV) at 52.8 mW |
 | Line period at the output | 2,200 cycles | 2,200 |
 | Band end to vector loaded | <= 6,600 cycles | 5,131 at a 128-line band (goal judged) |
 | Sample latency | 4 x 2,200 + C, C < 120 | C = 64, every sample checked |
 | Outline | 1.5:1 at 53%, fixed at RTL freeze | die 2,544.48 x 1,708.56 um (goal judged); starting utilization 53.31% in the frozen outline |
-| Cells | about 37,000 logic cells at `LANES` = 4 (specification's corrected figure) | 37,578 logic cells, 50,215 placed |
+| Cells | about 37,000 logic cells at `LANES` = 4 (specification's corrected figure) | 37,578 logic cells, 50,233 placed |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 |
 | Coverage | 90% lines and branches | 100% lines, 99.5% branches |
-| Extraction correlation (own check) | 90% of long nets within 10%; 200 worst endpoints within 5% | **44.8%** of nets; 200 of 200 endpoints (largest +2.89%) |
+| Extraction correlation (own check) | 90% of long nets within 10%; 200 worst endpoints within 5% | **44.9%** of nets; 200 of 200 endpoints (largest +2.89%) |
 | Stage margins (own check) | global route within 0.25 ns of sign-off; no endpoint that met its tree-stage margin fails | 0.004 ns apart; no endpoint fails |
 | Scan shift, four-state, TopMetal2, timing models (own checks) | pass | pass |
 | Sign-off run | SIGNOFF PASS | SIGNOFF PASS |
 
 runs/ holds the run table and a record of each run that decided something;
-runs/r09_closure.rst is the release run's, with r08 before it, the worst
-paths, the clock tree against r07, the stage margins and the correlation.
+runs/r11_release.rst is the release build's (its steps, times, ECO passes,
+sign-off and own checks), and runs/r09_closure.rst has the closure before
+it: the worst paths, the clock tree against r07, the stage margins and the
+correlation.
 `signoff/pending` lists what is open, with its figure and cause.
 
 ## Layout of the repository
@@ -78,7 +86,7 @@ paths, the clock tree against r07, the stage margins and the correlation.
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `scripts/` | project checks (floorplan and scan targets, scan shift, four-state, TopMetal2, extraction correlation, stage margins, clock trees, timing models), power feed points, pictures, path excerpts |
 | `doc/` | specification, interface, design review, integration notes, flow guide, release notes |
-| `release/` | hand-off LEF, Liberty and SDC of run r09, generated by `make views` |
+| `release/` | hand-off LEF, Liberty and SDC of run r11, generated by `make views` |
 | `runs/` | run table, run records, pictures |
 
 ## Tools
@@ -123,12 +131,15 @@ views included), then the scan shift simulation on the routed database,
 the four-state simulation, the TopMetal2 check, the strict antenna check,
 the extraction correlation, the stage-margin check, the clock-tree budgets
 and the timing-model check, and fails if sign-off is not SIGNOFF PASS or
-any own check fails. Run r10, a fresh clone of commit ab892d3 with an empty
-home folder, took 2 h 55 min beside other runs: 91 minutes from synthesis
-to the views, 73 of sign-off (66 of them in the kit's DRC deck) and 10 of
-own checks, and ended `make signoff: failed: rc_correlation`, the open row.
-The strict antenna check, added after r10, takes about 20 minutes more.
-`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
+any own check fails. In run r11, a fresh clone with an empty home folder
+on 8 threads, synthesis to the views took 2 h 18 min (74 minutes of it in
+the ECO's four passes), the whole sign-off 68 minutes (61 of them in the
+kit's DRC deck) and the own checks 30 minutes (21 of them in the strict
+antenna check); the open correlation row makes the target end
+`make signoff: failed: rc_correlation`. Allow about 4 hours.
+`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; sign-off refuses
+`--record` and `--release` together, so a release run is a second
+`signoff run signoff/stab.toml --release` once the record is committed.
 
 Sign-off is the installed `signoff` command; no check of its own stands in
 for any of its checks. The flow is described for later blocks in the
