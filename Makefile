@@ -12,7 +12,7 @@ include flow/power.mk
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/stab.toml
 
-.PHONY: help cases bench mutants coverage ci tm2_check signoff power_sources rc_correlation stage_margins view_checksums
+.PHONY: help cases bench mutants coverage ci tm2_check signoff power_sources rc_correlation rc_split stage_margins view_checksums
 
 help:
 	@echo "make cases      regenerate tests/cases from the reference model"
@@ -20,6 +20,8 @@ help:
 	@echo "make place      flow through detailed placement"
 	@echo "make scan_shift_sim xprop_sim   the project's scan and four-state checks"
 	@echo "make clock_tree the clock trees' skew and insertion delay against their budgets"
+	@echo "make spare_check the spare groups against their plan: mix, ties, chains, free clock tree, distance"
+	@echo "make rc_split   the occupancy model fitted on each half of the layout and judged on the other"
 	@echo "make model_check the hand-off timing models against the routed block"
 	@echo "make power_report sign-off's instance power summed by class (build/checks/power_report)"
 	@echo "make antenna_strict the kit's antenna deck, protection judged layer by layer, on the views' GDS"
@@ -67,6 +69,11 @@ rc_correlation:
 	$${PYTHON_EXE:-python3} scripts/rc_correlation.py $(STAB_DIR)/5_1_grt.odb $(STAB_DIR)/6_final.odb \
 	  --platform $(STAB_PLATFORM)/ihp-sg13g2 --out build/rc --rc-out build/rc/layer_rc.tcl --threads $(NUM_CORES)
 
+# Occupancy model fitted on each half of the layout in build/rc and judged on the other
+rc_split:
+	$${PYTHON_EXE:-python3} scripts/rc_occupancy_fit.py build/rc --platform $(STAB_PLATFORM)/ihp-sg13g2 \
+	  --split-test build/checks/rc_split.md
+
 # STAGE MARGINS
 stage_margins:
 	$${PYTHON_EXE:-python3} scripts/stage_margins.py --logs $(STAB_DIR)/logs --signoff build/signoff/full \
@@ -88,6 +95,7 @@ signoff:
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full $(SIGNOFF_ARGS) 2>&1 | tee build/signoff/full.log; \
 	grep -q '^SIGNOFF PASS' build/signoff/full.log || failed="$$failed signoff"; \
 	$(MAKE) scan_shift_sim SCAN_SHIFT_INPUT=$(STAB_DIR)/6_final.odb || failed="$$failed scan_shift_sim"; \
+	$(MAKE) spare_check SPARE_CHECK_INPUT=$(STAB_DIR)/6_final.odb || failed="$$failed spare_check"; \
 	$(MAKE) xprop_sim || failed="$$failed xprop_sim"; \
 	$(MAKE) tm2_check || failed="$$failed tm2_check"; \
 	$(MAKE) antenna_strict || failed="$$failed antenna_strict"; \

@@ -48,6 +48,21 @@ export TIE_SEPARATION = 5
 export SCAN_INSERT = 1
 export SCAN_CHAINS = 8
 
+# SPARE CELLS
+# One group holds two scan flops, a hold mux, two- and three-input gates, two inverters and a delay cell, each input
+# tied. The radius and the mix are derived in the specification, section Spare cells.
+export SPARE_FLOP = sg13g2_sdfrbpq_1
+export SPARE_FLOPS = 2
+export SPARE_GATES = mux:sg13g2_mux2_2 nand2:sg13g2_nand2_2 nor2:sg13g2_nor2_2 nand3:sg13g2_nand3_1 \
+  xor2:sg13g2_xor2_1 inv0:sg13g2_inv_2 inv1:sg13g2_inv_2 delay:sg13g2_dlygate4sd3_1
+export SPARE_TIE_FANOUT = 6
+# Every register lies within SPARE_DISTANCE of a group of its clock. The pattern covers the open core to
+# SPARE_RADIUS, and the metadata clock's groups reach its registers' estimated places to SPARE_META_RADIUS.
+export SPARE_DISTANCE = clk_px:195 clk_meta:900
+export SPARE_RADIUS = 180
+export SPARE_META_RADIUS = 170
+export SPARE_DENSE = 2
+
 # POWER GRID
 export RAIL_WIDTH = 0.44
 export STRAP_PITCH = 75.6

@@ -42,6 +42,8 @@ FLOORPLAN_SETTINGS := DESIGN_NAME MACRO_NAMES LINE_BANK PROFILE_MEMORY CORE_UTIL
   CORE_HEIGHT CORE_MARGIN \
   MACRO_HALO CHANNEL_WIDTH PIN_SIDE_KEEPOUT MACRO_GAP TIE_SEPARATION REMOVE_ABC_BUFFERS SCAN_INSERT
 PDN_SETTINGS := RAIL_WIDTH STRAP_PITCH METAL5_STRAP_WIDTH TOPMETAL1_STRAP_WIDTH MACRO_STRAP_WIDTH MACRO_STRAP_PITCH
+SPARE_SETTINGS := PLACE_DENSITY SCAN_INSERT SCAN_CHAINS SPARE_FLOP SPARE_FLOPS SPARE_GATES SPARE_TIE_FANOUT SPARE_RADIUS SPARE_DENSE \
+  SPARE_META_RADIUS
 PLACE_SETTINGS := PLACE_DENSITY SETUP_SLACK_MARGIN MAX_ROUTING_LAYER SCAN_INSERT SCAN_CHAINS
 
 PLATFORM_STAMP := $(call stamp,platform,$(STAB_ROOT)/flow/tech/setup_platform.py $(STAB_ROOT)/flow/cells/*.txt \
@@ -50,6 +52,8 @@ SYNTH_STAMP := $(call stamp,synth,$(STAB_RTL) $(DESIGN_JSON),$(STAB_RTL) $(call 
 FLOORPLAN_STAMP := $(call stamp,floorplan,$(LOAD) $(SCRIPTS)/floorplan.tcl $(SCRIPTS)/pins.tcl \
   $(SDC_FILE),$(call settings,$(FLOORPLAN_SETTINGS)))
 PDN_STAMP := $(call stamp,pdn,$(LOAD) $(SCRIPTS)/pdn.tcl,$(call settings,$(PDN_SETTINGS)))
+SPARE_STAMP := $(call stamp,spares,$(LOAD) $(SCRIPTS)/spares.tcl $(SCRIPTS)/scan.tcl $(SCRIPTS)/pins.tcl $(SDC_FILE),\
+  $(call settings,$(SPARE_SETTINGS)))
 GLOBAL_PLACE_STAMP := $(call stamp,global_place,$(LOAD) $(SCRIPTS)/global_place.tcl $(SCRIPTS)/pins.tcl $(SCRIPTS)/scan.tcl \
   $(SDC_FILE),$(call settings,$(PLACE_SETTINGS)))
 DETAIL_PLACE_STAMP := $(call stamp,detail_place,$(LOAD) $(SCRIPTS)/detail_place.tcl $(SDC_FILE),$(call settings,$(PLACE_SETTINGS)))
@@ -72,12 +76,13 @@ ECO_STAMP := $(call stamp,eco,$(LOAD) $(SCRIPTS)/eco.tcl $(SDC_FILE),$(call sett
 FINAL_STAMP := $(call stamp,final,$(LOAD) $(SCRIPTS)/final.tcl $(SDC_FILE),$(call settings,FILL_CELLS))
 GDS_STAMP := $(call stamp,gds,$(KIT_PLATFORM)/sg13g2.lyt $(KIT_PLATFORM)/sg13g2.map $(SCRIPTS)/gds_no_timestamps.py,$(call settings,$(GDS_SETTINGS)))
 CHECK_STAMP := $(call stamp,check,$(LOAD) $(SCRIPTS)/check.tcl $(STAB_ROOT)/scripts/check_floorplan.py \
-  $(STAB_ROOT)/flow/config.mk $(CONSTRAINTS),$(CONSTRAINTS))
+  $(STAB_ROOT)/scripts/check_spares.py $(STAB_ROOT)/flow/config.mk $(CONSTRAINTS),$(CONSTRAINTS))
 
 PLATFORM_CONFIG := $(STAB_PLATFORM)/ihp-sg13g2/config.mk
 SYNTH_NETLIST := $(STAB_DIR)/1_synth.v
 FLOORPLAN_DB := $(STAB_DIR)/2_1_floorplan.odb
 PDN_DB := $(STAB_DIR)/2_3_pdn.odb
+SPARE_DB := $(STAB_DIR)/2_4_spares.odb
 GLOBAL_PLACE_DB := $(STAB_DIR)/3_1_place_gp.odb
 DETAIL_PLACE_DB := $(STAB_DIR)/3_3_place_dp.odb
 CTS_DB := $(STAB_DIR)/4_1_cts.odb
@@ -87,12 +92,13 @@ ECO_DB := $(STAB_DIR)/5_4_eco.odb
 FINAL_DB := $(STAB_DIR)/6_final.odb
 FINAL_GDS := $(STAB_DIR)/6_final.gds
 
-.PHONY: platform synth floorplan pdn global_place detail_place place flow_checks flow_early flow_ci cell_lists \
+.PHONY: platform synth floorplan pdn spares global_place detail_place place flow_checks flow_early flow_ci cell_lists \
   cts global_route detail_route route eco final gds views
 platform: $(PLATFORM_CONFIG)
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
 pdn: $(PDN_DB)
+spares: $(SPARE_DB)
 global_place: $(GLOBAL_PLACE_DB)
 detail_place place: $(DETAIL_PLACE_DB)
 cts: $(CTS_DB)
@@ -135,7 +141,14 @@ $(PDN_DB): $(PDN_STAMP) $(FLOORPLAN_DB).sha
 	$(RUN_STAGE) $(SCRIPTS)/pdn.tcl 2>&1 | tee $(LOGS)/2_3_pdn.log
 	$(call publish,$@)
 
-$(GLOBAL_PLACE_DB): $(GLOBAL_PLACE_STAMP) $(PDN_DB).sha
+# Spare cells: the next stage's global placement, run here without them, shows where the registers gather, and
+# the groups go on their pattern
+$(SPARE_DB): $(SPARE_STAMP) $(PDN_DB).sha
+	SPARE_PHASE=estimate $(RUN_STAGE) $(SCRIPTS)/spares.tcl 2>&1 | tee $(LOGS)/2_4_spares_estimate.log
+	SPARE_PHASE=insert $(RUN_STAGE) $(SCRIPTS)/spares.tcl 2>&1 | tee $(LOGS)/2_4_spares.log
+	$(call publish,$@)
+
+$(GLOBAL_PLACE_DB): $(GLOBAL_PLACE_STAMP) $(SPARE_DB).sha
 	$(RUN_STAGE) $(SCRIPTS)/global_place.tcl 2>&1 | tee $(LOGS)/3_1_place_gp.log
 	$(call publish,$@)
 
@@ -230,6 +243,8 @@ $(STAB_DIR)/checks.pass: $(CHECK_STAMP) $(DETAIL_PLACE_DB).sha
 	done
 	$(PYTHON_EXE) $(STAB_ROOT)/scripts/check_floorplan.py --floorplan $(FLOORPLAN_DB) --placed $(DETAIL_PLACE_DB) \
 	  --config $(STAB_ROOT)/flow/config.mk --platform $(PLATFORM_CONFIG)
+	$(PYTHON_EXE) $(STAB_ROOT)/scripts/check_spares.py $(DETAIL_PLACE_DB) --plan $(STAB_DIR)/2_4_spares.csv \
+	  --config $(STAB_ROOT)/flow/config.mk
 	touch $@
 
 $(STAB_DIR)/early.pass: $(DETAIL_PLACE_DB).sha $(STAB_ROOT)/signoff/stab.toml $(CONSTRAINTS)

@@ -98,3 +98,15 @@ power_report:
 	$(PYTHON_EXE) $(CHECKS_ROOT)/scripts/power_report.py --signoff $(POWER_REPORT_SIGNOFF) \
 	  --def $(POWER_REPORT_NETLIST) --liberty $(POWER_REPORT_LIBERTY) --run "$(POWER_REPORT_RUN)" \
 	  --out $(CHECKS_BUILD)/power_report
+
+# SPARE CELLS
+# The spare groups against the spare stage's plan: the mix of each group, ties, chains and free clock tree, placement
+# status, dont_touch and the farthest register from a group of its clock
+SPARE_CHECK_INPUT ?= $(CHECKS_ROOT)/build/stab/3_3_place_dp.odb
+SPARE_CHECK_PLAN ?= $(CHECKS_ROOT)/build/stab/2_4_spares.csv
+
+.PHONY: spare_check
+
+spare_check:
+	$(PYTHON_EXE) $(CHECKS_ROOT)/scripts/check_spares.py $(SPARE_CHECK_INPUT) --plan $(SPARE_CHECK_PLAN) \
+	  --config $(CHECKS_ROOT)/flow/config.mk

@@ -182,7 +182,7 @@ if {$view eq "layout"} {
   set colours {
     u_pkt "#8c564b" u_accum "#ff7f0e" u_corr "#d62728" u_smooth "#9467bd" u_warp "#1f77b4" u_lbuf "#2ca02c"
     u_meta "#e377c2" other "#17becf" clock "#303030" buffer "#b4b4b4" gate "#000000" halo "#ffffff"
-    edge "#202020" wire "#505050"
+    edge "#202020" wire "#505050" spare "#ffd400"
   }
 
   # CLOCK TREE
@@ -279,6 +279,9 @@ if {$view eq "layout"} {
     }
     if {[info exists tree($inst)] || [info exists clock_load($inst)]} {
       set group($inst) clock
+    } elseif {[regexp {^(spare_[a-z]+_\d+)_} $name -> spare_group]} {
+      set group($inst) spare
+      lappend spare_cells($spare_group) $inst
     } elseif {[regexp {^(u_[a-z_]+?)[.\\]} $name -> prefix]} {
       set group($inst) [expr {$prefix in $units ? $prefix : "other"}]
       set unit($inst) $group($inst)
@@ -522,14 +525,31 @@ if {$view eq "layout"} {
     draw_square $x $y 11 gate
   }
 
+  # Spare groups get a marker at their centre, since a group is only a few pixels across
+  foreach spare_group [array names spare_cells] {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $spare_cells($spare_group) {
+      lassign [cell_centre $inst] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set count_cells [llength $spare_cells($spare_group)]
+    draw_square [expr {$sum_x / $count_cells}] [expr {$sum_y / $count_cells}] 11 edge
+    draw_square [expr {$sum_x / $count_cells}] [expr {$sum_y / $count_cells}] 7 spare
+  }
+
   set entries {}
-  foreach name [concat $units other clock buffer] {
+  foreach name [concat $units other clock buffer spare] {
     set label $name
     if {$name eq "clock" && ![info exists count(clock)]} {
       continue
     }
     if {$name in {clock buffer}} {
       set label [dict get {clock "dummy clock load" buffer "inserted by the flow"} $name]
+    }
+    if {$name eq "spare"} {
+      set label "spare ([array size spare_cells] groups, marked)"
     }
     lappend entries [dict get $colours $name] "$label [expr {[info exists count($name)] ? $count($name) : 0}]"
   }

@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] load.tcl]
-load_design 2_3_pdn.odb
+load_design 2_4_spares.odb
 
 # FIRST PASS
 # A quick pass without the pins places the logic, so that the scan chains can be ordered and the pins drawn to it

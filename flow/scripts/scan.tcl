@@ -86,9 +86,21 @@ proc order_units {units count} {
       set row [expr {$y / $band}]
       lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] [lindex $unit 2]]
     }
+    set ordered [lmap unit [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $unit 2}]
+
+    # A spare flop never ends a chain, since the repair upsizes the driver of the long wire to the scan-out pin
+    for {set last [expr {[llength $ordered] - 1}]} {$last >= 0} {incr last -1} {
+      if {![string match spare_* [[lindex $ordered $last 0] getName]]} {
+        break
+      }
+    }
+    if {$last < 0} {
+      error "a scan chain holds spare flops alone"
+    }
+    set ordered [concat [lreplace $ordered $last $last] [list [lindex $ordered $last]]]
     set flops {}
-    foreach unit [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-      lappend flops {*}[lindex $unit 2]
+    foreach unit $ordered {
+      lappend flops {*}$unit
     }
     lappend chains $flops
   }
