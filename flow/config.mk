@@ -93,6 +93,11 @@ export CTS_WIRE_BUF = sg13g2_buf_16
 # the macro halo
 export CTS_MOUTH_OFFSET = 60
 export CTS_MOUTH_BUF = sg13g2_buf_8
+# An SRAM clock pin may arrive 0.35 ns after and 0.30 ns before the mean of its port registers (specification,
+# Timing plan). At the tree stage the pins are held 0.15 ns and 0.10 ns inside, since the routed wires read
+# bank 2's pin 0.065 ns later than the tree stage in run r16.
+export CTS_SRAM_LATE = 0.2
+export CTS_SRAM_EARLY = 0.2
 # Setup reads about 0.6 ns worse at global route than after the tree, so repair there aims above zero
 export CTS_SETUP_MARGIN = 0.3
 export HOLD_SLACK_MARGIN = 0.1

@@ -225,6 +225,143 @@ proc split_wide_clock_nets {limit size buffer} {
   puts "clock nets split: $count"
 }
 
+# SRAM CLOCK PINS
+# The builder delays each SRAM clock pin to the tree's mean arrival through a chain of delay buffers, while the
+# pin is timed against the registers wired to its own port, whose mean arrival can lie earlier (run r16: bank 2's
+# pin 0.389 ns late on the routed wires against a budget of 0.35 ns). Where a chain's pins arrive more than
+# CTS_SRAM_LATE after their registers' mean at slow, the buffer next to the pins goes, while no pin would then
+# arrive more than CTS_SRAM_EARLY before its registers.
+proc latest_clock_arrival {iterm} {
+  set latest ""
+  set paths [[lindex [[sta::find_pin [$iterm getName]] vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ slow \S+ \S+ [v^] \(clock prop\)} [$path tag]] && ($latest eq "" || [$path arrival] > $latest)} {
+      set latest [$path arrival]
+    }
+  }
+  $paths finish
+  if {$latest eq ""} {
+    error "no propagated clock reaches [$iterm getName]"
+  }
+  return [expr {$latest * 1e9}]
+}
+
+proc port_registers {iterm {depth 0}} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || $depth > 8} {
+    return {}
+  }
+  set upstream [$iterm isInputSignal]
+  set found {}
+  foreach other [$net getITerms] {
+    set inst [$other getInst]
+    if {$inst eq [$iterm getInst] || ($upstream ? ![$other isOutputSignal] : ![$other isInputSignal])} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    set clock [$inst findITerm CLK]
+    if {$clock ne "NULL" && ![string match *lgcp* $master]} {
+      lappend found $clock
+    } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
+      foreach next [$inst getITerms] {
+        if {[[$next getMTerm] getSigType] eq "SIGNAL" && ($upstream ? [$next isInputSignal] : [$next isOutputSignal])} {
+          lappend found {*}[port_registers $next [expr {$depth + 1}]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Offset of each SRAM clock pin on the net from the mean arrival at its port registers, in ns. The report brings
+# the arrivals up to date.
+proc sram_offsets {net} {
+  sta::redirect_string_begin
+  report_worst_slack -max
+  sta::redirect_string_end
+  set offsets {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isBlock] || ![regexp {^([AB])_CLK$} [[$iterm getMTerm] getName] -> port]} {
+      continue
+    }
+    set registers {}
+    foreach pin [$inst getITerms] {
+      if {$pin ne $iterm && [[$pin getMTerm] getSigType] eq "SIGNAL" && [string match "${port}_*" [[$pin getMTerm] getName]]} {
+        foreach register [port_registers $pin] {
+          dict set registers $register 1
+        }
+      }
+    }
+    if {![dict size $registers]} {
+      error "[$iterm getName] has no port registers"
+    }
+    set sum 0.0
+    foreach register [dict keys $registers] {
+      set sum [expr {$sum + [latest_clock_arrival $register]}]
+    }
+    lappend offsets [expr {[latest_clock_arrival $iterm] - $sum / [dict size $registers]}]
+  }
+  return $offsets
+}
+
+proc trim_sram_delays {late early} {
+  set block [ord::get_db_block]
+  set ends {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[regexp {^[AB]_CLK$} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver ne "NULL" && [string match delaybuf_* [[$driver getInst] getName]]} {
+          dict set ends [[$driver getInst] getName] 1
+        }
+      }
+    }
+  }
+  set removed 0
+  foreach name [lsort -dictionary [dict keys $ends]] {
+    set buffer [$block findInst $name]
+    while {$buffer ne "NULL" && [string match delaybuf_* [$buffer getName]]} {
+      set output [[$buffer findITerm X] getNet]
+      set input [[$buffer findITerm A] getNet]
+      set offsets [sram_offsets $output]
+      if {![llength $offsets]} {
+        break
+      }
+      set gain [expr {[latest_clock_arrival [$buffer findITerm X]] - [latest_clock_arrival [$buffer findITerm A]]}]
+      set latest [tcl::mathfunc::max {*}$offsets]
+      set earliest [tcl::mathfunc::min {*}$offsets]
+      if {$latest <= $late || $earliest - $gain < -$early} {
+        break
+      }
+      puts [format "%s: SRAM clock pins %s ns from their registers, %.3f ns less without it" [$buffer getName] \
+        [join [lmap offset $offsets {format %+.3f $offset}] " "] $gain]
+      set previous [$input getFirstOutput]
+      set moved 0
+      foreach load [$output getITerms] {
+        if {[$load getInst] ne $buffer} {
+          $load disconnect
+          $load connect $input
+          incr moved
+        }
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+      incr removed
+      estimate_parasitics -placement
+
+      # The chain goes on only where the buffer before drives these pins alone
+      set sole [expr {[llength [$input getITerms]] == $moved + 1}]
+      set buffer [expr {$previous ne "NULL" && $sole ? [$previous getInst] : "NULL"}]
+    }
+  }
+  puts "SRAM delay buffers removed: $removed"
+}
+
 global_connect
 detailed_placement
 estimate_parasitics -placement
@@ -240,6 +377,7 @@ upsize_slow_clock_drivers $::env(CTS_SLEW_LIMIT) $tree_sizes
 upsize_slow_clock_drivers $::env(CTS_SLEW_LIMIT) $tree_sizes
 detailed_placement
 estimate_parasitics -placement
+trim_sram_delays $::env(CTS_SRAM_LATE) $::env(CTS_SRAM_EARLY)
 report_clock_skew -setup
 report_clock_skew -hold
 report_clock_pin_slew
