@@ -18,6 +18,7 @@ while {[check_antennas] && $round < 3} {
   incr round
 }
 check_antennas -report_file $stage_dir/5_2_antennas.rpt
+lock_spares
 write_stage 5_2_route
 
 # FILL

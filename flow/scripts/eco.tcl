@@ -312,6 +312,7 @@ while {[check_antennas] && $round < 3} {
   incr round
 }
 check_antennas -report_file $stage_dir/${eco}_antennas.rpt
+lock_spares
 
 # FILL
 filler_placement $::env(FILL_CELLS)

@@ -59,6 +59,20 @@ proc load_design {input} {
   set_dont_use [concat [read_cell_list $platform/dont_use.txt] [read_cell_list $platform/hold_only.txt]]
 }
 
+# SPARE CELLS
+# The antenna repair legalizes the cells around its diodes and leaves them PLACED where they stand, spares among
+# them (run r16). The spares go back to LOCKED, so that the stages after keep them on their sites.
+proc lock_spares {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]] && [$inst getPlacementStatus] ne "LOCKED"} {
+      $inst setPlacementStatus LOCKED
+      incr count
+    }
+  }
+  puts "spare cells LOCKED again: $count"
+}
+
 proc report_stage {name} {
   puts "STAGE $name"
   report_worst_slack -max -digits 3
