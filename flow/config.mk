@@ -59,9 +59,11 @@ export SPARE_TIE_FANOUT = 6
 # Every register lies within SPARE_DISTANCE of a group of its clock. The pattern covers the open core to
 # SPARE_RADIUS, and the metadata clock's groups reach its registers' estimated places to SPARE_META_RADIUS.
 export SPARE_DISTANCE = clk_px:195 clk_meta:900
-export SPARE_RADIUS = 180
+export SPARE_RADIUS = 190
 export SPARE_META_RADIUS = 170
-export SPARE_DENSE = 2
+# Each group on the free clock costs about 15 uW of clock power (run r16: 96 groups, 1.42 mW), so extra groups go
+# only where a group serves over three times the mean number of registers
+export SPARE_DENSE = 3
 
 # POWER GRID
 export RAIL_WIDTH = 0.44
@@ -98,6 +100,8 @@ export CTS_MOUTH_BUF = sg13g2_buf_8
 # bank 2's pin 0.065 ns later than the tree stage in run r16.
 export CTS_SRAM_LATE = 0.2
 export CTS_SRAM_EARLY = 0.2
+# Stages of a delay chain in front of SRAM clock pins, but the one at the pins
+export CTS_DELAY_BUF = sg13g2_buf_2
 # Setup reads about 0.6 ns worse at global route than after the tree, so repair there aims above zero
 export CTS_SETUP_MARGIN = 0.3
 export HOLD_SLACK_MARGIN = 0.1

@@ -306,6 +306,42 @@ proc sram_offsets {net} {
   return $offsets
 }
 
+# The chains are built of the tree's level buffer, each stage driving only the next. Every stage of a chain that
+# leads to SRAM clock pins alone, but the last, which drives the pins, takes CTS_DELAY_BUF, which costs a fraction
+# of the power (run r16: 125 delay buffers, 1.61 mW of the 9.97 mW in the clock trees).
+proc downsize_sram_chains {master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![regexp {^[AB]_CLK$} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set driver [[$iterm getNet] getFirstOutput]
+      set stage [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+      set last 1
+      while {$stage ne "NULL" && [string match delaybuf_* [$stage getName]]} {
+        if {!$last && [[$stage getMaster] getName] ne $master_name} {
+          $stage swapMaster $master
+          incr count
+        }
+        set input [[$stage findITerm A] getNet]
+        set before [$input getFirstOutput]
+        if {$before eq "NULL" || [llength [$input getITerms]] != 2} {
+          break
+        }
+        set stage [$before getInst]
+        set last 0
+      }
+    }
+  }
+  puts "SRAM delay buffers resized to $master_name: $count"
+}
+
 proc trim_sram_delays {late early} {
   set block [ord::get_db_block]
   set ends {}
@@ -360,6 +396,23 @@ proc trim_sram_delays {late early} {
     }
   }
   puts "SRAM delay buffers removed: $removed"
+
+  # A stage that now drives SRAM pins takes the tree's level buffer again
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[regexp {^[AB]_CLK$} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver ne "NULL" && [string match delaybuf_* [[$driver getInst] getName]]
+            && [[[$driver getInst] getMaster] getName] ne $::env(CTS_TREE_BUF)} {
+          [$driver getInst] swapMaster [[ord::get_db] findMaster $::env(CTS_TREE_BUF)]
+        }
+      }
+    }
+  }
+  estimate_parasitics -placement
 }
 
 global_connect
@@ -376,6 +429,8 @@ set tree_sizes [list $::env(CTS_SINK_BUF) $::env(CTS_TREE_BUF) $::env(CTS_WIRE_B
 upsize_slow_clock_drivers $::env(CTS_SLEW_LIMIT) $tree_sizes
 upsize_slow_clock_drivers $::env(CTS_SLEW_LIMIT) $tree_sizes
 detailed_placement
+estimate_parasitics -placement
+downsize_sram_chains $::env(CTS_DELAY_BUF)
 estimate_parasitics -placement
 trim_sram_delays $::env(CTS_SRAM_LATE) $::env(CTS_SRAM_EARLY)
 report_clock_skew -setup

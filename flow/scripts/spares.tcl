@@ -259,8 +259,8 @@ foreach point $points {
 set lattice_groups [llength $groups]
 
 # Open core that the lattice leaves beyond SPARE_RADIUS, as in the bank channels, gets a group of its own. Samples
-# lie every 10 um along each free row.
-set step [expr {round(10 * $dbu)}]
+# lie every 5 um along each free row.
+set step [expr {round(5 * $dbu)}]
 foreach y $levels {
   foreach interval [dict get $free $y] {
     lassign $interval start end
