@@ -6,7 +6,9 @@ worked concrete cases through it step by step, recomputed its budgets and
 reported only faults they could show, and the plan was then fixed. The rows
 R1 to R13 come from that review and the rows S1 to S4 from a second reading of
 the revised plan. The rows T1 to T4 come from a reading of the sign-off runs
-r04 and r05 after RTL freeze, and T5 to T7 from runs r07 and r08. Bench runs are named by their ``+test`` argument.
+r04 and r05 after RTL freeze, and T5 to T7 from runs r07 and r08. The rows
+P1 to P5 come from a review of the spare-cell plan of release 1.2 before it
+was built. Bench runs are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -278,3 +280,55 @@ r04 and r05 after RTL freeze, and T5 to T7 from runs r07 and r08. Bench runs are
        unprotected ratio and puts a diode beside each SRAM input within
        10% of the limit (flow guide, section SRAM antennas).
      - ``make antenna_strict`` on run r11
+   * - P1
+     - high
+     - ``dont_touch`` on every spare: scan stitching rewires each spare
+       flop's scan pins, and the tree builder and the repair of ``scan_en``
+       connect its clock and enable pins. OpenDB refuses an edit on a
+       ``dont_touch`` instance, and the stage stops.
+     - ``dont_touch`` on the spare gates and tie cells only. The spare
+       flops stay free, and the spare check finds one removed or resized by
+       name and master.
+     - ``make spare_check`` in CI and in ``make signoff``; ``make
+       scan_shift_sim`` through every chain, spares included, on runs r16
+       and r17
+   * - P2
+     - high
+     - Spares inserted before global placement without a fixed status are
+       placed again by the timing-driven placer and drift to their tie cells
+       and chain neighbours. A site query can return sites inside the 40 um
+       keep-outs.
+     - Spares LOCKED on free sites outside every keep-out and macro before
+       global placement. The stage stops on an overlap.
+     - The spare check (plan positions, largest register-to-group distance
+       by clock) and the floorplan check, runs r16 and r17
+   * - P3
+     - medium
+     - The floorplan check holds the starting utilization within half a
+       point of 53%, and release 1.1 is at 53.42%. Spares of 1% to 2% of
+       the cells added at the floorplan reach 53.6% to 53.8% and fail it.
+     - Spares enter after the power grid. The starting utilization stays
+       the netlist's, and the spare area and the utilization with it are
+       reported beside it.
+     - The floorplan check in CI (53.42%); the spare stage's log (54.00%
+       with the spares)
+   * - P4
+     - medium
+     - Release 1.1 leaves 16 to 22 ps of the skew budgets at typical and
+       fast and 16 ps of the SRAM clock budget. The spares add free-clock
+       sinks among gated units, and the tree budgets were read only on the
+       routed SPEF.
+     - The tree figures at every corner are read at the tree stage and at
+       global route before the whole run.
+     - ``make clock_tree`` on the tree-stage and global-route databases of
+       run r16 and on the closing run r17; figures in the run records
+   * - P5
+     - medium
+     - The extraction-correlation row stays open, so ``make signoff`` ends
+       failed and the block is not signed off by the specification's
+       definition, while sign-off's verdict is SIGNOFF PASS.
+     - The README says in its opening paragraph and in its targets table
+       that the block is not signed off while the row is open, with the
+       row's figure and cause, and the release notes say the same of each
+       release.
+     - The record and release runs of r17; the README

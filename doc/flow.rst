@@ -51,6 +51,12 @@ prints a ``STAGE`` block (setup and hold WNS and TNS, area) into its log in
      - Metal1 rails, Metal5 and TopMetal1 straps, Metal5 straps across the
        SRAM supply pins, grid check
      - ``2_3_pdn.odb``
+   * - ``spares``
+     - ``spares.tcl`` (and ``scan.tcl``, ``pins.tcl`` for its estimate)
+     - Global placement as the next stage runs it, kept only for the
+       registers' places, then the spare groups LOCKED on their pattern
+       (section Spare cells)
+     - ``2_4_registers.txt``, ``2_4_spares.odb``, ``2_4_spares.csv``
    * - ``global_place``
      - ``global_place.tcl``, ``scan.tcl``, ``pins.tcl``
      - Quick placement without pins, scan chains stitched by location, port
@@ -1001,6 +1007,118 @@ clock-to-output from a first set of views. On run r13 the routed tree
 reads 0.81, 0.50 and 0.34 ns against 0.87, 0.54 and 0.36 ns. In run r12
 routing added 0.014 to 0.027 ns to the tree stage's skew, where it had
 added 0.09 to 0.13 ns in release 1.0.
+
+Spare cells
+-----------
+
+The ``spares`` stage puts the spare groups of release 1.2 into the
+database between the power grid and global placement (Japura-STAB
+specification, section Spare cells). It runs ``spares.tcl`` twice:
+
+1. ``SPARE_PHASE=estimate``: the whole global placement of the next stage
+   (pinless pass, scan stitching, port buffers, pins, timing-driven pass),
+   without the spares, only to write each clock's register places to
+   ``2_4_registers.txt``. It takes about 3 minutes on 8 threads, and its
+   placement is discarded.
+2. ``SPARE_PHASE=insert``: the lattice, the cover of what the lattice
+   leaves, the groups for dense registers and the ``clk_meta`` groups, each
+   on the nearest free two-row slot found by querying the rows against the
+   keep-outs, the macros and the groups already placed. The cells are
+   LOCKED, tied, clocked from the clock port's net and joined to the
+   supplies, and the gates and tie cells then get ``dont_touch``. The stage
+   writes ``2_4_spares.odb`` and the plan ``2_4_spares.csv`` (name, master,
+   placement point, orientation) and prints the counts, the spare area and
+   the utilization with and without the spares.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 56
+
+   * - Setting
+     - Value
+     - Meaning
+   * - ``SPARE_FLOP``, ``SPARE_FLOPS``
+     - ``sg13g2_sdfrbpq_1``, 2
+     - Scan flop of each group and how many
+   * - ``SPARE_GATES``
+     - ``role:master`` pairs
+     - One cell of each role in every group; its inputs are tied low
+   * - ``SPARE_TIE_FANOUT``
+     - 6
+     - Pins per tie cell, under the Liberty fanout limit of 8, since the
+       resizer cannot buffer into ``dont_touch`` pins
+   * - ``SPARE_RADIUS``
+     - 190 um
+     - Cover of every free site by the ``clk_px`` groups, checked at
+       samples 5 um apart
+   * - ``SPARE_DENSE``
+     - 3
+     - One more group where a group serves more than three times the mean
+       number of ``clk_px`` registers
+   * - ``SPARE_META_RADIUS``
+     - 170 um
+     - Reach of the ``clk_meta`` groups over the bridge's estimated
+       registers
+   * - ``SPARE_DISTANCE``
+     - ``clk_px:195 clk_meta:900``
+     - The spare check's limit on the farthest register from a group of its
+       clock (not a stage setting)
+
+``make spare_check`` (``scripts/check_spares.py``) holds a placed or routed
+database to the plan: every group's mix by role and master, LOCKED cells
+on their planned sites, ``dont_touch`` on gates and ties, every input tied
+within its group and within the tie fanout, outputs open, every spare flop
+on the free tree and on a scan chain of its clock, and the farthest
+register from a group of its clock. CI runs it on the placed database
+with the floorplan check, and ``make signoff`` on the routed one. The
+planted fault ``spare_untied`` (``tests/faults/spare_untied.tcl``) moves a
+spare NAND2 input onto a register's output in a copy of the routed
+database, and sign-off's faults check sees the spare check fail on it.
+
+Traps met on the way in (run r16):
+
+- ``global_connect`` skips ``dont_touch`` instances (ODB-0383), so the
+  supplies are joined before ``dont_touch`` is set. Later stages' calls
+  leave the spares as they are.
+- The timing-driven placer's repair upsized the two spare flops that ended
+  two scan chains (``sg13g2_sdfrbpq_1`` to ``_2``), since the last
+  flop of a chain drives the wire to its ``scan_out`` pin across the core.
+  The wider cell overlapped its LOCKED neighbour and detailed placement
+  stopped (DPL-0033). ``scan.tcl`` now moves the last register of a strip
+  behind any spare flops at its end, so no chain ends on a spare.
+- The metadata bridge's registers lie between its north pins and the pixel
+  side of the bridge, and the placer puts them far apart from one run to
+  the next: the pinless pass 400 um from the estimate, and the placement
+  with the spares in r16 up to 590 um from the estimate's groups. The
+  ``clk_meta`` distance limit comes from that clock's own setup margin and
+  the capacitance limit (specification, section Spare cells), and holds
+  either place.
+- The antenna repair of the routing stage legalizes the cells around its
+  diodes and left one spare flop PLACED on its site in r16, and the spare
+  check failed on the routed database. ``lock_spares`` (``load.tcl``)
+  puts every spare back to LOCKED after the antenna rounds of the routing
+  and ECO stages.
+- The builder delays each SRAM clock pin through a chain of delay buffers
+  to the tree's mean arrival, while the pin is judged against the registers
+  of its own port. With the spares in the tree, r16's routed layout had
+  bank 2's pin 0.389 ns after its registers against the 0.35 ns budget,
+  and the fast skew at 0.362 ns against 0.36 ns, with that pin the latest
+  sink. The tree stage now takes the delay buffer next to the pins out of a
+  chain while its pins arrive over ``CTS_SRAM_LATE`` (0.2 ns) after their
+  registers' mean at slow and none would then arrive over
+  ``CTS_SRAM_EARLY`` (0.2 ns) before it. On r16's placed database it took
+  out 8 of 125 delay buffers, and the tree-stage offsets fell to at most
+  +0.189 ns.
+- r16's clock trees took 10.09 mW against the 10.0 mW goal: the spare flops
+  sit on the free tree in units whose own registers are all gated, and the
+  builder ran 114 more buffers to them (1.42 mW, about 15 uW a group). The
+  pattern was thinned (``SPARE_RADIUS`` 190 um from 180 um,
+  ``SPARE_DENSE`` 3 from 2; 81 groups from 96), and the stages of the
+  SRAM delay chains but the one at the pins take ``CTS_DELAY_BUF``
+  (``sg13g2_buf_2``) before the trim. A later block that adds spare flops
+  should count their branches in its clock-power budget.
+- The stamps hash the stage's script, so a changed comment in
+  ``spares.tcl`` reruns every stage from the spares on.
 
 Traps
 -----

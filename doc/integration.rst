@@ -291,6 +291,45 @@ global placement, so a new layout can change their lengths.
 ``make scan_shift_sim`` traces them and prints each length, and the longest
 chain sets the shift count.
 
+Spare cells
+-----------
+
+From release 1.2 the block carries 81 groups of spare cells, so that a later
+change to its function can be made in metal and vias alone. Each group
+holds two scan flops with reset (``sg13g2_sdfrbpq_1``), a 2:1 mux, a NAND2,
+a NOR2, a NAND3, an XOR2, two inverters, a delay cell, and three tie-low and
+one tie-high cells for their inputs. 78 groups have ``clk_px`` flops and
+cover the whole standard-cell area, so that no ``clk_px`` register lies
+more than 195 um from one. Three have ``clk_meta`` flops and sit beside the
+metadata bridge. The pattern and its derivation are in the Japura-STAB
+specification, section Spare cells, and the layout picture in runs/ marks
+every group.
+
+The spares are instances of the netlist named ``spare_<clock>_<number>_<cell>``
+(for example ``spare_px_012_nand2``), LOCKED in place. They change nothing at
+the ports. Their flops sit in the scan chains of their clock and are
+clocked from the ungated tree, so the chain lengths below include them and
+a shift pattern carries them like any register. In functional mode their
+``D`` pins are tied low and their resets high, so they load 0 on the first
+clock edge and hold it. Their power is part of the block's figure in
+section Power.
+
+A metal-only change uses them as follows:
+
+- A new register takes a spare flop of its clock's group near the logic.
+  Its ``D`` is cut from its tie net and joined to the new logic, and its
+  reset from the tie-high net to the unit's reset. Clock, scan input,
+  scan enable and output stay as they are, so the tree and the chain are
+  unchanged.
+- A register that must hold between loads takes the group's mux in front
+  of ``D``, with its own ``Q`` fed back, because a spare flop runs on the
+  free clock and has no clock gate.
+- Gates are cut from their tie nets and wired in; unused inputs stay tied.
+  The delay cell fixes a hold miss on a new short path.
+- The change is routed and signed off on the routed database with a
+  ``[frozen]`` table that keeps the base layers, so that only metal and via
+  masks change.
+
 Power
 -----
 

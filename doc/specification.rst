@@ -769,6 +769,149 @@ Power grid
   with the grid fed only where the TopMetal1 straps meet the chip's
   TopMetal2 straps.
 
+Spare cells
+-----------
+
+From release 1.2 the layout carries groups of spare cells, so that a change
+to the function after tape-out can be made in metal and vias alone. The
+RTL does not hold them. The flow stage ``spares`` (``flow/scripts/spares.tcl``)
+inserts them after the power grid, and they stay on their sites through the
+rest of the flow.
+
+One group holds what a typical late change needs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Kind
+     - For
+   * - 2
+     - ``sg13g2_sdfrbpq_1``
+     - a new register, scan flop with reset as every register of the block
+   * - 1
+     - ``sg13g2_mux2_2``
+     - the hold path of a new register, since a spare flop has no clock gate
+   * - 1 each
+     - ``sg13g2_nand2_2``, ``sg13g2_nor2_2``, ``sg13g2_nand3_1``,
+       ``sg13g2_xor2_1``
+     - an enable, a decode or a compare
+   * - 2
+     - ``sg13g2_inv_2``
+     - polarity, and the inverted output that the flop lacks
+   * - 1
+     - ``sg13g2_dlygate4sd3_1``
+     - a hold miss on a new short path, the delay cell that hold repair uses
+   * - 3 and 1
+     - ``sg13g2_tielo`` and ``sg13g2_tiehi``
+     - the tied inputs, at most six pins each
+
+Every kind is one that the block's netlist already uses, none is on the
+don't-use list, and the delay cell is one of the hold-only cells. The flops
+have no ``Q_N`` pin (``sg13g2_sdfrbpq_1``, as the block's registers), so an
+inverter of the group gives the inverted output.
+
+Distance and count
+~~~~~~~~~~~~~~~~~~
+
+A rewire to a spare adds wire from the logic being changed to the group and
+back, about twice the distance ``d`` from the register to the group. At the
+slow corner that wire must fit in the setup margin of release 1.1, 0.256 ns
+(run r15). With the group's weaker edge driving it (``sg13g2_nand2_2``
+falling, 3.76 kOhm from the slope of its Liberty table), the flow's
+slow-corner wire values (0.160 fF/um, 0.442 Ohm/um) and the 5% late derate:
+
+    1.05 x (3.76 kOhm x 0.160 fF/um x 2d + 0.5 x 0.442 Ohm/um x 0.160 fF/um x (2d)^2) = 0.256 ns
+
+gives ``d`` = 198 um. We hold every ``clk_px`` register within 195 um of a
+``clk_px`` group (``SPARE_DISTANCE``; 0.253 ns of added delay).
+
+The same rewire on ``clk_meta`` has 5.05 ns, the worst setup slack of any
+path into or out of its registers at slow in run r15, which would allow
+some 2,500 um. The spare's Liberty capacitance limit binds first: 0.3 pF at
+the output, less a few pins, for 2d x 0.160 fF/um gives about 900 um, the
+limit for ``clk_meta`` registers. The metadata bridge's place is the least
+certain of the block's (section Placement and connections), and that limit
+leaves room for it.
+
+- The pattern covers every free site of the core to 190 um
+  (``SPARE_RADIUS``), so that a register stays within 195 um wherever the
+  placer puts it: the cover is checked at samples 5 um apart along every
+  free row, which leaves at most 2.5 um between a register's centre and a
+  sample.
+- A centred lattice of pitch at most 380 um puts every point within 190 um
+  of a lattice point. Over the 2,513.76 x 1,678.32 um core it has 83
+  points (7 by 5 cells of 359 x 336 um), and 71 of them find a free slot
+  within half a pitch. The rest lie on macros.
+- The bank channels and the strips between the macros and the core edge
+  lie more than 190 um from any lattice group in places. The scan of the
+  free rows adds a group wherever a sample is left uncovered (4 in release
+  1.2).
+- Where a group is the nearest one to more than three times the mean
+  number of ``clk_px`` registers, one more group goes at the centre of
+  those registers (3 in release 1.2). Each group on the free clock costs
+  about 15 uW of clock power (section Power and the spares), so the
+  density rule is held to the densest places.
+- The metadata bridge's 138 registers get groups of their own with
+  ``clk_meta`` flops: the registers are cut into equal strips along their
+  longer side, as few as keep each within 170 um of its strip's centre
+  (``SPARE_META_RADIUS``), three in release 1.2.
+
+The ideal tiling of 2.46 mm2 of free rows by 190 um diamonds needs 35
+groups. The channels, 60 um of rows between macros, take a group for every
+380 um of their length however thin they are, and the lattice keeps points
+at the core edges. Release 1.2 has 81 groups, 810 logic cells and 324 tie
+cells, 20,428 um2 or 0.48% of the core. The logic cells are 2.1% of the
+block's 37,912 logic cells, just above the usual 1% to 2%, because the
+block spreads 38,000 cells over a 4.2 mm2 core cut into channels by ten
+macros, and the count follows from the distance rather than from the cell
+count.
+
+Power and the spares
+~~~~~~~~~~~~~~~~~~~~
+
+The spare flops sit on the free trees, mostly in units whose own registers
+are all gated, so the tree builder runs branches to them. In run r16, with
+96 groups, the clock trees took 10.09 mW against the 10.0 mW goal, 1.42 mW
+more than release 1.1 (r15), and the spare cells themselves 0.96 mW of the
+block's power. The pattern was thinned for that (190 um instead of 180 um,
+the dense rule at three times the mean instead of twice), and the delay
+chains in front of the SRAM clock pins were made of smaller buffers (flow
+guide, section Spare cells). The figures of release 1.2 are in its release
+notes.
+
+Placement and connections
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The registers' places are estimated in the stage by the next stage's own
+  global placement (first pass, scan stitching, port buffers, pins and the
+  timing-driven pass) without the spares, and that placement is discarded.
+  The ``clk_px`` distance does not rest on it, since the lattice covers the
+  whole open core, and it only places the dense groups. The metadata bridge
+  moved: a
+  pass without pins put its registers some 400 um from the estimate, and
+  in run r16 the placement with the spares put them up to 590 um from
+  their groups, nearer the metadata pins.
+- A group takes two rows, about 37 x 7.6 um: flops and the tie-high cell
+  below, gates and tie-low cells above. Slots are found by querying the
+  rows and removing the keep-outs, the macros and the groups already
+  placed, so no spare lies in a keep-out.
+- Every spare is LOCKED before global placement, so the placer and the
+  legalizer keep the pattern. Gates and tie cells are ``dont_touch``, so that
+  repair and buffer removal neither delete nor resize them. The flops are
+  not, because scan stitching, the tree builder and the repair of
+  ``scan_en`` connect their pins; the spare check finds one that is removed
+  or resized by name and master.
+- Spare flops are clocked from the port's net before the tree is built,
+  that is from the free tree of their clock, and stitched by place into the
+  chains of their clock like every other scan flop. Their ``D`` pins are
+  tied low and their resets high. A change that uses one touches neither
+  the tree nor the chains.
+- The gates' inputs are tied low, and their outputs are left open.
+- The spare area and the utilization with it are reported beside the
+  starting utilization, which stays the netlist's (53.42%) and which the
+  floorplan check holds.
+
 Sizes and margins
 -----------------
 
