@@ -102,6 +102,8 @@ export CTS_SRAM_LATE = 0.2
 export CTS_SRAM_EARLY = 0.2
 # Stages of a delay chain in front of SRAM clock pins, but the one at the pins
 export CTS_DELAY_BUF = sg13g2_buf_2
+# Spare flops join a free-tree net whose sinks arrive this far inside the registers' spread at slow
+export CTS_SPARE_INSIDE = 0.1
 # Setup reads about 0.6 ns worse at global route than after the tree, so repair there aims above zero
 export CTS_SETUP_MARGIN = 0.3
 export HOLD_SLACK_MARGIN = 0.1

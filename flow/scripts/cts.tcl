@@ -1,6 +1,19 @@
 source [file join [file dirname [info script]] load.tcl]
 load_design 3_3_place_dp.odb
 
+# SPARE FLOPS
+# The spare flops are kept from the tree builder, which ran branches of their own to them through units whose
+# registers are all gated (run r16: 114 more tree buffers and 1.42 mW for 96 groups; run r17: a spare flop the
+# latest sink, skew 0.888 ns against 0.87 ns). They join the built tree below.
+set spare_flops {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+    set clock_pin [$inst findITerm CLK]
+    dict set spare_flops $inst [[$clock_pin getNet] getName]
+    $clock_pin disconnect
+  }
+}
+
 # CLOCK TREE
 # The SRAM clock pins stay on the net, so that the builder gives the macros a tree of their own and delays its root
 # to the registers' mean arrival, and buffers its own long wires. Leaves and tree levels take their own buffer
@@ -419,9 +432,109 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
+# Each group's flops join the nearest net of their clock's free tree whose sinks arrive within the registers'
+# spread at slow, CTS_SPARE_INSIDE from either end (a quarter of a narrower spread), and which stays within the
+# fanout limit with them
+proc free_tree_nets {port} {
+  set nets {}
+  set queue [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    dict set nets $net 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL" && ![dict exists $nets $output]} {
+          lappend queue $output
+        }
+      }
+    }
+  }
+  return [dict keys $nets]
+}
+
+proc attach_spare_flops {spare_flops inside fanout} {
+  set block [ord::get_db_block]
+  sta::redirect_string_begin
+  report_worst_slack -max
+  sta::redirect_string_end
+  set groups {}
+  dict for {inst port} $spare_flops {
+    regexp {^(spare_[a-z]+_\d+)_} [$inst getName] -> group
+    dict lappend groups $group $inst
+    dict set ports $group $port
+  }
+  set attached 0
+  foreach port [lsort -unique [dict values $spare_flops]] {
+    set arrivals {}
+    foreach pin [all_registers -clock [get_clocks $port] -clock_pins] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {![[[$iterm getInst] getMaster] isBlock]} {
+        lappend arrivals [latest_clock_arrival $iterm]
+      }
+    }
+    set earliest [tcl::mathfunc::min {*}$arrivals]
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    set margin [expr {min($inside, ($latest - $earliest) / 4)}]
+    set low [expr {$earliest + $margin}]
+    set high [expr {$latest - $margin}]
+    set candidates {}
+    foreach net [free_tree_nets $port] {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [string match delaybuf_* [[$driver getInst] getName]]} {
+        continue
+      }
+      set arrival [latest_clock_arrival $driver]
+      if {$arrival >= $low && $arrival <= $high} {
+        lassign [$driver getAvgXY] found x y
+        lappend candidates [list $net $x $y]
+      }
+    }
+    dict for {group flops} $groups {
+      if {[dict get $ports $group] ne $port} {
+        continue
+      }
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach inst $flops {
+        lassign [[$inst findITerm CLK] getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set centre_x [expr {$sum_x / [llength $flops]}]
+      set centre_y [expr {$sum_y / [llength $flops]}]
+      set best {}
+      foreach candidate $candidates {
+        lassign $candidate net x y
+        if {[llength [$net getITerms]] - 1 + [llength $flops] > $fanout} {
+          continue
+        }
+        set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+        if {![llength $best] || $distance < [lindex $best 1]} {
+          set best [list $net $distance]
+        }
+      }
+      if {![llength $best]} {
+        error "$group: no net of the $port tree arrives within $low to $high ns with room for its flops"
+      }
+      foreach inst $flops {
+        [$inst findITerm CLK] connect [lindex $best 0]
+        incr attached
+      }
+    }
+    puts [format "%s: spare flops join tree nets arriving %.3f to %.3f ns at slow, %d candidates" $port $low $high \
+      [llength $candidates]]
+  }
+  puts "spare flops joined to the free trees: $attached"
+}
+
 # CONSTRAINTS WITH THE TREE
 set ::clock_tree_built 1
 read_constraints
+estimate_parasitics -placement
+attach_spare_flops $spare_flops $::env(CTS_SPARE_INSIDE) 8
 estimate_parasitics -placement
 split_wide_clock_nets 8 $::env(CTS_CLUSTER_SIZE) $::env(CTS_SINK_BUF)
 estimate_parasitics -placement
