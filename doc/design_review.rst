@@ -291,7 +291,7 @@ was built. Bench runs are named by their ``+test`` argument.
        name and master.
      - ``make spare_check`` in CI and in ``make signoff``; ``make
        scan_shift_sim`` through every chain, spares included, on runs r16
-       and r17
+       and r18
    * - P2
      - high
      - Spares inserted before global placement without a fixed status are
@@ -301,7 +301,7 @@ was built. Bench runs are named by their ``+test`` argument.
      - Spares LOCKED on free sites outside every keep-out and macro before
        global placement. The stage stops on an overlap.
      - The spare check (plan positions, largest register-to-group distance
-       by clock) and the floorplan check, runs r16 and r17
+       by clock) and the floorplan check, runs r16 and r18
    * - P3
      - medium
      - The floorplan check holds the starting utilization within half a
@@ -321,7 +321,7 @@ was built. Bench runs are named by their ``+test`` argument.
      - The tree figures at every corner are read at the tree stage and at
        global route before the whole run.
      - ``make clock_tree`` on the tree-stage and global-route databases of
-       run r16 and on the closing run r17; figures in the run records
+       run r16 and on the closing run r18; figures in the run records
    * - P5
      - medium
      - The extraction-correlation row stays open, so ``make signoff`` ends
@@ -331,4 +331,4 @@ was built. Bench runs are named by their ``+test`` argument.
        that the block is not signed off while the row is open, with the
        row's figure and cause, and the release notes say the same of each
        release.
-     - The record and release runs of r17; the README
+     - The record and release runs of r18; the README

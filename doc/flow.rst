@@ -501,6 +501,11 @@ arrival.
      - 0.79 to 1.31, median 0.997
      - 200 of 200
      - -2.06%
+   * - r18 (release 1.2, held out)
+     - 5,412 of 10,522 (51.4%)
+     - 0.79 to 1.31, median 1.000
+     - 200 of 200
+     - -4.73%
 
 The script splits each net's error into route length and capacitance per
 routed micron. In r07 the per-micron term carries 81% of the spread, and
@@ -601,6 +606,66 @@ the layout of r13 and r14 with it (section Stage margins). The model was
 fitted on the layout that it was then judged on, so r15's correlation and
 stage-margin figures are not an independent test of it; a later block's
 first run is.
+
+Held-out figures
+~~~~~~~~~~~~~~~~
+
+The layout of release 1.2 (run r18, with the spare cells) is the first that
+the model was not fitted on, and it is kept as fitted on r14. ``make
+rc_correlation`` and ``make rc_split`` on r18:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r15 (fitted layout)
+     - r18 (held out)
+   * - Long nets within 10%, the flow's estimate
+     - 5,403 of 10,499 (51.5%)
+     - 5,412 of 10,522 (51.4%)
+   * - Long nets within 10%, the model on the estimate's lengths
+     - 53.9%
+     - 52.9%
+   * - Endpoints within 5% (largest error)
+     - 200 of 200 (-2.06%)
+     - 200 of 200 (-4.73%)
+   * - Stage margins: global route from sign-off (window 0.25 ns)
+     - 0.120 ns
+     - 0.135 ns (+0.572 against +0.437)
+
+``make rc_split`` fits the same model on the long nets of one half of a
+layout, west or east of the middle of the guide extent by the
+length-weighted centroid of each net's guides, and judges it on the other
+half. On r18 (x = 1272.2 um; 4,661 nets west, 5,861 east):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fitted on
+     - Judged on
+     - Fitted half
+     - Judged half
+     - Committed model on the judged half
+   * - west
+     - east
+     - 52.9%
+     - 53.6%
+     - 53.3%
+   * - east
+     - west
+     - 54.6%
+     - 52.5%
+     - 52.4%
+
+On r15 the same test gave 51.6% (west fitted, east judged) and 54.0%
+(east fitted, west judged). A fit on half a layout judges the other half
+about as well as the model fitted on r14 does, and neither comes near the
+90% target: the spread is set by the next-track neighbours that the
+detailed router chooses, which no per-layer or per-net occupancy term
+predicts (section Correlation). The halves share the router, cell mix and
+layer stack, so the split is a weaker test than a new layout; the two
+halves differ in content (the profile memories stand west), and about 7%
+of the nets have guides on both sides of the line.
 
 Fitting again
 ~~~~~~~~~~~~~
@@ -713,6 +778,11 @@ mode, setup at slow and hold at both corners (ns):
      - +0.462 / +0.072
      - +0.376 / +0.075
      - +0.256 / +0.066
+   * - r18 (release 1.2 with the spares)
+     - +0.592 / +0.066
+     - +0.586 / +0.071
+     - +0.572 / +0.064
+     - +0.437 / +0.047
 
 Setup fell by 0.50, 0.48 and 0.43 ns from the tree to global route in
 runs r02, r04 and r05, and in r04 and r05 the repair at global route
@@ -1024,7 +1094,8 @@ specification, section Spare cells). It runs ``spares.tcl`` twice:
    leaves, the groups for dense registers and the ``clk_meta`` groups, each
    on the nearest free two-row slot found by querying the rows against the
    keep-outs, the macros and the groups already placed. The cells are
-   LOCKED, tied, clocked from the clock port's net and joined to the
+   LOCKED, tied, clocked from the clock port's net (the tree stage moves
+   them onto the built tree) and joined to the
    supplies, and the gates and tie cells then get ``dont_touch``. The stage
    writes ``2_4_spares.odb`` and the plan ``2_4_spares.csv`` (name, master,
    placement point, orientation) and prints the counts, the spare area and
@@ -1059,6 +1130,13 @@ specification, section Spare cells). It runs ``spares.tcl`` twice:
      - 170 um
      - Reach of the ``clk_meta`` groups over the bridge's estimated
        registers
+   * - ``CTS_SPARE_INSIDE``
+     - 0.1 ns
+     - How far inside the registers' arrival spread at slow the net that
+       spare flops join must lie (tree stage)
+   * - ``CTS_SRAM_LATE``, ``CTS_SRAM_EARLY``, ``CTS_DELAY_BUF``
+     - 0.2 ns, 0.2 ns, ``sg13g2_buf_2``
+     - SRAM delay-chain trim and the chains' buffer (tree stage)
    * - ``SPARE_DISTANCE``
      - ``clk_px:195 clk_meta:900``
      - The spare check's limit on the farthest register from a group of its
@@ -1117,6 +1195,17 @@ Traps met on the way in (run r16):
   SRAM delay chains but the one at the pins take ``CTS_DELAY_BUF``
   (``sg13g2_buf_2``) before the trim. A later block that adds spare flops
   should count their branches in its clock-power budget.
+- The thinned pattern (run r17, stopped in routing) still left a spare
+  flop the latest sink of the slow tree, 0.888 ns against 0.87 ns at the
+  tree stage, and the tree-stage clock power fell only from 16.5 to
+  16.2 mW (default activity, slow corner; r15 14.6 mW). The tree stage now
+  takes the spare flops off the port's net before the builder runs, and
+  after it each group's flops join the nearest net of their free tree
+  whose driver's output arrives inside the registers' spread at slow
+  (``CTS_SPARE_INSIDE``, 0.1 ns from either end, or a quarter of a
+  narrower spread) with room under the fanout limit. On r17's placed
+  database that gave 15.7 mW, 79 fewer tree buffers and all 168 budgets
+  at the tree stage, with a functional register the latest sink again.
 - The stamps hash the stage's script, so a changed comment in
   ``spares.tcl`` reruns every stage from the spares on.
 
@@ -1365,7 +1454,9 @@ took 21. Run r14 (release 1.1), a fresh clone on a 15-core machine with
 nothing else running for most of it, took 49 minutes from synthesis to the
 views (25 in the ECO), 37 of sign-off (32 in the DRC deck) and 19 of
 own checks; run r15, with other runs beside its first 20 minutes and its
-own checks beside its release run, 58, 42 (37) and 17. Each open miss stands in ``signoff/pending`` with its figure.
+own checks beside its release run, 58, 42 (37) and 17; run r18 (release
+1.2, with the spare stage), 66, 49 (42) and about 30. Each open miss
+stands in ``signoff/pending`` with its figure.
 Sign-off refuses ``--record`` and ``--release`` in one run: record first,
 commit ``runs/signoff.csv``, then run ``--release``.
 
@@ -1375,12 +1466,17 @@ commit ``runs/signoff.csv``, then run ``--release``.
 
    * - Check
      - What it covers
-     - Run r15
+     - Run r18
    * - ``power_sources``
      - Writes the IR analysis's feed points (the assumed chip TopMetal2
        straps crossing the block's TopMetal1 straps) from the final DEF, and
        fails if they differ from the committed ``signoff/stab.power.toml``
      - passed
+   * - ``spare_check``
+     - The spare groups against the spare stage's plan (section Spare
+       cells). Seen failing on the planted ``spare_untied`` fault, on a
+       resized spare gate and on a database without spares
+     - PASS, on the placed and routed databases
    * - ``scan_shift_sim``
      - Traces every chain of the routed netlist from ``scan_out`` back to
        ``scan_in``, checks each flop's clock (chains 0 to 6 on ``clk_px``,
@@ -1399,15 +1495,15 @@ commit ``runs/signoff.csv``, then run ``--release``.
      - PASS
    * - ``rc_correlation``
      - The specification's extraction correlation (section Layer RC)
-     - FAIL, 51.5% of long nets (endpoints pass)
+     - FAIL, 51.4% of long nets, held out (endpoints pass)
    * - ``stage_margins``
      - The specification's stage-margin targets (section Stage margins)
-     - PASS, 0.120 ns (r14: FAIL, 0.305 ns)
+     - PASS, 0.135 ns, held out (r15 0.120 ns; r14 FAIL, 0.305 ns)
    * - ``clock_tree``
      - Skew, insertion delay and each SRAM clock pin against its port
        registers, per clock, mode and corner on the views' SPEF, against
        ``flow/clock_budgets.txt``
-     - PASS, 0.338 ns at fast against 0.36 ns
+     - PASS, 168 of 168; 0.839 ns at slow against 0.87 ns
    * - ``model_check``
      - Port-to-register and register-to-port slacks of the Liberty models
        against the routed block with the same SPEF, within 10 ps, at slow
@@ -1428,7 +1524,7 @@ commit ``runs/signoff.csv``, then run ``--release``.
        sign-off's ``power_mw``. Seen failing on a table cut in mid-line, on
        one without a DEF instance's row and on a build without sign-off
        (specification, section Workload run and power)
-     - PASS, 21.455 mW
+     - PASS, 22.579 mW
    * - ``view_checksums``
      - Size and SHA-256 of every view, each SPEF's without its ``*DATE``
        line. Seen failing on a folder without the GDS

@@ -269,24 +269,21 @@ and are open while shifting.
 
    * - Chain
      - Clock
-     - Flops, run r01
-   * - 0
+     - Flops, run r18
+   * - 0, 1, 4, 5
      - ``clk_px``
-     - 727
-   * - 1
+     - 772 each
+   * - 2, 3
      - ``clk_px``
-     - 725
-   * - 2 to 5
-     - ``clk_px``
-     - 723 each
+     - 775 each
    * - 6
      - ``clk_px``
-     - 717
+     - 771
    * - 7
      - ``clk_meta``
-     - 138
+     - 144
 
-That is 5,199 flops in all. The chains are stitched by location at every
+That is 5,553 flops in all, 162 of them spares. The chains are stitched by location at every
 global placement, so a new layout can change their lengths.
 ``make scan_shift_sim`` traces them and prints each length, and the longest
 chain sets the shift count.

@@ -875,10 +875,11 @@ are all gated, so the tree builder runs branches to them. In run r16, with
 96 groups, the clock trees took 10.09 mW against the 10.0 mW goal, 1.42 mW
 more than release 1.1 (r15), and the spare cells themselves 0.96 mW of the
 block's power. The pattern was thinned for that (190 um instead of 180 um,
-the dense rule at three times the mean instead of twice), and the delay
-chains in front of the SRAM clock pins were made of smaller buffers (flow
-guide, section Spare cells). The figures of release 1.2 are in its release
-notes.
+the dense rule at three times the mean instead of twice), the delay chains
+in front of the SRAM clock pins were made of smaller buffers, and the
+spare flops join the built tree instead of getting branches of their own
+(flow guide, section Spare cells). The figures of release 1.2 are in its
+release notes.
 
 Placement and connections
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -902,11 +903,14 @@ Placement and connections
   not, because scan stitching, the tree builder and the repair of
   ``scan_en`` connect their pins; the spare check finds one that is removed
   or resized by name and master.
-- Spare flops are clocked from the port's net before the tree is built,
-  that is from the free tree of their clock, and stitched by place into the
-  chains of their clock like every other scan flop. Their ``D`` pins are
-  tied low and their resets high. A change that uses one touches neither
-  the tree nor the chains.
+- Spare flops are stitched by place into the chains of their clock like
+  every other scan flop. They sit on the free tree of their clock: the tree
+  builder does not see them, and once the tree is built each group's flops
+  join the nearest net of the free tree whose sinks arrive inside the
+  registers' spread at slow, 0.1 ns from either end, within the fanout
+  limit. The builder had run branches of its own to them (section Power and
+  the spares). Their ``D`` pins are tied low and their resets high. A
+  change that uses one touches neither the tree nor the chains.
 - The gates' inputs are tied low, and their outputs are left open.
 - The spare area and the utilization with it are reported beside the
   starting utilization, which stays the netlist's (53.42%) and which the

@@ -6,7 +6,7 @@ section Spare cells): ``make gds views NUM_CORES=8`` in the working
 checkout with the flow of commit 877bc0d (comments aside), from an empty
 ``build/``, in 60 minutes, then the whole sign-off (``signoff run signoff/stab.toml``) and
 the spare and clock-tree checks on its build. It found four faults of the
-flow, each fixed before the closing run r17.
+flow, each fixed before the closing run r18.
 
 Spare stage
 -----------
@@ -149,7 +149,8 @@ record and views of release 1.1::
 - ``rebuilt`` and ``record`` failed against release 1.1's views and
   record, as a new layout must.
 
-Fixes for the closing run (commit 3f7a94c):
+Fixes of commit 3f7a94c, tried in run r17 (record r18, which has the fix
+that followed, commit db71603):
 
 - The pattern covers the free rows to 190 um with samples every 5 um, which
   keeps every register within 192.5 um against the 195 um limit, and adds

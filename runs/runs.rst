@@ -178,3 +178,33 @@ standard-cell area without macros.
      - kit deck clean; LVS passed; strict antenna check clean
      - 0.84
      - r15_release.rst
+   * - r16
+     - 877bc0d
+     - first whole run with the spare cells (96 groups): sign-off failed on clock power (10.092 mW against 10.0), the spare check on a flop left PLACED by the antenna repair, and the clock-tree budgets at two SRAM clock pins and fast skew
+     - +0.164 sign-off; +0.261 at global route
+     - 0
+     - +0.037 sign-off (fast)
+     - 0
+     - kit deck clean; LVS passed
+     - 0.87
+     - r16_spares.rst
+   * - r17
+     - 3f7a94c
+     - fresh clone with the thinned spare pattern (81 groups) and the SRAM delay-chain changes, stopped in detailed routing: at the tree stage a spare flop was the latest sink (``clk_px`` skew 0.888 ns at slow against 0.87) and the tree-stage clock power fell only from 16.5 to 16.2 mW (default activity, slow corner)
+     - +0.597 after the tree
+     - 0
+     - +0.065 after the tree
+     - not reached
+     - not run
+     - 0.86 placed
+     - r18_release.rst (section Run r17)
+   * - r18
+     - db71603 (flow, sign-off)
+     - release 1.2 closing run, fresh clone: the spare flops join the built tree; SIGNOFF FAIL on two spare flops' clock pins at typical (151.3 ps against 150) and on release 1.1's views (``rebuilt``), every other check and the power goals passed; own checks pass but the extraction correlation (51.4%, held out)
+     - +0.437 sign-off; +0.572 at global route
+     - 0
+     - +0.047 sign-off (fast)
+     - 0
+     - kit deck clean; LVS passed
+     - 0.86
+     - r18_release.rst
