@@ -1515,7 +1515,7 @@ commit ``runs/signoff.csv``, then run ``--release``.
        the views' GDS; fails on any item (section SRAM antennas). Seen
        passing on a 100 um clip of r09's logic and failing on r09's GDS
        (two nets at 222.4 and 214.3 against 200)
-     - PASS, no item
+     - FAIL, one logic input at 200.7 against 200 (r15 no item)
    * - ``power_report``
      - Sums sign-off's per-instance power table by class (tree buffers by
        size, dummy loads, clock gates, registers by unit and gated or free,

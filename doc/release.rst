@@ -1,6 +1,199 @@
 Japura-STAB release notes
 =========================
 
+Release 1.2 (not released)
+--------------------------
+
+Release 1.2 of Japura-STAB is release 1.1 with spare cells: 81 groups of
+spare flops, gates, inverters and delay cells with their tie cells,
+placed, clocked and stitched so that a later change to the function can be
+made in metal and vias alone (specification, section Spare cells;
+integration notes, section Spare cells). The RTL, testbench, cases and
+model are those of 1.1, and so are the die, pins, supply grid and routing
+layers. Its closing run, r18, gives SIGNOFF FAIL on two clock pins, so 1.2
+is not released, and release 1.1 (commit b2a4585) stays the block's
+release.
+
+Status
+~~~~~~
+
+Run r18 is a fresh clone of commit db71603, built from an empty build
+folder with ``make gds views NUM_CORES=8`` in 66 minutes. ``make signoff
+NUM_CORES=8 SIGNOFF_ARGS=--record`` in the same clone found every stage
+up to date and ran the whole sign-off and every own check::
+
+    SIGNOFF FAIL stab (not signed off): 29 passed; failed: clocks, rebuilt; not applicable: frozen, levels, record
+
+- ``clocks``: the clock pins of ``spare_px_063_flop0`` and ``_flop1``
+  reach 151.3 ps at typical against 150 ps (2 of 5,553 pins, in both
+  modes). The tree stage joins each spare group to the nearest net of the
+  free tree whose sinks arrive inside the registers' spread, and for this
+  group that net lay 640 um away (record r18).
+- ``rebuilt`` and ``record`` compare with release 1.1's views and record,
+  as the first run of a new layout must; r18's views and record are
+  committed with it.
+- Everything else passed, the power goals among them: 22.58 mW and clock
+  power 9.01 mW against 38.0 and 10.0 mW, DRC clean on the kit's deck
+  with its extra rules, LVS matched, setup +0.437 ns at slow, hold
+  +0.047 ns at fast, and every planted fault caught, the new
+  ``spare_untied`` among them.
+- The project's own checks: the scan shift simulation through every chain
+  (spares included), the spare check on the placed and routed databases,
+  the four-state simulation, TopMetal2, the clock-tree budgets (168 of 168:
+  ``clk_px`` skew 0.839, 0.510 and 0.335 ns; SRAM pins +0.005 to
+  +0.320 ns), the stage margins (0.135 ns, held out), the timing models,
+  the power report and the view checksums pass. The strict antenna check
+  fails on one net (``_056810_`` into ``_129800_/B1``, a cumulative ratio
+  of 200.7 against 200 on Metal3), and the extraction correlation fails
+  (51.4% of long nets within 10%, held out).
+
+The block is not signed off: sign-off does not pass, and the
+extraction-correlation row stays open (51.4% of long nets within 10% against 90% on
+r18, the first layout the occupancy model was not fitted on). No release run was
+made. Releases 1.0 and 1.1 gave SIGNOFF PASS and were not signed off by the
+requirements' definition either, since their ``make signoff`` ended
+``failed: rc_correlation``.
+
+Spare groups
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Per group
+     - In all
+   * - ``sg13g2_sdfrbpq_1`` scan flop with reset
+     - 2
+     - 162
+   * - ``sg13g2_mux2_2``, ``sg13g2_nand2_2``, ``sg13g2_nor2_2``,
+       ``sg13g2_nand3_1``, ``sg13g2_xor2_1``, ``sg13g2_dlygate4sd3_1``
+     - 1 each
+     - 81 each
+   * - ``sg13g2_inv_2``
+     - 2
+     - 162
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 3 and 1
+     - 243 and 81
+   * - All
+     - 14
+     - 1,134 (810 logic cells, 324 tie cells), 20,428 um2
+
+78 groups have ``clk_px`` flops (71 on the lattice, 4 for the channels and
+core edges, 3 at the densest registers) and 3 have ``clk_meta`` flops
+beside the metadata bridge. The farthest ``clk_px`` register lies 182.2 um
+from a group (limit 195 um), the farthest ``clk_meta`` register 678.5 um
+(limit 900 um). Every spare flop is on a chain of its clock and on its free
+tree, and every spare input is tied (``make spare_check`` on the placed
+and the routed databases).
+
+Cost against 1.1
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 (r15)
+     - 1.2 (r18)
+   * - Placed cells, fill aside
+     - 50,621
+     - 51,719
+   * - Placed cell area (um2)
+     - 843,747
+     - 863,685
+   * - Utilization with the spares
+     - 53.42%
+     - 53.91%
+   * - Power, clock power (mW)
+     - 21.455, 8.67
+     - 22.58, 9.01
+   * - Setup, hold (ns)
+     - +0.256, +0.066
+     - +0.437 ns, +0.047 ns (fast)
+   * - Hold delay cells
+     - 1,229
+     - 1,177
+
+Views
+~~~~~
+
+The views of r18 are written by ``make views``; LEF, Liberty and SDC are
+committed under release/views, and the whole sign-off holds them equal to
+the ones that a clean build writes. ``make view_checksums`` lists them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - File
+     - Bytes
+     - SHA-256
+   * - ``stab_top.gds``
+     - 61,050,280
+     - ``79828d4775becac5cc6c9b1e2c23dbec58fb7ee014df96e096fc26424cf5bd0c``
+   * - ``stab_top.v``
+     - 6,529,234
+     - ``15638ed919283315fbe45a30d4df4e2107552bae6aa69643956b4757fe4e5331``
+   * - ``stab_top_pg.v``
+     - 16,411,629
+     - ``6e04c88a55775016538416b6d56048fabdc0fe86202274f3794c0e67f564638b``
+   * - ``stab_top_slow.spef``
+     - 50,783,148
+     - ``0de4e118a4e8ef69159cc692fe9f65d648bec62e04052ce44cad5cc8a5ad1c42`` (without ``*DATE``)
+   * - ``stab_top_typ.spef``
+     - 50,783,148
+     - ``0657c0343952a5727900cc1c61143721db22d7ec7def6d6420b2219d06e9abd6`` (without ``*DATE``)
+   * - ``stab_top_fast.spef``
+     - 50,783,148
+     - ``ea42395d54953441eb056625f28739e5b3082c25a61cdd22ddcdb0322b6c9891`` (without ``*DATE``)
+   * - ``stab_top.lef``
+     - 32,257
+     - ``a1b2a70b63e9471c374d8c383c7089a9a046f27d8598a9702213bc6adeb8e604``
+   * - ``stab_top_slow.lib``
+     - 83,492
+     - ``907018bf29cbd9619568504666dee093370a18dffa1fb9c8fcdca97a09310c04``
+   * - ``stab_top_typ.lib``
+     - 83,490
+     - ``8eca187feb4474597c2ea751c434ea6b0fd56c4f48aeb8df142e57e25c7db2ee``
+   * - ``stab_top_fast.lib``
+     - 83,491
+     - ``9c4d2e5698da38c752b02aaccf3c8fa6bbadb36b6ac576e3668824a26b215132``
+   * - ``stab_top_func.sdc``
+     - 87,448
+     - ``6fd4f69daeef03c7e6d9e211a7f1cf8a601ef9203b3e8c653b1e473add1e4f07``
+   * - ``stab_top_shift.sdc``
+     - 87,468
+     - ``414fa2019f55f35dedfdb7b078aa593be805d41bf20f44b8a80c58677e30f38f``
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+- Two spare flops' clock pins miss sign-off's 150 ps at typical by
+  1.3 ps. Of the 81 groups, 33 joined a net more than 300 um away and one
+  1,129 um away; a trial that gave groups beyond 150 um a leaf buffer of
+  their own (on r18's placed database, at the tree stage only, not kept)
+  moved the slow edge to the leaf buffers' inputs, 0.285 ns at slow. The
+  next attempt should join far groups through a buffer at the net's end,
+  or let the builder take the far groups alone.
+- The distance rule is derived from release 1.1's setup margin
+  (0.256 ns); 1.2's own margin at sign-off is +0.437 ns.
+- The ``clk_meta`` groups stand where the estimate put the bridge's
+  registers, and the placement moved them up to 680 um away; the
+  ``clk_meta`` limit of 900 um (its own margin and the capacitance limit)
+  holds them.
+- The strict antenna check finds one logic input 0.35% over the kit's
+  cumulative limit; the ECO adds margin diodes only at SRAM inputs.
+- The extraction-correlation target stays missed on the held-out layout
+  (51.4%; flow guide, section Held-out figures).
+- The largest endpoint error of the correlation grew to -4.73% (r15
+  -2.06%), near the 5% target.
+- The SRAM clock pins stand up to +0.320 ns after their port registers
+  against 0.35 ns; the tree stage trims their delay chains to 0.2 ns with
+  the placement estimate, and routing added up to 0.07 ns in r16.
+
+
 Release 1.1
 -----------
 
@@ -76,7 +269,11 @@ NUM_CORES=8`` in 58 minutes; every one of its views has r13's checksum, so the l
 The extraction-correlation row stays open in ``signoff/pending``, as in
 1.0; the stage-margin row that r14 opened is closed by r15. Sign-off does
 not judge the project's own rows, so its runs pass while the correlation
-row is open. Records r15 (runs/r15_release.rst), r14
+row is open. By the requirements' definition (section Verification and
+sign-off), SIGNOFF PASS and every own script passing, release 1.1 is not
+signed off: the correlation stands at 51.5% of long nets within 10%
+against 90%, set by the next-track coupling that the detailed router
+decides. Records r15 (runs/r15_release.rst), r14
 (runs/r14_release.rst, with the sign-off's figures and worst paths) and r13
 (runs/r13_release.rst, the release build) have every figure above.
 
@@ -341,7 +538,10 @@ The extraction-correlation row stays open in ``signoff/pending`` with its
 figures, its cause and four attempts. Sign-off does not judge the
 project's own rows, so its release bar passes while this row is open. The
 specification asks for both correlation targets on the final run, and this
-release meets one of them. Record r11 (runs/r11_release.rst) has every
+release meets one of them. By the requirements' definition (section
+Verification and sign-off), release 1.0 is not signed off: the
+correlation stood at 44.9% of long nets within 10% against 90%. Record r11
+(runs/r11_release.rst) has every
 figure above, and record r09 the closure work behind them.
 
 Views of 1.0

@@ -9,97 +9,110 @@ warp. Each frame's vector record leaves on a valid/ready port on the 50 MHz
 transport clock. The block is one flat level (`stab`, top `stab_top`) with
 eight 512x64 line banks and two 512x32 two-port profile memories.
 
-![Routed layout of run r14 (the layout of r13 and r15): macros named, standard cells coloured by unit, clock gates and tree buffers by level, pin edges marked](runs/routed.png)
+**The block is not signed off.** The requirements (section Verification
+and sign-off) count it as signed off when one run gives SIGNOFF PASS and
+the project's own scripts pass. The closing run of release 1.2, r18, gives
+SIGNOFF FAIL: two spare flops' clock pins reach 151.3 ps at typical against
+sign-off's 150 ps, since the tree stage joins each spare group to the
+nearest suitable net of the free tree, and that net lay 640 um away. The
+extraction-correlation target is missed as well: 51.4% of long nets have
+their global-route capacitance within 10% of extraction against 90%,
+because a net's coupling is set by the next-track neighbours that the
+detailed router chooses. The strict antenna check also finds one logic
+input at a cumulative ratio of 200.7 against 200. So `make signoff` ends
+failed whatever sign-off's verdict. Release 1.1 (commit b2a4585, run r15) gave SIGNOFF
+PASS and was not signed off either, for the correlation row alone.
 
-**Version 1.1.** The release is the layout of run r13 (a fresh clone of
-commit f890621, its views committed at ed58220). Two fresh clones rebuilt
-it byte for byte, every view's checksum equal to r13's: run r14 at
-0a0e887 and run r15, the closing run, at 69cf534, whose global-route
-estimate keeps the pin nodes' capacitance and scales long nets by their
-track occupancy (no cell or wire moves). In r15, `make gds views
-NUM_CORES=8` on an empty `build/` took 58 min, and `make signoff
-NUM_CORES=8 SIGNOFF_ARGS=--record` in the same clone found every stage up
-to date and ran the whole sign-off and the own checks: **SIGNOFF PASS, 31 checks passed** for
-`stab` in both modes (`func` and `shift`). DRC is clean on the kit's deck with its extra rules, LVS matched, setup +0.256 ns at slow, hold +0.066 ns at fast, both power goals met, and the record it wrote, runs/signoff.csv, equals the committed one (r13's and r14's) byte for byte. The release run,
-`signoff run signoff/stab.toml --release` at 69cf534, ended in
-**SIGNOFF PASS, 32 checks passed (record 18 of 18)**. Every figure below is from run r15 unless marked
-otherwise.
+![Routed layout of run r18: macros named, standard cells coloured by unit, the 81 spare groups marked in yellow, clock gates and tree buffers by level, pin edges marked](runs/routed.png)
 
-Release 1.1 takes the block's power on the workload run from 52.84 mW to
-21.45 mW and its clock power from 24.83 to 8.67 mW, against targets of
-38.0 and 10.0 mW (sign-off goals). Its changes: 39 more clock gates in the
-line buffer, packet decoder, metadata bridge, warp and accumulator (45 in
-all, listed in the specification, section Clock gates); line-bank read
-enables that fall with the chip enable; a clock tree sized to its loads
-(`sg13g2_buf_4` leaves, `sg13g2_buf_8` levels, no dummy loads, a buffer
-every 200 um, slow nets' drivers one size up, wide nets split); clock
-budgets derived from the output budget and the setup margin; the
-corrected global-route estimate; a GDS written without time stamps. The
-function is unchanged: the testbench, its cases and the model are those
-of 1.0. One own check stays open in `signoff/pending`: the extraction correlation (51.5% of long nets within 10% against 90%; 200 of 200 endpoints within 5%). The stage margins, which run r14 found failing (global route 0.305 ns from sign-off), pass in r15 at 0.120 ns with the corrected estimate. Sign-off does not judge the project's own rows, so its runs pass while the correlation row is open; the specification asks for both targets on the final run, and this release meets the margin target and not the correlation's. The release notes are *Japura-STAB release notes* (in
-`doc/`); records r15 (runs/r15_release.rst), r14 (runs/r14_release.rst,
-with the sign-off's worst paths and the stage-margin analysis) and r13
-(runs/r13_release.rst) have the runs, and records r12 (the tree-stage
-trials and the run whose sign-off failed on clock fanout) the work behind
-them.
+**Version 1.2, not released.** Release 1.2 puts 81 groups of spare cells
+into the layout (2 scan flops, a hold mux, NAND2, NOR2, NAND3, XOR2, two
+inverters and a delay cell each, with their tie cells), LOCKED before
+placement on a pattern that keeps every `clk_px` register within 195 um
+of a group, the flops stitched into the chains of their clock and clocked
+from its free tree, so that a later change can be made in metal and vias
+alone (specification, section Spare cells; integration notes, section
+Spare cells). Its function, RTL, testbench and cases are those of 1.1. Run
+r18 is a fresh clone of commit db71603 built from an empty `build/` with
+`make gds views NUM_CORES=8` (66 min), then `make signoff NUM_CORES=8
+SIGNOFF_ARGS=--record` in the same clone:
 
-**Release 1.0** is commit 0213109 (run r11, 52.84 mW). A checkout of that
-commit rebuilds it with `make signoff NUM_CORES=8`; its GDS and SPEF
-checksums then differ from the ones in its notes by their time stamps.
+    SIGNOFF FAIL stab (not signed off): 29 passed; failed: clocks, rebuilt; not applicable: frozen, levels, record
+
+DRC is clean on the kit's deck with its extra rules, LVS matched, setup
++0.437 ns at slow, hold +0.047 ns at fast, both power goals met (22.58 and
+9.01 mW against 38.0 and 10.0 mW), and every planted fault, the spare
+fault among them, was caught. `clocks` fails on the two clock pins above,
+and `rebuilt` on the views of release 1.1 that the clone held, as the
+first run of a new layout must. r18's views (under `release/views`) and
+record (`runs/signoff.csv`) are committed, so that the next run compares
+against them. No release run was made, since the clock-slew item fails.
+Every figure below is from run r18 unless marked otherwise; records r16 (runs/r16_spares.rst) and r18
+(runs/r18_release.rst) have the runs that led to it.
+
+**Release 1.1** is commit b2a4585: the layout of run r13, rebuilt byte for
+byte by runs r14 and r15 (SIGNOFF PASS, 31 checks; release run SIGNOFF
+PASS, 32). A checkout of that commit rebuilds it with `make signoff
+NUM_CORES=8`. **Release 1.0** is commit 0213109 (run r11).
 
 ## Targets and results
 
-Figures are sign-off's on run r15 unless marked as the flow's or an own
-check's.
+Figures are sign-off's on run r18 unless marked as the flow's or an own
+check's; release 1.1's (run r15) are given where the spares moved them.
 
 | Target | Specification | Measured |
 |---|---|---|
-| `clk_px` setup, slow corner, 5% OCV, max RC | 8.47 ns, WNS >= 0 | +0.256 ns (+0.561 ns at global route, the flow's) |
-| Hold, all corners, min RC at fast | >= 0 | +0.066 ns (fast) |
+| Signed off (requirements, section Verification and sign-off) | SIGNOFF PASS and every own script passing | **No**: SIGNOFF FAIL on two clock pins, the extraction-correlation target missed and one strict antenna item (below) |
+| `clk_px` setup, slow corner, 5% OCV, max RC | 8.47 ns, WNS >= 0 | +0.437 ns (r15 +0.256; +0.572 at global route, the flow's) |
+| Hold, all corners, min RC at fast | >= 0 | +0.047 ns (fast) (r15 +0.066) |
 | `clk_meta`, scan shift | 20 ns, 40 ns | met in both modes at every corner (39 of 39 slack items) |
-| Slew, capacitance, fanout | Liberty and SDC limits | met; smallest margins an SRAM address input (`u_profile.g_memory[0]` `A_ADDR[6]`) at 0.517 ns against 0.595 ns and `place15456` at 583.1 fF against 600 fF at slow; fanout at most 7; 34 ECO buffers and 5 SRAM input diodes |
-| Power on the workload run, typical corner (goal) | at most 38.0 mW | **21.45 mW** (r11: 52.84) |
-| Clock power on the workload run (goal) | at most 10.0 mW | **8.67 mW** (r11: 24.83) |
-| Clock-pin slew at typical | <= 150 ps | 82.2 ps |
-| Clock tree, `clk_px` skew slow / typical / fast (own check) | 0.87 / 0.54 / 0.36 ns | 0.808 / 0.498 / 0.338 ns |
-| Clock tree, `clk_px` insertion delay slow / typical / fast (own check) | 3.85 / 3.98 / 4.05 ns | 3.27 / 2.04 / 1.37 ns |
-| SRAM clock against its port registers (own check) | 0.30 ns early to 0.35 ns late | +0.025 to +0.334 ns |
-| Port registers against their mean arrival | 0.5 ns | 0.211 ns |
+| Slew, capacitance, fanout | Liberty and SDC limits | met (19 of 19 electrical items) |
+| Clock-pin slew at typical | <= 150 ps | **151.3 ps** at `spare_px_063_flop0` and `_flop1`, 2 of 5,553 pins (r15 82.2 ps) |
+| Power on the workload run, typical corner (goal) | at most 38.0 mW | **22.58 mW** (r15 21.455) |
+| Clock power on the workload run (goal) | at most 10.0 mW | **9.01 mW** (r15 8.67; r16, the first spare run, 10.09) |
+| Clock tree, `clk_px` skew slow / typical / fast (own check) | 0.87 / 0.54 / 0.36 ns | 0.839 / 0.510 / 0.335 ns (r15 0.808 / 0.498 / 0.338); `clk_meta` 0.078 / 0.048 / 0.030 ns against 0.10 / 0.07 / 0.05; 168 of 168 budgets |
+| SRAM clock against its port registers (own check) | 0.30 ns early to 0.35 ns late | +0.005 to +0.320 ns (r15 +0.025 to +0.334) |
 | Global route overflow / router violations | 0 / 0 | 0 / 0 |
 | Kit DRC deck, LVS | clean | clean (SRAMs as the kit's black boxes), matched |
-| Antenna ratios, including each SRAM input's own metal (strict antenna check, own) | kit's rules (cumulative 200) | no item (on r15's GDS) |
-| Static IR drop, fed at the assumed TopMetal2 crossings | 3% per rail | 0.05% (0.6 mV) at 21.5 mW |
+| Antenna ratios, including each SRAM input's own metal (strict antenna check, own) | kit's rules (cumulative 200) | **FAIL**: one net, `_056810_` into `_129800_/B1` in channel B, cumulative ratio 200.7 against 200 on Metal3 (sign-off's antenna check passes) |
+| Static IR drop, fed at the assumed TopMetal2 crossings | 3% per rail | 0.04% (0.52 mV) at 22.6 mW |
 | Line period at the output | 2,200 cycles | 2,200 |
 | Band end to vector loaded | <= 6,600 cycles | 5,131 at a 128-line band (goal judged) |
 | Sample latency | 4 x 2,200 + C, C < 120 | C = 64, every sample checked |
-| Outline | 1.5:1 at 53%, fixed at RTL freeze | die 2,544.48 x 1,708.56 um (goal judged); starting utilization 53.42% in the frozen outline |
-| Cells | about 37,000 logic cells at `LANES` = 4 (specification's corrected figure) | 37,912 logic cells, 50,621 placed |
+| Outline | 1.5:1 at 53%, fixed at RTL freeze | die 2,544.48 x 1,708.56 um (goal judged); starting utilization 53.42% in the frozen outline, 53.91% with the spares |
+| Cells | about 37,000 logic cells at `LANES` = 4 (specification's corrected figure) | 37,912 logic cells and 1,134 spare cells (810 logic, 324 tie) |
+| Spare cells (own check) | every `clk_px` register within 195 um of a group, every `clk_meta` register within 900 um; mix, ties, chains and free tree as planned | 81 groups; farthest `clk_px` register 182.2 um, `clk_meta` 678.5 um; pass on the placed and routed databases |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 |
 | Coverage | 90% lines and branches | 100% lines, 98.7% branches |
-| Extraction correlation (own check) | 90% of long nets within 10%; 200 worst endpoints within 5% | **51.5%** of nets (45.1% with r14's estimate); 200 of 200 endpoints |
-| Stage margins (own check) | global route within 0.25 ns of sign-off; no endpoint that met its tree-stage margin fails | global route +0.376 ns against sign-off +0.256 ns, 0.120 ns apart; no endpoint fails (r14, before the corrected estimate: 0.305 ns apart) |
-| Scan shift, four-state, TopMetal2, timing models, power report, view checksums (own checks) | pass | pass |
-| Sign-off run | SIGNOFF PASS | SIGNOFF PASS |
+| Extraction correlation (own check) | 90% of long nets within 10%; 200 worst endpoints within 5% | **51.4%** of 10,522 nets held out (r15 51.5%); 200 of 200 endpoints, largest -4.73%; the model fitted on half the layout judges the other half at 53.6% and 52.5% |
+| Stage margins (own check) | global route within 0.25 ns of sign-off; no endpoint that met its tree-stage margin fails | global route +0.572 ns against sign-off +0.437 ns, 0.135 ns apart, held out; no endpoint fails |
+| Scan shift, four-state, TopMetal2, timing models, power report, view checksums (own checks) | pass | pass (scan shift through 8 chains with the spares, four-state, TopMetal2, timing models 20 of 20 slacks within 10 ps at slow and fast, power report, view checksums) |
+| Sign-off run | SIGNOFF PASS | **SIGNOFF FAIL** (`clocks` on the two clock pins above; `rebuilt` against release 1.1's views, which r18's now replace) |
 
 Power by class (`make power_report` on sign-off's per-instance table):
 
 | Class | Count | mW |
 |---|---|---|
-| Clock-tree buffers `sg13g2_buf_4` (leaves) | 533 | 2.521 |
-| Clock-tree buffers `sg13g2_buf_8` (levels, roots) | 1,136 | 5.896 |
-| Clock-tree buffers `sg13g2_buf_16` (port wires) | 5 | 0.128 |
+| Clock-tree buffers `sg13g2_buf_4` (leaves) | 510 | 2.605 |
+| Clock-tree buffers `sg13g2_buf_8` (levels, roots, SRAM delay chains at the pins) | 1,137 | 5.966 |
+| Clock-tree buffers `sg13g2_buf_16` (port wires) | 6 | 0.205 |
+| Clock-tree buffers `sg13g2_buf_2` (SRAM delay chains) | 32 | 0.109 |
 | Clock gates | 45 | 0.127 |
-| Registers on the free clock: `u_warp` 991, `u_lbuf` 204, `u_meta` 166, `u_pkt` 102, reset synchronizers 4 | 1,467 | 6.782 |
-| Registers behind gates: `u_lbuf` 1,409, `u_corr` 1,093, `u_smooth` 486, `u_warp` 220, `u_meta` 206, `u_pkt` 187, `u_accum` 183 (0.739 mW), `u_profile` 140 | 3,924 | 2.023 |
+| Spare flops, on the free clock | 162 | 0.793 |
+| Registers on the free clock: `u_warp` 991, `u_lbuf` 204, `u_meta` 166, `u_pkt` 102, reset synchronizers 4 | 1,467 | 6.779 |
+| Registers behind gates: `u_lbuf` 1,409, `u_corr` 1,093, `u_smooth` 486, `u_warp` 220, `u_meta` 206, `u_pkt` 187, `u_accum` 183 (0.739 mW), `u_profile` 140 | 3,924 | 2.024 |
 | Line banks, profile memories | 10 | 2.649 |
-| Hold delay cells | 1,229 | 0.034 |
-| Other logic | 42,098 | 1.295 |
-| Total | 193,573 with fill | 21.455 |
+| Delay cells (1,177 for hold, 81 spares) | 1,258 | 0.033 |
+| Other logic, spare gates and ties among it | 43,014 | 1.291 |
+| Total | 193,713 with fill | 22.579 |
 
 runs/ holds the run table and a record of each run that decided something;
-runs/r15_release.rst is the closing run's, runs/r14_release.rst the first fresh-clone rebuild's (worst paths, stage-margin analysis), runs/r13_release.rst the release build's, runs/r12_clock_tree.rst the
-trials at the tree stage with their figures, and runs/r12_fanout.rst the
-first whole run of the gated design. `signoff/pending` lists what is open,
+runs/r18_release.rst is release 1.2's closing run (with r17, stopped at the
+tree stage), runs/r16_spares.rst the first run with the spare cells,
+runs/r15_release.rst release 1.1's closing run, runs/r14_release.rst the
+first fresh-clone rebuild of 1.1 (worst paths, stage-margin analysis),
+runs/r12_clock_tree.rst the trials at the tree stage with their figures,
+and runs/r12_fanout.rst the first whole run of the gated design. `signoff/pending` lists what is open,
 with its figure and cause.
 
 ## Layout of the repository
@@ -110,11 +123,11 @@ with its figure and cause.
 | `tb/` | self-checking testbench `stab_tb` |
 | `model/` | bit-exact Python model and the case generator |
 | `tests/cases/`, `tests/faults/` | generated bench inputs and expected outputs; the planted faults of the sign-off |
-| `flow/` | technology set-up, constraints by mode, ORFS settings, layer RC and the global-route occupancy model, clock budgets, Tcl stages, workload activity and power estimate |
+| `flow/` | technology set-up, constraints by mode, ORFS settings, layer RC and the global-route occupancy model, clock budgets, Tcl stages (the spare-cell stage among them), workload activity and power estimate |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
-| `scripts/` | project checks (floorplan and scan targets, scan shift, four-state, TopMetal2, extraction correlation, stage margins, clock trees, timing models, power report, view checksums), power feed points, the global-route estimate's occupancy fit, pictures, path excerpts |
+| `scripts/` | project checks (floorplan and scan targets, spare cells, scan shift, four-state, TopMetal2, extraction correlation, stage margins, clock trees, timing models, power report, view checksums), power feed points, the global-route estimate's occupancy fit and its west/east split test, pictures, path excerpts |
 | `doc/` | specification, interface, design review, integration notes, flow guide, release notes |
-| `release/` | hand-off LEF, Liberty and SDC of run r13 (equal to r14's and r15's), generated by `make views` |
+| `release/` | hand-off LEF, Liberty and SDC of run r18, generated by `make views` |
 | `runs/` | run table, run records, pictures |
 
 ## Tools
@@ -133,18 +146,18 @@ The test command, which CI runs:
 
 It runs `signoff run signoff/stab.toml --only lock,design,bench,coverage,mutants`,
 the flow through detailed placement with its constraint, placement and
-supply checks, the floorplan and scan check, and `signoff run --early` on the
-placed database, then the project's scan shift simulation through every
+supply checks, the floorplan and scan check, the spare-cell check, and
+`signoff run --early` on the placed database, then the project's scan shift simulation through every
 chain and the four-state reset simulation. Other targets: `make cases` regenerates the bench cases from
 the model, `make bench` runs the bench alone, and `make synth`, `floorplan`,
-`pdn`, `global_place`, `place`, `cts`, `global_route`, `route`, `eco`,
+`pdn`, `spares`, `global_place`, `place`, `cts`, `global_route`, `route`, `eco`,
 `final` and `gds` run the flow stages into `build/stab/`, `make views` writes
 the hand-off views (GDS, abstract LEF, two netlists, Liberty and SPEF for
 the slow, typical and fast corners, SDC for each mode) into
 `build/stab/views/`,
-and `make tm2_check`, `antenna_strict`, `rc_correlation`, `stage_margins`,
-`clock_tree`, `model_check`, `power_sources`, `power_report` and
-`view_checksums` run the project's own layout checks. `make workload_saif`
+and `make spare_check`, `tm2_check`, `antenna_strict`, `rc_correlation`,
+`rc_split`, `stage_margins`, `clock_tree`, `model_check`, `power_sources`,
+`power_report` and `view_checksums` run the project's own layout checks. `make workload_saif`
 and `make power_estimate POWER_STAGE=4_1_cts` (or `5_1_grt`) estimate a
 stage's power from the workload's activity (flow guide, section Power
 estimate).
@@ -160,13 +173,14 @@ The closing check, outside CI:
 It rebuilds from an empty `build/` to GDS and the views, runs
 `signoff run signoff/stab.toml` whole (planted faults and the committed
 views included), then the scan shift simulation on the routed database,
-the four-state simulation, the TopMetal2 check, the strict antenna check,
+the spare check on the routed database, the four-state simulation, the TopMetal2 check, the strict antenna check,
 the extraction correlation, the stage-margin check, the clock-tree budgets,
 the timing-model check, the power report and the view checksums, and fails
-if sign-off is not SIGNOFF PASS or any own check fails. In run r15, a fresh
+if sign-off is not SIGNOFF PASS or any own check fails. In run r18, a fresh
 clone with an empty home folder on 8 threads of a 15-core machine,
-synthesis to the views took 58 minutes, the whole sign-off
-42 minutes and the own checks 17 minutes; the open correlation row makes the target end `make signoff: failed: rc_correlation`. Allow about 3 hours on a slower machine. `SIGNOFF_ARGS=--record` renews
+synthesis to the views took 66 minutes and the whole sign-off 49 minutes;
+the own checks took about half an hour, the strict antenna check 20
+minutes of it. Allow about 3 hours on a slower machine. `SIGNOFF_ARGS=--record` renews
 `runs/signoff.csv`; sign-off refuses `--record` and `--release` together,
 so a release run is a second `signoff run signoff/stab.toml --release`
 once the record is committed.
