@@ -47,7 +47,8 @@ up to date and ran the whole sign-off and every own check::
   of 200.7 against 200 on Metal3), and the extraction correlation fails
   (51.4% of long nets within 10%, held out).
 
-The block is not signed off: sign-off does not pass, and the
+``make signoff`` ended ``make signoff: failed: signoff antenna_strict
+rc_correlation``. The block is not signed off: sign-off does not pass, and the
 extraction-correlation row stays open (51.4% of long nets within 10% against 90% on
 r18, the first layout the occupancy model was not fitted on). No release run was
 made. Releases 1.0 and 1.1 gave SIGNOFF PASS and were not signed off by the

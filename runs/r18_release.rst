@@ -229,6 +229,10 @@ Own checks
    * - View checksums
      - written (release notes 1.2, section Views)
 
+``make signoff`` took 75 minutes (sign-off 49, own checks 26) and ended::
+
+    make signoff: failed: signoff antenna_strict rc_correlation
+
 Held-out correlation
 --------------------
 
