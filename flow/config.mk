@@ -104,6 +104,14 @@ export CTS_SRAM_EARLY = 0.2
 export CTS_DELAY_BUF = sg13g2_buf_2
 # Spare flops join a free-tree net whose sinks arrive this far inside the registers' spread at slow
 export CTS_SPARE_INSIDE = 0.1
+# Groups farther than this from every such net (um, by clock) get buffers of their own from the nearest net whose
+# arrival, with CTS_SPARE_BUF_DELAY (ns at slow) for each buffer and its wire, lands in the same window. The buffer
+# at that net takes the first size up to CTS_SPARE_LONG um from the group and the second beyond (at the tree stage
+# of r18's placement, a 1,091 um wire from sg13g2_buf_8 gave the slowest clock pin, 0.179 ns at slow).
+export CTS_SPARE_REACH = clk_px:150
+export CTS_SPARE_BUF = sg13g2_buf_8 sg13g2_buf_16
+export CTS_SPARE_LONG = 500
+export CTS_SPARE_BUF_DELAY = 0.2
 # Setup reads about 0.6 ns worse at global route than after the tree, so repair there aims above zero
 export CTS_SETUP_MARGIN = 0.3
 export HOLD_SLACK_MARGIN = 0.1

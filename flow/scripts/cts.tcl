@@ -434,7 +434,16 @@ estimate_parasitics -placement
 
 # Each group's flops join the nearest net of their clock's free tree whose sinks arrive within the registers'
 # spread at slow, CTS_SPARE_INSIDE from either end (a quarter of a narrower spread), and which stays within the
-# fanout limit with them
+# fanout limit with them. A net's distance is that of its pin nearest the group's centre.
+#
+# Where no such net lies within the clock's reach in CTS_SPARE_REACH, the group is joined through buffers of its
+# own: the first stands at the nearest pin of a free-tree net with room for one more load, so that its input wire
+# stays short, and drives the long wire, the first size of CTS_SPARE_BUF up to CTS_SPARE_LONG um and the second
+# beyond; with two stages a second (CTS_SINK_BUF) stands at the group and drives its flops. The tap net's arrival, with CTS_SPARE_BUF_DELAY for each stage, lands in the same
+# window, and the nearest tap of either kind is taken. In run r18 the direct joins reached nets up to 640 um away,
+# through units whose registers are all gated, and those far ends gave the spare flops the slowest clock pins
+# (151.3 ps at typical against 150 ps); a leaf buffer at the group alone, fed from the same far nets, moved the slow
+# edge to its own input. Clocks without a reach join directly.
 proc free_tree_nets {port} {
   set nets {}
   set queue [list [[[ord::get_db_block] findBTerm $port] getNet]]
@@ -455,8 +464,53 @@ proc free_tree_nets {port} {
   return [dict keys $nets]
 }
 
-proc attach_spare_flops {spare_flops inside fanout} {
+# The pin of a net nearest a point, as {distance x y} in database units; the pins of spare flops and of their
+# buffers, joined before, do not count, so that no group's wire runs on from another's
+proc nearest_pin {net x y} {
+  set best {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found px py
+    if {!$found || [regexp {^(clkbuf_)?spare_} [[$iterm getInst] getName]]} {
+      continue
+    }
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {![llength $best] || $distance < [lindex $best 0]} {
+      set best [list $distance $px $py]
+    }
+  }
+  return $best
+}
+
+# The nearest of some nets with room for a number of loads, as {net distance x y}
+proc nearest_net {nets x y loads fanout} {
+  set best {}
+  foreach net $nets {
+    if {[llength [$net getITerms]] - 1 + $loads > $fanout} {
+      continue
+    }
+    set near [nearest_pin $net $x $y]
+    if {[llength $near] && (![llength $best] || [lindex $near 0] < [lindex $best 1])} {
+      set best [list $net {*}$near]
+    }
+  }
+  return $best
+}
+
+proc place_clock_buffer {master name input output x y} {
   set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block $output]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm X] connect $net
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
+proc attach_spare_flops {spare_flops inside fanout reaches first_buffer long second_buffer stage_delay} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   sta::redirect_string_begin
   report_worst_slack -max
   sta::redirect_string_end
@@ -467,6 +521,7 @@ proc attach_spare_flops {spare_flops inside fanout} {
     dict set ports $group $port
   }
   set attached 0
+  set buffered {}
   foreach port [lsort -unique [dict values $spare_flops]] {
     set arrivals {}
     foreach pin [all_registers -clock [get_clocks $port] -clock_pins] {
@@ -477,21 +532,27 @@ proc attach_spare_flops {spare_flops inside fanout} {
     }
     set earliest [tcl::mathfunc::min {*}$arrivals]
     set latest [tcl::mathfunc::max {*}$arrivals]
+    dict set spreads $port [list $earliest $latest]
     set margin [expr {min($inside, ($latest - $earliest) / 4)}]
     set low [expr {$earliest + $margin}]
     set high [expr {$latest - $margin}]
-    set candidates {}
+    set reach [expr {[dict exists $reaches $port] ? [dict get $reaches $port] * $dbu : -1}]
+    # Nets whose arrival lands in the window with no, one or two buffer stages
+    set windows {0 {} 1 {} 2 {}}
     foreach net [free_tree_nets $port] {
       set driver [$net getFirstOutput]
       if {$driver eq "NULL" || [string match delaybuf_* [[$driver getInst] getName]]} {
         continue
       }
       set arrival [latest_clock_arrival $driver]
-      if {$arrival >= $low && $arrival <= $high} {
-        lassign [$driver getAvgXY] found x y
-        lappend candidates [list $net $x $y]
+      foreach stages {0 1 2} {
+        set shift [expr {$stages * $stage_delay}]
+        if {$arrival >= $low - $shift && $arrival <= $high - $shift} {
+          dict lappend windows $stages $net
+        }
       }
     }
+    set far 0
     dict for {group flops} $groups {
       if {[dict get $ports $group] ne $port} {
         continue
@@ -505,36 +566,67 @@ proc attach_spare_flops {spare_flops inside fanout} {
       }
       set centre_x [expr {$sum_x / [llength $flops]}]
       set centre_y [expr {$sum_y / [llength $flops]}]
-      set best {}
-      foreach candidate $candidates {
-        lassign $candidate net x y
-        if {[llength [$net getITerms]] - 1 + [llength $flops] > $fanout} {
-          continue
-        }
-        set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
-        if {![llength $best] || $distance < [lindex $best 1]} {
-          set best [list $net $distance]
+      set join [nearest_net [dict get $windows 0] $centre_x $centre_y [llength $flops] $fanout]
+      set stages 0
+      if {$reach >= 0 && (![llength $join] || [lindex $join 1] > $reach)} {
+        foreach count {1 2} {
+          set tap [nearest_net [dict get $windows $count] $centre_x $centre_y 1 $fanout]
+          if {[llength $tap] && ($stages == 0 || [lindex $tap 1] < [lindex $join 1])} {
+            set join $tap
+            set stages $count
+          }
         }
       }
-      if {![llength $best]} {
+      if {![llength $join]} {
         error "$group: no net of the $port tree arrives within $low to $high ns with room for its flops"
       }
-      foreach inst $flops {
-        [$inst findITerm CLK] connect [lindex $best 0]
-        incr attached
+      lassign $join net distance x y
+      set load $net
+      if {$stages >= 1} {
+        set master [lindex $first_buffer [expr {$distance > $long * $dbu ? 1 : 0}]]
+        set load [place_clock_buffer $master clkbuf_${group}_0 $net clknet_${group}_0 $x $y]
       }
+      if {$stages == 2} {
+        set load [place_clock_buffer $second_buffer clkbuf_${group}_1 $load clknet_${group}_1 $centre_x $centre_y]
+      }
+      foreach inst $flops {
+        [$inst findITerm CLK] connect $load
+      }
+      if {$stages} {
+        lappend buffered $group $flops
+        incr far
+      }
+      incr attached [llength $flops]
+      puts [format "%s: %s %s, %.0f um from the group, %d buffer stages" $group \
+        [expr {$stages ? "buffered from" : "joins"}] [$net getName] [expr {$distance / double($dbu)}] $stages]
     }
-    puts [format "%s: spare flops join tree nets arriving %.3f to %.3f ns at slow, %d candidates" $port $low $high \
-      [llength $candidates]]
+    puts [format "%s: spare flops join tree nets arriving %.3f to %.3f ns at slow (%d nets; %d and %d nets for one\
+      and two buffer stages); %d groups buffered" $port $low $high [llength [dict get $windows 0]] \
+      [llength [dict get $windows 1]] [llength [dict get $windows 2]] $far]
   }
   puts "spare flops joined to the free trees: $attached"
+
+  # The buffered groups' arrivals against the registers' spread, with the new buffers' parasitics estimated
+  estimate_parasitics -placement
+  sta::redirect_string_begin
+  report_worst_slack -max
+  sta::redirect_string_end
+  foreach {group flops} $buffered {
+    lassign [dict get $spreads [dict get $ports $group]] earliest latest
+    set times [lmap inst $flops {latest_clock_arrival [$inst findITerm CLK]}]
+    set first [tcl::mathfunc::min {*}$times]
+    set last [tcl::mathfunc::max {*}$times]
+    puts [format "%s: buffered flops arrive %.3f to %.3f ns at slow, %s the registers' spread %.3f to %.3f ns" \
+      $group $first $last [expr {$first >= $earliest && $last <= $latest ? "inside" : "OUTSIDE"}] $earliest $latest]
+  }
 }
 
 # CONSTRAINTS WITH THE TREE
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
-attach_spare_flops $spare_flops $::env(CTS_SPARE_INSIDE) 8
+attach_spare_flops $spare_flops $::env(CTS_SPARE_INSIDE) 8 [string map {: " "} $::env(CTS_SPARE_REACH)] \
+  $::env(CTS_SPARE_BUF) $::env(CTS_SPARE_LONG) $::env(CTS_SINK_BUF) $::env(CTS_SPARE_BUF_DELAY)
 estimate_parasitics -placement
 split_wide_clock_nets 8 $::env(CTS_CLUSTER_SIZE) $::env(CTS_SINK_BUF)
 estimate_parasitics -placement
