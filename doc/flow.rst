@@ -1134,6 +1134,12 @@ specification, section Spare cells). It runs ``spares.tcl`` twice:
      - 0.1 ns
      - How far inside the registers' arrival spread at slow the net that
        spare flops join must lie (tree stage)
+   * - ``CTS_SPARE_REACH``, ``CTS_SPARE_BUF``, ``CTS_SPARE_LONG``,
+       ``CTS_SPARE_BUF_DELAY``
+     - ``clk_px:150``, ``sg13g2_buf_8 sg13g2_buf_16``, 500 um, 0.2 ns
+     - Farthest direct join of a spare group, by clock; the buffer at a far
+       group's tap net, and the length from which it takes the larger size;
+       the arrival allowed for each buffer stage (tree stage)
    * - ``CTS_SRAM_LATE``, ``CTS_SRAM_EARLY``, ``CTS_DELAY_BUF``
      - 0.2 ns, 0.2 ns, ``sg13g2_buf_2``
      - SRAM delay-chain trim and the chains' buffer (tree stage)
@@ -1206,6 +1212,34 @@ Traps met on the way in (run r16):
   narrower spread) with room under the fanout limit. On r17's placed
   database that gave 15.7 mW, 79 fewer tree buffers and all 168 budgets
   at the tree stage, with a functional register the latest sink again.
+- That join gave run r18 its one sign-off miss: the clock pins of
+  ``spare_px_063`` reached 151.3 ps at typical against 150 ps, since the
+  nearest net arriving in the window lay 640 um away, and 33 of the 81
+  groups had joined nets more than 300 um away. In the units whose
+  registers are all gated the free tree is only the nets to the clock
+  gates, and the nearest of those with room for two more loads was often
+  a leaf net already driving seven far-apart sinks. A leaf buffer at the
+  group alone (tried at the tree stage of r18's placement, not kept)
+  moved the slow edge to its own input, 0.285 ns at slow, since it still
+  hung on the far end of such a net. Now a group with no suitable net
+  within ``CTS_SPARE_REACH`` (150 um for ``clk_px``) gets a buffer of its
+  own at the nearest pin of a free-tree net with room for one more load:
+  the buffer's input wire stays short and it drives the long wire to the
+  group alone. The tap net's arrival plus ``CTS_SPARE_BUF_DELAY``
+  (0.2 ns) for each stage must land in the same window; a second stage
+  (``CTS_SINK_BUF``) at the group serves where only an earlier net is
+  near. The tap buffer is ``sg13g2_buf_8``, or ``sg13g2_buf_16`` beyond
+  ``CTS_SPARE_LONG`` (500 um). Distances count only the tree's own pins,
+  so that no group's wire runs on from another's. On r18's placed
+  database this buffered 39 groups (6 with two stages) with 45 more tree
+  buffers; the slowest clock pin at the tree stage became an SRAM pin
+  again (0.179 ns at slow, against 0.193 ns at a spare flop), every
+  buffered group arrived inside the registers' spread, all 168 budgets
+  held (``clk_px`` skew 0.848, 0.501 and 0.329 ns) and the clock power
+  that ``make clock_tree`` reads at the tree stage (typical, default
+  activity) rose 2.8%, from 19.44 to 19.98 mW. Global route of the one-stage variant had no
+  overflow, setup +0.579 ns and clock pins at most 0.173 ns at slow. The
+  whole run is r19.
 - The stamps hash the stage's script, so a changed comment in
   ``spares.tcl`` reruns every stage from the spares on.
 

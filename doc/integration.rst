@@ -306,7 +306,11 @@ The spares are instances of the netlist named ``spare_<clock>_<number>_<cell>``
 (for example ``spare_px_012_nand2``), LOCKED in place. They change nothing at
 the ports. Their flops sit in the scan chains of their clock and are
 clocked from the ungated tree, so the chain lengths below include them and
-a shift pattern carries them like any register. In functional mode their
+a shift pattern carries them like any register. Groups far from the
+ungated tree, in units whose registers are all gated, have a clock buffer
+of their own (``clkbuf_spare_<clock>_<number>_0``, and ``_1`` where there
+are two stages) on a wire from the nearest tree net; it belongs to the
+tree, and a change leaves it as it is. In functional mode their
 ``D`` pins are tied low and their resets high, so they load 0 on the first
 clock edge and hold it. Their power is part of the block's figure in
 section Power.

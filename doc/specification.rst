@@ -909,7 +909,14 @@ Placement and connections
   join the nearest net of the free tree whose sinks arrive inside the
   registers' spread at slow, 0.1 ns from either end, within the fanout
   limit. The builder had run branches of its own to them (section Power and
-  the spares). Their ``D`` pins are tied low and their resets high. A
+  the spares). Where no such net lies within 150 um of a group, as in the
+  units whose registers are all gated, the group gets a clock buffer of its
+  own at the nearest free-tree net with room whose arrival, with the
+  buffer, lands in the same window, so that the long wire to the group has
+  a driver of its own (``sg13g2_buf_8``, or ``sg13g2_buf_16`` beyond
+  500 um; two stages where the arrival needs them). A direct join 640 um
+  long gave a spare clock pin 151.3 ps at typical against 150 ps in run
+  r18. Their ``D`` pins are tied low and their resets high. A
   change that uses one touches neither the tree nor the chains.
 - The gates' inputs are tied low, and their outputs are left open.
 - The spare area and the utilization with it are reported beside the
