@@ -1231,7 +1231,7 @@ Traps met on the way in (run r16):
   near. The tap buffer is ``sg13g2_buf_8``, or ``sg13g2_buf_16`` beyond
   ``CTS_SPARE_LONG`` (500 um). Distances count only the tree's own pins,
   so that no group's wire runs on from another's. On r18's placed
-  database this buffered 39 groups (6 with two stages) with 45 more tree
+  database this buffered 39 groups (5 with two stages) with 45 more tree
   buffers; the slowest clock pin at the tree stage became an SRAM pin
   again (0.179 ns at slow, against 0.193 ns at a spare flop), every
   buffered group arrived inside the registers' spread, all 168 budgets
