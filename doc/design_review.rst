@@ -321,7 +321,10 @@ was built. Bench runs are named by their ``+test`` argument.
      - The tree figures at every corner are read at the tree stage and at
        global route before the whole run.
      - ``make clock_tree`` on the tree-stage and global-route databases of
-       run r16 and on the closing run r18; figures in the run records
+       runs r16, r18 and r19 and on the closing runs r18 and r19; figures in
+       the run records. r19 passes all 168 budgets at the tree stage and
+       global route and misses the ``clk_px`` skew budgets on the routed
+       wires (open, ``signoff/pending``)
    * - P5
      - medium
      - The extraction-correlation row stays open, so ``make signoff`` ends
@@ -331,4 +334,4 @@ was built. Bench runs are named by their ``+test`` argument.
        that the block is not signed off while the row is open, with the
        row's figure and cause, and the release notes say the same of each
        release.
-     - The record and release runs of r18; the README
+     - The record and release runs of r19 (r18 before it); the README

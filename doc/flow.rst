@@ -506,6 +506,11 @@ arrival.
      - 0.79 to 1.31, median 1.000
      - 200 of 200
      - -4.73%
+   * - r19 (release 1.2, held out)
+     - 5,400 of 10,517 (51.3%)
+     - 0.79 to 1.31, median 1.000
+     - 200 of 200
+     - -4.06%
 
 The script splits each net's error into route length and capacitance per
 routed micron. In r07 the per-micron term carries 81% of the spread, and
@@ -610,9 +615,10 @@ first run is.
 Held-out figures
 ~~~~~~~~~~~~~~~~
 
-The layout of release 1.2 (run r18, with the spare cells) is the first that
-the model was not fitted on, and it is kept as fitted on r14. ``make
-rc_correlation`` and ``make rc_split`` on r18:
+The layouts of release 1.2 (runs r18 and r19, with the spare cells) are
+the first that the model was not fitted on, and it is kept as fitted on
+r14. ``make rc_correlation`` and ``make rc_split`` on them (r19's figures
+from r19a, the byte-identical build of the same commit):
 
 .. list-table::
    :header-rows: 1
@@ -620,42 +626,48 @@ rc_correlation`` and ``make rc_split`` on r18:
    * - Figure
      - r15 (fitted layout)
      - r18 (held out)
+     - r19 (held out)
    * - Long nets within 10%, the flow's estimate
      - 5,403 of 10,499 (51.5%)
      - 5,412 of 10,522 (51.4%)
+     - 5,400 of 10,517 (51.3%)
    * - Long nets within 10%, the model on the estimate's lengths
      - 53.9%
      - 52.9%
+     - 52.6%
    * - Endpoints within 5% (largest error)
      - 200 of 200 (-2.06%)
      - 200 of 200 (-4.73%)
+     - 200 of 200 (-4.06%)
    * - Stage margins: global route from sign-off (window 0.25 ns)
      - 0.120 ns
      - 0.135 ns (+0.572 against +0.437)
+     - 0.073 ns (+0.567 against +0.494)
 
 ``make rc_split`` fits the same model on the long nets of one half of a
 layout, west or east of the middle of the guide extent by the
 length-weighted centroid of each net's guides, and judges it on the other
-half. On r18 (x = 1272.2 um; 4,661 nets west, 5,861 east):
+half (x = 1272.2 um on both layouts; r18 4,661 nets west and 5,861 east,
+r19 4,650 and 5,867):
 
 .. list-table::
    :header-rows: 1
 
    * - Fitted on
      - Judged on
-     - Fitted half
-     - Judged half
-     - Committed model on the judged half
+     - Fitted half, r18 / r19
+     - Judged half, r18 / r19
+     - Committed model on the judged half, r18 / r19
    * - west
      - east
-     - 52.9%
-     - 53.6%
-     - 53.3%
+     - 52.9% / 53.8%
+     - 53.6% / 52.8%
+     - 53.3% / 52.6%
    * - east
      - west
-     - 54.6%
-     - 52.5%
-     - 52.4%
+     - 54.6% / 53.6%
+     - 52.5% / 53.1%
+     - 52.4% / 52.8%
 
 On r15 the same test gave 51.6% (west fitted, east judged) and 54.0%
 (east fitted, west judged). A fit on half a layout judges the other half
@@ -783,6 +795,11 @@ mode, setup at slow and hold at both corners (ns):
      - +0.586 / +0.071
      - +0.572 / +0.064
      - +0.437 / +0.047
+   * - r19 (release 1.2, far spare groups buffered)
+     - +0.592 / +0.065
+     - +0.572 / +0.073
+     - +0.567 / +0.073
+     - +0.494 / +0.065
 
 Setup fell by 0.50, 0.48 and 0.43 ns from the tree to global route in
 runs r02, r04 and r05, and in r04 and r05 the repair at global route
@@ -1489,7 +1506,8 @@ nothing else running for most of it, took 49 minutes from synthesis to the
 views (25 in the ECO), 37 of sign-off (32 in the DRC deck) and 19 of
 own checks; run r15, with other runs beside its first 20 minutes and its
 own checks beside its release run, 58, 42 (37) and 17; run r18 (release
-1.2, with the spare stage), 66, 49 (42) and about 30. Each open miss
+1.2, with the spare stage), 66, 49 (42) and about 30; run r19, built side
+by side with a second clone of the same commit, 77, 45 and 27. Each open miss
 stands in ``signoff/pending`` with its figure.
 Sign-off refuses ``--record`` and ``--release`` in one run: record first,
 commit ``runs/signoff.csv``, then run ``--release``.
@@ -1500,7 +1518,7 @@ commit ``runs/signoff.csv``, then run ``--release``.
 
    * - Check
      - What it covers
-     - Run r18
+     - Run r19
    * - ``power_sources``
      - Writes the IR analysis's feed points (the assumed chip TopMetal2
        straps crossing the block's TopMetal1 straps) from the final DEF, and
@@ -1529,15 +1547,18 @@ commit ``runs/signoff.csv``, then run ``--release``.
      - PASS
    * - ``rc_correlation``
      - The specification's extraction correlation (section Layer RC)
-     - FAIL, 51.4% of long nets, held out (endpoints pass)
+     - FAIL, 51.3% of long nets, held out (endpoints pass; r18 51.4%)
    * - ``stage_margins``
      - The specification's stage-margin targets (section Stage margins)
-     - PASS, 0.135 ns, held out (r15 0.120 ns; r14 FAIL, 0.305 ns)
+     - PASS, 0.073 ns, held out (r18 0.135 ns; r15 0.120 ns; r14 FAIL,
+       0.305 ns)
    * - ``clock_tree``
      - Skew, insertion delay and each SRAM clock pin against its port
        registers, per clock, mode and corner on the views' SPEF, against
        ``flow/clock_budgets.txt``
-     - PASS, 168 of 168; 0.839 ns at slow against 0.87 ns
+     - FAIL, 162 of 168: ``clk_px`` skew 0.938, 0.569 and 0.377 ns against
+       0.87, 0.54 and 0.36 ns, bank 2's SRAM clock pin the latest sink
+       (record r19; r18 PASS, 0.839 ns at slow)
    * - ``model_check``
      - Port-to-register and register-to-port slacks of the Liberty models
        against the routed block with the same SPEF, within 10 ps, at slow
@@ -1549,7 +1570,8 @@ commit ``runs/signoff.csv``, then run ``--release``.
        the views' GDS; fails on any item (section SRAM antennas). Seen
        passing on a 100 um clip of r09's logic and failing on r09's GDS
        (two nets at 222.4 and 214.3 against 200)
-     - FAIL, one logic input at 200.7 against 200 (r15 no item)
+     - FAIL, one logic input at 200.1 against 200 (r18 one at 200.7; r15
+       no item)
    * - ``power_report``
      - Sums sign-off's per-instance power table by class (tree buffers by
        size, dummy loads, clock gates, registers by unit and gated or free,
@@ -1558,7 +1580,7 @@ commit ``runs/signoff.csv``, then run ``--release``.
        sign-off's ``power_mw``. Seen failing on a table cut in mid-line, on
        one without a DEF instance's row and on a build without sign-off
        (specification, section Workload run and power)
-     - PASS, 22.579 mW
+     - PASS, 23.073 mW (r18 22.579 mW)
    * - ``view_checksums``
      - Size and SHA-256 of every view, each SPEF's without its ``*DATE``
        line. Seen failing on a folder without the GDS

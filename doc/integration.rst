@@ -269,7 +269,7 @@ and are open while shifting.
 
    * - Chain
      - Clock
-     - Flops, run r18
+     - Flops, runs r18 and r19
    * - 0, 1, 4, 5
      - ``clk_px``
      - 772 each
@@ -353,8 +353,9 @@ and the IR analysis is repeated. The block draws no TopMetal2,
 so the chip's straps over it meet no block shapes.
 
 The block's static IR drop is held within 3% of the supply on each of VDD
-and VSS, measured from the TopMetal1 pins. Run r13 gave 0.6 mV (0.05%) at
-21.45 mW on the workload run (release 1.0: 1.0 mV at 52.8 mW). The drops of the levels add, so
+and VSS, measured from the TopMetal1 pins. Run r19 (release 1.2) gave
+0.81 mV (0.068%) at 23.07 mW on the workload run (release 1.1, run r13:
+0.6 mV at 21.45 mW; release 1.0: 1.0 mV at 52.8 mW). The drops of the levels add, so
 the chip's own drop down to those pins comes on top of the block's and must
 be budgeted at chip level.
 

@@ -1,8 +1,8 @@
 Japura-STAB release notes
 =========================
 
-Release 1.2 (not released)
---------------------------
+Release 1.2
+-----------
 
 Release 1.2 of Japura-STAB is release 1.1 with spare cells: 81 groups of
 spare flops, gates, inverters and delay cells with their tie cells,
@@ -10,50 +10,61 @@ placed, clocked and stitched so that a later change to the function can be
 made in metal and vias alone (specification, section Spare cells;
 integration notes, section Spare cells). The RTL, testbench, cases and
 model are those of 1.1, and so are the die, pins, supply grid and routing
-layers. Its closing run, r18, gives SIGNOFF FAIL on two clock pins, so 1.2
-is not released, and release 1.1 (commit b2a4585) stays the block's
-release.
+layers. The layout is that of commit 880f423 (run r19); later commits
+change documents, views and records only. Its sign-off runs give SIGNOFF
+PASS, and it is not signed off by the requirements' definition, since
+three own checks fail (below).
 
 Status
 ~~~~~~
 
-Run r18 is a fresh clone of commit db71603, built from an empty build
-folder with ``make gds views NUM_CORES=8`` in 66 minutes. ``make signoff
-NUM_CORES=8 SIGNOFF_ARGS=--record`` in the same clone found every stage
-up to date and ran the whole sign-off and every own check::
+Run r19 is a fresh clone of commit 880f423, built from an empty build
+folder with ``make gds views NUM_CORES=8`` in 77 minutes, side by side with
+a second fresh clone of the same commit (r19a). r19a's LEF, Liberty and
+SDC are committed under release/views (commit 14ccc84), and r19's GDS,
+netlists and every view equal r19a's byte for byte. ``make signoff
+NUM_CORES=8 SIGNOFF_ARGS=--record`` in r19's clone at commit 1f13708 reran
+no stage and ran the whole sign-off and every own check::
 
-    SIGNOFF FAIL stab (not signed off): 29 passed; failed: clocks, rebuilt; not applicable: frozen, levels, record
+    SIGNOFF PASS stab: 31 passed; not applicable: frozen, levels, record
 
-- ``clocks``: the clock pins of ``spare_px_063_flop0`` and ``_flop1``
-  reach 151.3 ps at typical against 150 ps (2 of 5,553 pins, in both
-  modes). The tree stage joins each spare group to the nearest net of the
-  free tree whose sinks arrive inside the registers' spread, and for this
-  group that net lay 640 um away (record r18).
-- ``rebuilt`` and ``record`` compare with release 1.1's views and record,
-  as the first run of a new layout must; r18's views and record are
-  committed with it.
-- Everything else passed, the power goals among them: 22.58 mW and clock
-  power 9.01 mW against 38.0 and 10.0 mW, DRC clean on the kit's deck
-  with its extra rules, LVS matched, setup +0.437 ns at slow, hold
-  +0.047 ns at fast, and every planted fault caught, the new
-  ``spare_untied`` among them.
+- DRC clean on the kit's deck with its extra rules, LVS matched, setup
+  +0.494 ns at slow, hold +0.065 ns at fast, every clock pin within 150 ps
+  at typical (123.5 ps at the slowest, against r18's 151.3 ps), power
+  23.07 mW and clock power 9.49 mW against the goals of 38.0 and 10.0 mW,
+  IR drop 0.068%, the committed views equal to the rebuilt ones, and every
+  planted fault caught, ``spare_untied`` among them.
 - The project's own checks: the scan shift simulation through every chain
   (spares included), the spare check on the placed and routed databases,
-  the four-state simulation, TopMetal2, the clock-tree budgets (168 of 168:
-  ``clk_px`` skew 0.839, 0.510 and 0.335 ns; SRAM pins +0.005 to
-  +0.320 ns), the stage margins (0.135 ns, held out), the timing models,
-  the power report and the view checksums pass. The strict antenna check
-  fails on one net (``_056810_`` into ``_129800_/B1``, a cumulative ratio
-  of 200.7 against 200 on Metal3), and the extraction correlation fails
-  (51.4% of long nets within 10%, held out).
+  the four-state simulation, TopMetal2, the stage margins (0.073 ns, held
+  out), the timing models, the power report and the view checksums pass.
+  Three fail, each in ``signoff/pending`` with its cause:
 
-``make signoff`` ended ``make signoff: failed: signoff antenna_strict
-rc_correlation``. The block is not signed off: sign-off does not pass, and the
-extraction-correlation row stays open (51.4% of long nets within 10% against 90% on
-r18, the first layout the occupancy model was not fitted on). No release run was
-made. Releases 1.0 and 1.1 gave SIGNOFF PASS and were not signed off by the
+  - clock-tree budgets: on the routed wires the ``clk_px`` skew is 0.938,
+    0.569 and 0.377 ns at slow, typical and fast against 0.87, 0.54 and
+    0.36 ns. Line bank 2's ``A_CLK`` is the latest sink (3.381 ns at slow,
+    0.213 ns after its registers' mean, within its own 0.35 ns budget):
+    its delay chain kept a buffer that the tree stage's trim took in r18,
+    where two spare groups hung on the chain and slowed it (record r19).
+    At global route the skew was 0.854 ns.
+  - strict antenna check: one logic input, ``place15528/A`` on
+    ``u_lbuf.write_address[0]``, at a cumulative ratio of 200.1 against
+    200 (r18 had one at 200.7); sign-off's antenna check passes.
+  - extraction correlation: 51.3% of long nets within 10% against 90%, on
+    the second layout the occupancy model was not fitted on.
+
+``make signoff`` ended ``make signoff: failed: antenna_strict
+rc_correlation clock_tree``. The record was committed (commit 9f7737b), and
+``signoff run signoff/stab.toml --release`` on it gave ``SIGNOFF PASS stab: 32 passed; not applicable: frozen, levels`` in 20 minutes.
+Releases 1.0 and 1.1 gave SIGNOFF PASS and were not signed off by the
 requirements' definition either, since their ``make signoff`` ended
 ``failed: rc_correlation``.
+
+Run r18, the closing run before it (commit db71603), gave SIGNOFF FAIL on
+two spare flops' clock pins at typical (151.3 ps against 150 ps), since
+the tree stage joined their group to a net 640 um away; r19 gives far
+groups a clock buffer of their own at the nearest suitable net (record
+r18 and r19).
 
 Spare groups
 ~~~~~~~~~~~~
@@ -97,32 +108,39 @@ Cost against 1.1
 
    * - Figure
      - 1.1 (r15)
-     - 1.2 (r18)
+     - 1.2 (r19)
    * - Placed cells, fill aside
      - 50,621
-     - 51,719
+     - 51,746
    * - Placed cell area (um2)
      - 843,747
-     - 863,685
+     - 864,783
    * - Utilization with the spares
      - 53.42%
      - 53.91%
+   * - Clock sinks (registers ``clk_px`` / ``clk_meta``, SRAM pins)
+     - 5,253 / 138 and 12
+     - 5,409 / 144 and 12
+   * - Tree buffers
+     - 1,674
+     - 1,730 (44 of them the far spare groups')
    * - Power, clock power (mW)
      - 21.455, 8.67
-     - 22.58, 9.01
+     - 23.07, 9.49
    * - Setup, hold (ns)
      - +0.256, +0.066
-     - +0.437 ns, +0.047 ns (fast)
+     - +0.494, +0.065 (fast)
    * - Hold delay cells
      - 1,229
-     - 1,177
+     - 1,189
 
 Views
 ~~~~~
 
-The views of r18 are written by ``make views``; LEF, Liberty and SDC are
-committed under release/views, and the whole sign-off holds them equal to
-the ones that a clean build writes. ``make view_checksums`` lists them:
+The views of r19 are written by ``make views``; LEF, Liberty and SDC are
+committed under release/views (from r19a, equal to r19's), and the whole
+sign-off holds them equal to the ones that a clean build writes. ``make
+view_checksums`` on r19 lists them:
 
 .. list-table::
    :header-rows: 1
@@ -132,67 +150,70 @@ the ones that a clean build writes. ``make view_checksums`` lists them:
      - Bytes
      - SHA-256
    * - ``stab_top.gds``
-     - 61,050,280
-     - ``79828d4775becac5cc6c9b1e2c23dbec58fb7ee014df96e096fc26424cf5bd0c``
+     - 61,030,988
+     - ``e356be669a1e73a558529d4e3f80d3d7445ea6243071f8aafd5fbab159a90010``
    * - ``stab_top.v``
-     - 6,529,234
-     - ``15638ed919283315fbe45a30d4df4e2107552bae6aa69643956b4757fe4e5331``
+     - 6,533,992
+     - ``d03c128a7800cb2a6b5d72c2e48b2a59749b1cde1bd1127b45df04bcbd052976``
    * - ``stab_top_pg.v``
-     - 16,411,629
-     - ``6e04c88a55775016538416b6d56048fabdc0fe86202274f3794c0e67f564638b``
+     - 16,411,602
+     - ``2f0beabed9b0331e03be22c3d4b78a00a98ad829880ae47bbc1a243c908c8f88``
    * - ``stab_top_slow.spef``
-     - 50,783,148
-     - ``0de4e118a4e8ef69159cc692fe9f65d648bec62e04052ce44cad5cc8a5ad1c42`` (without ``*DATE``)
+     - 50,866,926
+     - ``bd769b480d9593399ab243ac971ee7289f291d98db5d38ee1bef71448607b07e`` (without ``*DATE``)
    * - ``stab_top_typ.spef``
-     - 50,783,148
-     - ``0657c0343952a5727900cc1c61143721db22d7ec7def6d6420b2219d06e9abd6`` (without ``*DATE``)
+     - 50,866,926
+     - ``fe29fbec9a72c74a272938f6422fbcb0520c57a5dfa6bd8cf48f21d3f17d425f`` (without ``*DATE``)
    * - ``stab_top_fast.spef``
-     - 50,783,148
-     - ``ea42395d54953441eb056625f28739e5b3082c25a61cdd22ddcdb0322b6c9891`` (without ``*DATE``)
+     - 50,866,926
+     - ``6b93370b4aabbb96d36a7f31021a1cf501462c18ad5454ec813c81824175fbf3`` (without ``*DATE``)
    * - ``stab_top.lef``
-     - 32,257
-     - ``a1b2a70b63e9471c374d8c383c7089a9a046f27d8598a9702213bc6adeb8e604``
+     - 32,358
+     - ``06db94701082a29de135fd34cf57c35d0a2709c51a1374cabf681660a1d3f903``
    * - ``stab_top_slow.lib``
      - 83,492
-     - ``907018bf29cbd9619568504666dee093370a18dffa1fb9c8fcdca97a09310c04``
+     - ``2b8876a612f4d5e2313c99480e268e656a6e2ec01f2de34f049ba972dd0196fd``
    * - ``stab_top_typ.lib``
      - 83,490
-     - ``8eca187feb4474597c2ea751c434ea6b0fd56c4f48aeb8df142e57e25c7db2ee``
+     - ``ad88b3dca57ee5147063f4c3b3362665df72963246977a5c017de78c492f78e5``
    * - ``stab_top_fast.lib``
      - 83,491
-     - ``9c4d2e5698da38c752b02aaccf3c8fa6bbadb36b6ac576e3668824a26b215132``
+     - ``02dbed878b03128821a937888f0bc49409b0bb5147197c4f55a881f58ef8ac88``
    * - ``stab_top_func.sdc``
-     - 87,448
-     - ``6fd4f69daeef03c7e6d9e211a7f1cf8a601ef9203b3e8c653b1e473add1e4f07``
+     - 87,733
+     - ``99b99e7aae9fe62fced53be9d0f4a850d267dce8c51890f62982fb1b33288b9a``
    * - ``stab_top_shift.sdc``
-     - 87,468
-     - ``414fa2019f55f35dedfdb7b078aa593be805d41bf20f44b8a80c58677e30f38f``
+     - 87,753
+     - ``b67ca02ac4253302b807e2ee3d4da61b50e5549790808db10bb48a18c06fa4b5``
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 
-- Two spare flops' clock pins miss sign-off's 150 ps at typical by
-  1.3 ps. Of the 81 groups, 33 joined a net more than 300 um away and one
-  1,129 um away; a trial that gave groups beyond 150 um a leaf buffer of
-  their own (on r18's placed database, at the tree stage only, not kept)
-  moved the slow edge to the leaf buffers' inputs, 0.285 ns at slow. The
-  next attempt should join far groups through a buffer at the net's end,
-  or let the builder take the far groups alone.
+- The routed ``clk_px`` skew misses its budgets at every corner (0.938 ns
+  against 0.87 ns at slow), with line bank 2's SRAM clock pin the latest
+  sink; the tree stage trims an SRAM delay chain only by the pins' offset
+  from their own registers, not by the tree's latest sink, and the chain's
+  wire round the bank came out later on the routed wires than at global
+  route. The next attempt (not made) is to let the trim also take the
+  buffer where an SRAM pin would be the tree's latest sink.
+- The strict antenna check finds one logic input 0.05% over the kit's
+  cumulative limit (r18: another, 0.35% over). The deck joins the layers
+  one at a time, so a gate reached from its driver only through a higher
+  metal is unprotected while the lower metals are etched, and OpenROAD's
+  check, which the flow repairs by, does not read it so.
+- Eleven far spare groups' clock taps are ``sg13g2_buf_16``, 33 uW each at
+  the workload's activity; the clock trees take 0.48 mW more than r18's,
+  and clock power stands 0.51 mW under its goal.
 - The distance rule is derived from release 1.1's setup margin
-  (0.256 ns); 1.2's own margin at sign-off is +0.437 ns.
+  (0.256 ns); 1.2's own margin at sign-off is +0.494 ns.
 - The ``clk_meta`` groups stand where the estimate put the bridge's
   registers, and the placement moved them up to 680 um away; the
   ``clk_meta`` limit of 900 um (its own margin and the capacitance limit)
-  holds them.
-- The strict antenna check finds one logic input 0.35% over the kit's
-  cumulative limit; the ECO adds margin diodes only at SRAM inputs.
-- The extraction-correlation target stays missed on the held-out layout
-  (51.4%; flow guide, section Held-out figures).
-- The largest endpoint error of the correlation grew to -4.73% (r15
-  -2.06%), near the 5% target.
-- The SRAM clock pins stand up to +0.320 ns after their port registers
-  against 0.35 ns; the tree stage trims their delay chains to 0.2 ns with
-  the placement estimate, and routing added up to 0.07 ns in r16.
+  holds them, and one ``clk_meta`` group joins its tree 499 um away.
+- The extraction-correlation target stays missed on the held-out layouts
+  (51.4% on r18, 51.3% on r19; flow guide, section Held-out figures).
+- The largest endpoint error of the correlation is -4.06% (r18 -4.73%,
+  r15 -2.06%), near the 5% target.
 
 
 Release 1.1

@@ -208,3 +208,13 @@ standard-cell area without macros.
      - kit deck clean; LVS passed
      - 0.86
      - r18_release.rst
+   * - r19
+     - 880f423 (flow), 1f13708 (sign-off)
+     - release 1.2 closing run, fresh clone beside a second (r19a) that gave the committed views, byte-identical: far spare groups joined through clock buffers of their own; SIGNOFF PASS (31 checks), release run SIGNOFF PASS, 32 checks; own checks fail on the routed ``clk_px`` skew (0.938 ns against 0.87 at slow, bank 2's SRAM pin the latest sink), one strict antenna item (200.1) and the extraction correlation (51.3%, held out)
+     - +0.494 sign-off; +0.567 at global route
+     - 0
+     - +0.065 sign-off (fast)
+     - 0
+     - kit deck clean; LVS passed
+     - 0.86
+     - r19_release.rst
