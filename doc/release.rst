@@ -194,8 +194,10 @@ Known weaknesses
   sink; the tree stage trims an SRAM delay chain only by the pins' offset
   from their own registers, not by the tree's latest sink, and the chain's
   wire round the bank came out later on the routed wires than at global
-  route. The next attempt (not made) is to let the trim also take the
-  buffer where an SRAM pin would be the tree's latest sink.
+  route. A trial after the run (r19b, not kept) let the trim also take
+  the buffer where an SRAM pin arrives within 0.05 ns of the registers'
+  latest, and its routed skew passed every budget (0.800 ns at slow); it
+  needs a fresh closing run.
 - The strict antenna check finds one logic input 0.05% over the kit's
   cumulative limit (r18: another, 0.35% over). The deck joins the layers
   one at a time, so a gate reached from its driver only through a higher

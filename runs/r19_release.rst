@@ -243,10 +243,42 @@ joins that chain, the pins read +0.15 ns after two trims, and the third
 buffer (``delaybuf_109_clk_px``) stayed. The chain's last wire runs 337 um
 round bank 2 from the channel mouth, and came out later on the routed
 wires than at global route (3.357 ns there, with the skew at 0.854 ns).
-The SRAM's own budget holds; the tree's skew does not. The next attempt is
-to let the trim also take the buffer where an SRAM pin would be the tree's
-latest sink, judged at global route; it needs a whole run and is not made
-here (signoff/pending).
+The SRAM's own budget holds; the tree's skew does not.
+
+Trial r19b, after the run and not kept in the flow: in the r19a clone,
+with an uncommitted change to the tree stage, the trim also takes the
+buffer next to an SRAM's pins while they arrive within 0.05 ns of the
+registers' latest arrival at slow at that step (3.499 ns), the early
+bound still holding. ``make gds views NUM_CORES=8`` reran from the tree
+stage on (67 minutes, sharing the machine). The trim took 10 buffers against r19's 9, the
+extra one ``delaybuf_109_clk_px`` (bank 2's pins at 3.504 ns). ``make
+clock_tree`` on its routed database and SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, budget
+     - r19
+     - r19b (trial)
+   * - ``clk_px`` skew slow / typical / fast, 0.87 / 0.54 / 0.36 ns
+     - **0.938 / 0.569 / 0.377**
+     - 0.800 / 0.497 / 0.342
+   * - Latest sink at slow
+     - bank 2's ``A_CLK``, 3.381 ns
+     - bank 3's ``A_CLK``, 3.235 ns
+   * - SRAM pins against their registers (-0.30 to +0.35 ns)
+     - -0.004 to +0.287
+     - -0.003 to +0.299
+   * - Budget checks passed
+     - 162 of 168
+     - 168 of 168
+
+The tree stage and global route read the same skew as r19 (0.848 and
+0.854 ns at slow), so the estimate did not show the routed miss either
+way. r19b's setup and hold at the final stage (the flow's figures) are
++0.594 and +0.057 ns; it had no sign-off run. The rule is the next change
+of the tree stage; it needs a fresh closing run, which was not made here
+(signoff/pending).
 
 Release run
 -----------

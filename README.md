@@ -78,7 +78,7 @@ check's; release 1.1's (run r15) and r18's are given where they differ.
 | Clock-pin slew at typical | <= 150 ps | 123.5 ps at `spare_px_010_flop1` (r18 **151.3 ps** at a spare flop joined 640 um away; r15 82.2 ps) |
 | Power on the workload run, typical corner (goal) | at most 38.0 mW | **23.07 mW** (r18 22.58, r15 21.455) |
 | Clock power on the workload run (goal) | at most 10.0 mW | **9.49 mW** (r18 9.01, r15 8.67; r16, the first spare run, 10.09) |
-| Clock tree, `clk_px` skew slow / typical / fast (own check) | 0.87 / 0.54 / 0.36 ns | **0.938 / 0.569 / 0.377 ns** on the routed wires, line bank 2's `A_CLK` the latest sink (0.854 / 0.505 / 0.328 ns at global route; r18 0.839 / 0.510 / 0.335); `clk_meta` 0.084 / 0.052 / 0.033 ns against 0.10 / 0.07 / 0.05; 162 of 168 budgets |
+| Clock tree, `clk_px` skew slow / typical / fast (own check) | 0.87 / 0.54 / 0.36 ns | **0.938 / 0.569 / 0.377 ns** on the routed wires, line bank 2's `A_CLK` the latest sink (0.854 / 0.505 / 0.328 ns at global route; r18 0.839 / 0.510 / 0.335; a trim rule tried after the run, not in the flow, gave 0.800 / 0.497 / 0.342, record r19); `clk_meta` 0.084 / 0.052 / 0.033 ns against 0.10 / 0.07 / 0.05; 162 of 168 budgets |
 | SRAM clock against its port registers (own check) | 0.30 ns early to 0.35 ns late | -0.004 to +0.287 ns (r18 +0.005 to +0.320) |
 | Global route overflow / router violations | 0 / 0 | 0 / 0 |
 | Kit DRC deck, LVS | clean | clean (SRAMs as the kit's black boxes), matched |
