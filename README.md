@@ -34,8 +34,8 @@ flops stitched into the chains of their clock and clocked from its free
 tree, so that a later change can be made in metal and vias alone
 (specification, section Spare cells; integration notes, section Spare
 cells). Its function, RTL, testbench and cases are those of 1.1. The
-layout is that of commit 880f423; the documents and records after it
-change no flow input.
+layout is that of commit 880f423; the commits after it change documents,
+views, records and the pending list, and no flow input.
 
 Run r19 is a fresh clone of commit 880f423 built from an empty `build/`
 with `make gds views NUM_CORES=8` (77 min), side by side with a second
