@@ -100,6 +100,10 @@ export CTS_MOUTH_BUF = sg13g2_buf_8
 # bank 2's pin 0.065 ns later than the tree stage in run r16.
 export CTS_SRAM_LATE = 0.2
 export CTS_SRAM_EARLY = 0.2
+# The buffer next to an SRAM's pins also goes while they arrive within this much (ns at slow) of the latest
+# register clock pin of their clock, the same early bound holding, since such a pin sets the clock's skew
+# (flow/scripts/cts.tcl, trim_sram_delays)
+export CTS_SRAM_TOP = 0.05
 # Stages of a delay chain in front of SRAM clock pins, but the one at the pins
 export CTS_DELAY_BUF = sg13g2_buf_2
 # Spare flops join a free-tree net whose sinks arrive this far inside the registers' spread at slow
@@ -160,6 +164,11 @@ export ECO_CAP_MARGIN = 2
 # a diode of ECO_DIODE_CELL beside the pin (OpenROAD's check leaves the SRAM's own metal out; eco.tcl)
 export ECO_SRAM_ANTENNA_MARGIN = 10
 export ECO_DIODE_CELL = sg13g2_antennanp
+
+# STRICT ANTENNAS
+# Passes of diodes at the gates that the kit's deck, read layer by layer, reports after the last ECO pass; the
+# deck runs once more after the last (flow/flow.mk, antenna stage)
+export ANTENNA_PASSES = 2
 
 # GDS
 # The SRAM layouts hold a few empty bit-cell frames, which are allowed to stay empty

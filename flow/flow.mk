@@ -58,7 +58,7 @@ GLOBAL_PLACE_STAMP := $(call stamp,global_place,$(LOAD) $(SCRIPTS)/global_place.
   $(SDC_FILE),$(call settings,$(PLACE_SETTINGS)))
 DETAIL_PLACE_STAMP := $(call stamp,detail_place,$(LOAD) $(SCRIPTS)/detail_place.tcl $(SDC_FILE),$(call settings,$(PLACE_SETTINGS)))
 CTS_SETTINGS := CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_BUF_LIST CTS_SINK_BUF CTS_TREE_BUF CTS_ROOT_BUF CTS_SLEW_LIMIT \
-  CTS_MAX_WIRE_LENGTH CTS_WIRE_BUF CTS_MOUTH_OFFSET CTS_MOUTH_BUF CTS_SRAM_LATE CTS_SRAM_EARLY CTS_DELAY_BUF CTS_SPARE_INSIDE \
+  CTS_MAX_WIRE_LENGTH CTS_WIRE_BUF CTS_MOUTH_OFFSET CTS_MOUTH_BUF CTS_SRAM_LATE CTS_SRAM_EARLY CTS_SRAM_TOP CTS_DELAY_BUF CTS_SPARE_INSIDE \
   CTS_SPARE_REACH CTS_SPARE_BUF CTS_SPARE_LONG CTS_SPARE_BUF_DELAY \
   CTS_SETUP_MARGIN HOLD_SLACK_MARGIN SLEW_MARGIN CAP_MARGIN
 ROUTE_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER METAL2_ADJUSTMENT METAL3_ADJUSTMENT UPPER_ADJUSTMENT \
@@ -74,6 +74,10 @@ DETAIL_ROUTE_STAMP := $(call stamp,detail_route,$(LOAD) $(SCRIPTS)/detail_route.
 ECO_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER DETAIL_ROUTE_ITERATIONS FILL_CELLS ECO_PIN_BUFFER ECO_DRIVER_BUFFER \
   ECO_PASSES ECO_SRAM_SLEW ECO_CAP_MARGIN ECO_SRAM_ANTENNA_MARGIN ECO_DIODE_CELL ADDITIONAL_LEFS
 ECO_STAMP := $(call stamp,eco,$(LOAD) $(SCRIPTS)/eco.tcl $(SDC_FILE),$(call settings,$(ECO_SETTINGS)))
+ANTENNA_SETTINGS := DESIGN_NAME MACRO_NAMES MIN_ROUTING_LAYER MAX_ROUTING_LAYER DETAIL_ROUTE_ITERATIONS FILL_CELLS \
+  ECO_DIODE_CELL ANTENNA_PASSES ADDITIONAL_LEFS ADDITIONAL_GDS
+ANTENNA_STAMP := $(call stamp,antenna,$(LOAD) $(SCRIPTS)/antenna.tcl $(STAB_ROOT)/scripts/antenna_strict.py \
+  $(KIT_PLATFORM)/sg13g2.lyt $(KIT_PLATFORM)/sg13g2.map $(SDC_FILE),$(call settings,$(ANTENNA_SETTINGS)))
 FINAL_STAMP := $(call stamp,final,$(LOAD) $(SCRIPTS)/final.tcl $(SDC_FILE),$(call settings,FILL_CELLS))
 GDS_STAMP := $(call stamp,gds,$(KIT_PLATFORM)/sg13g2.lyt $(KIT_PLATFORM)/sg13g2.map $(SCRIPTS)/gds_no_timestamps.py,$(call settings,$(GDS_SETTINGS)))
 CHECK_STAMP := $(call stamp,check,$(LOAD) $(SCRIPTS)/check.tcl $(STAB_ROOT)/scripts/check_floorplan.py \
@@ -90,11 +94,12 @@ CTS_DB := $(STAB_DIR)/4_1_cts.odb
 GLOBAL_ROUTE_DB := $(STAB_DIR)/5_1_grt.odb
 DETAIL_ROUTE_DB := $(STAB_DIR)/5_3_fill.odb
 ECO_DB := $(STAB_DIR)/5_4_eco.odb
+ANTENNA_DB := $(STAB_DIR)/5_5_antenna.odb
 FINAL_DB := $(STAB_DIR)/6_final.odb
 FINAL_GDS := $(STAB_DIR)/6_final.gds
 
 .PHONY: platform synth floorplan pdn spares global_place detail_place place flow_checks flow_early flow_ci cell_lists \
-  cts global_route detail_route route eco final gds views
+  cts global_route detail_route route eco antenna final gds views
 platform: $(PLATFORM_CONFIG)
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
@@ -106,6 +111,7 @@ cts: $(CTS_DB)
 global_route: $(GLOBAL_ROUTE_DB)
 detail_route route: $(DETAIL_ROUTE_DB)
 eco: $(ECO_DB)
+antenna: $(ANTENNA_DB)
 final: $(FINAL_DB)
 gds: $(FINAL_GDS)
 flow_checks: $(STAB_DIR)/checks.pass
@@ -183,7 +189,49 @@ $(ECO_DB): $(ECO_STAMP) $(DETAIL_ROUTE_DB).sha
 	cp $(STAB_DIR)/$$input.odb $@
 	$(call publish,$@)
 
-$(FINAL_DB): $(FINAL_STAMP) $(ECO_DB).sha
+# STRICT ANTENNAS
+# The kit's antenna deck, read layer by layer (scripts/antenna_strict.py), on the layout after the last ECO pass,
+# since every ECO pass routes nets again by OpenROAD's reading. Each pass adds diodes at the gates it reports and
+# routes them; after ANTENNA_PASSES the deck runs once more. What it still reports is left in the log and in
+# $(ANTENNA_WORK)/left.csv, the stage goes on, and 'make antenna_strict' on the final GDS fails on it.
+ANTENNA_WORK := $(STAB_DIR)/antenna
+klayout_stream = $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_PLATFORM)/sg13g2.lyt \
+  --output $(1)/klayout.lyt --reference-dir $(1) --map-files $(KIT_PLATFORM)/sg13g2.map \
+  --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS) && \
+  klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(2) \
+  -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(ADDITIONAL_GDS)" -rd seal_file= \
+  -rd out_file=$(3) -rd tech_file=$(1)/klayout.lyt -rd layer_map=$(KIT_PLATFORM)/sg13g2.map \
+  -r $(FLOW_HOME)/util/def2stream.py
+
+$(ANTENNA_DB): $(ANTENNA_STAMP) $(ECO_DB).sha
+	rm -rf $(ANTENNA_WORK) && mkdir -p $(ANTENNA_WORK)
+	input=5_4_eco; \
+	for pass in $$(seq 0 $(ANTENNA_PASSES)); do \
+	  ANTENNA_INPUT=$$input ANTENNA_PHASE=def ANTENNA_WORK=$(ANTENNA_WORK) $(RUN_STAGE) $(SCRIPTS)/antenna.tcl \
+	    > $(LOGS)/5_5_antenna_$${pass}_def.log 2>&1 || { tail -20 $(LOGS)/5_5_antenna_$${pass}_def.log; exit 1; }; \
+	  { $(call klayout_stream,$(ANTENNA_WORK),$(ANTENNA_WORK)/$$input.def,$(ANTENNA_WORK)/$$input.gds); } \
+	    > $(LOGS)/5_5_antenna_$${pass}_gds.log 2>&1 || { tail -20 $(LOGS)/5_5_antenna_$${pass}_gds.log; exit 1; }; \
+	  status=0; \
+	  $(PYTHON_EXE) $(STAB_ROOT)/scripts/antenna_strict.py $(ANTENNA_WORK)/$$input.gds --top $(DESIGN_NAME) \
+	    --work $(ANTENNA_WORK)/$$input --threads $(NUM_CORES) --items $(ANTENNA_WORK)/$$input.csv \
+	    2>&1 | tee $(LOGS)/5_5_antenna_$${pass}_deck.log || status=$$?; \
+	  rm -f $(ANTENNA_WORK)/$$input.gds $(ANTENNA_WORK)/$$input.def; \
+	  if [ $$status -eq 0 ]; then break; fi; \
+	  if [ $$status -ne 1 ]; then exit 1; fi; \
+	  if [ $$pass -eq $(ANTENNA_PASSES) ]; then \
+	    cp $(ANTENNA_WORK)/$$input.csv $(ANTENNA_WORK)/left.csv; \
+	    echo "ANTENNA: $$(( $$(wc -l < $(ANTENNA_WORK)/left.csv) - 1 )) items left after $(ANTENNA_PASSES) passes"; \
+	    break; \
+	  fi; \
+	  output=5_5_antenna_$$((pass + 1)); \
+	  ANTENNA_INPUT=$$input ANTENNA_OUTPUT=$$output ANTENNA_PHASE=repair ANTENNA_WORK=$(ANTENNA_WORK) \
+	    ANTENNA_ITEMS=$(ANTENNA_WORK)/$$input.csv $(RUN_STAGE) $(SCRIPTS)/antenna.tcl 2>&1 | tee $(LOGS)/$$output.log; \
+	  input=$$output; \
+	done; \
+	cp $(STAB_DIR)/$$input.odb $@
+	$(call publish,$@)
+
+$(FINAL_DB): $(FINAL_STAMP) $(ANTENNA_DB).sha
 	$(RUN_STAGE) $(SCRIPTS)/final.tcl 2>&1 | tee $(LOGS)/6_final.log
 	$(call publish,$@)
 
@@ -191,13 +239,7 @@ $(FINAL_DB): $(FINAL_STAMP) $(ECO_DB).sha
 # KLayout reads the DEF with the LEFs named in the technology file relative to the DEF's folder, so the file is
 # generated beside it. A LEF found elsewhere loses the signal vias with no more than a warning.
 $(FINAL_GDS): $(GDS_STAMP) $(FINAL_DB).sha
-	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_PLATFORM)/sg13g2.lyt \
-	  --output $(STAB_DIR)/klayout.lyt --reference-dir $(STAB_DIR) --map-files $(KIT_PLATFORM)/sg13g2.map \
-	  --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
-	klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(STAB_DIR)/6_final.def \
-	  -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(ADDITIONAL_GDS)" -rd seal_file= \
-	  -rd out_file=$@ -rd tech_file=$(STAB_DIR)/klayout.lyt -rd layer_map=$(KIT_PLATFORM)/sg13g2.map \
-	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/6_gds.log
+	{ $(call klayout_stream,$(STAB_DIR),$(STAB_DIR)/6_final.def,$@); } 2>&1 | tee $(LOGS)/6_gds.log
 	$(PYTHON_EXE) $(SCRIPTS)/gds_no_timestamps.py $@ 2>&1 | tee -a $(LOGS)/6_gds.log
 	$(call publish,$@)
 

@@ -8,9 +8,10 @@ diffusion joins the gate's net up to that layer. It then runs the copy on the GD
 report. The limits are the kit's own (Ant.b, metal 200; Ant.d, via 20). Sign-off's DRC runs the kit's deck as
 installed, and OpenROAD's check_antennas judges the SRAMs by their LEF values, so neither replaces this check.
 
-Usage: antenna_strict.py GDS --top CELL --work DIR [--threads N] [--timeout MINUTES]
+Usage: antenna_strict.py GDS --top CELL --work DIR [--threads N] [--timeout MINUTES] [--items CSV]
 Exits 0 on no item, 1 on any item, 2 when the check cannot run (missing deck or GDS, a change that does not
-apply, a KLayout error or time-out, a report without the rules' categories).
+apply, a KLayout error or time-out, a report without the rules' categories, an item without a gate shape).
+--items writes each item's rule, gate box in um and largest cumulative ratio, for the flow's antenna stage.
 """
 import argparse
 import os
@@ -84,6 +85,7 @@ def main():
     parser.add_argument("--work", type=Path, required=True)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=float, default=120, help="minutes")
+    parser.add_argument("--items", type=Path, help="CSV of the items' gate boxes")
     args = parser.parse_args()
     try:
         if not args.gds.is_file():
@@ -118,6 +120,18 @@ def main():
         layers = ", ".join(f"{name} {value:.1f}" for name, value in sorted(ratios.items())
                            if value > 1 and not name.startswith("sum_"))
         print(f"{rule}: gate {polygon}; largest cumulative ratio {worst[0]} {worst[1]:.1f}; per layer: {layers}")
+    if args.items:
+        rows = []
+        for rule, polygon, ratios in items:
+            points = re.findall(r"(-?[\d.]+),(-?[\d.]+)", polygon)
+            if not points:
+                print(f"ANTENNA STRICT CANNOT RUN: the {rule} item has no gate shape ('{polygon}')")
+                return 2
+            xs = [float(x) for x, _ in points]
+            ys = [float(y) for _, y in points]
+            worst = max([value for name, value in ratios.items() if name.startswith("sum_")], default=0.0)
+            rows.append(f"{rule},{min(xs)},{min(ys)},{max(xs)},{max(ys)},{worst:.3f}")
+        args.items.write_text("rule,x_min,y_min,x_max,y_max,cumulative\n" + "".join(row + "\n" for row in rows))
     gates = {polygon for _, polygon, _ in items}
     if items:
         print(f"ANTENNA STRICT FAIL: {len(items)} items on {len(gates)} gate shapes in {args.gds}")

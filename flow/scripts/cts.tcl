@@ -244,9 +244,20 @@ proc split_wide_clock_nets {limit size buffer} {
 # pin 0.389 ns late on the routed wires against a budget of 0.35 ns). Where a chain's pins arrive more than
 # CTS_SRAM_LATE after their registers' mean at slow, the buffer next to the pins goes, while no pin would then
 # arrive more than CTS_SRAM_EARLY before its registers.
+#
+# The buffer also goes where the chain's pins arrive within CTS_SRAM_TOP of the latest register clock pin of the
+# whole clock, with the same early bound, since a pin at the top of the spread sets the clock's skew. In run r19
+# bank 2's A_CLK kept its third delay buffer (pins +0.15 ns from their registers' mean, under CTS_SRAM_LATE) and
+# was the latest sink: routed clk_px skew 0.938 ns at slow against 0.87. With this rule on r19's placement
+# (trial r19b) the buffer went, the pins read -0.003 to +0.299 ns from their registers and the routed skew
+# 0.800 ns, within all 168 budgets.
 proc latest_clock_arrival {iterm} {
+  return [latest_pin_arrival [sta::find_pin [$iterm getName]]]
+}
+
+proc latest_pin_arrival {pin} {
   set latest ""
-  set paths [[lindex [[sta::find_pin [$iterm getName]] vertices] 0] path_iterator rise max]
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
   while {[$paths has_next]} {
     set path [$paths next]
     if {[regexp {^\S+ slow \S+ \S+ [v^] \(clock prop\)} [$path tag]] && ($latest eq "" || [$path arrival] > $latest)} {
@@ -255,9 +266,57 @@ proc latest_clock_arrival {iterm} {
   }
   $paths finish
   if {$latest eq ""} {
-    error "no propagated clock reaches [$iterm getName]"
+    error "no propagated clock reaches [get_full_name $pin]"
   }
   return [expr {$latest * 1e9}]
+}
+
+# Latest arrival at slow over the clock pins of the registers of each clock that reaches an SRAM, in ns by clock
+# name; the SRAMs' own pins are left out
+proc latest_register_arrivals {} {
+  sta::redirect_string_begin
+  report_worst_slack -max
+  sta::redirect_string_end
+  set block [ord::get_db_block]
+  set clocks {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[regexp {^[AB]_CLK$} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+        set paths [[lindex [[sta::find_pin [$iterm getName]] vertices] 0] path_iterator rise max]
+        while {[$paths has_next]} {
+          if {[regexp {^\S+ slow \S+ (\S+) [v^] \(clock prop\)} [[$paths next] tag] -> clock]} {
+            dict set clocks $clock 1
+          }
+        }
+        $paths finish
+      }
+    }
+  }
+  if {![dict size $clocks]} {
+    error "no propagated clock reaches an SRAM clock pin"
+  }
+  set latest {}
+  foreach clock [dict keys $clocks] {
+    set value ""
+    foreach pin [get_pins -quiet [all_registers -clock $clock -clock_pins]] {
+      if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+        continue
+      }
+      set arrival [latest_pin_arrival $pin]
+      if {$value eq "" || $arrival > $value} {
+        set value $arrival
+      }
+    }
+    if {$value eq ""} {
+      error "clock $clock reaches SRAM clock pins but no register"
+    }
+    puts [format "%s: latest register clock pin %.3f ns at slow" $clock $value]
+    dict set latest $clock $value
+  }
+  return $latest
 }
 
 proc port_registers {iterm {depth 0}} {
@@ -355,8 +414,38 @@ proc downsize_sram_chains {master_name} {
   puts "SRAM delay buffers resized to $master_name: $count"
 }
 
-proc trim_sram_delays {late early} {
+# Largest amount by which an SRAM clock pin on the net arrives after the latest register clock pin of its clock,
+# in ns at slow (negative while every pin arrives before it)
+proc sram_top_offset {net register_latest} {
+  set top ""
+  foreach iterm [$net getITerms] {
+    if {![[[$iterm getInst] getMaster] isBlock] || ![regexp {^[AB]_CLK$} [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set paths [[lindex [[sta::find_pin [$iterm getName]] vertices] 0] path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ slow \S+ (\S+) [v^] \(clock prop\)} [$path tag] -> clock]} {
+        if {![dict exists $register_latest $clock]} {
+          error "[$iterm getName]: no register arrival for clock $clock"
+        }
+        set offset [expr {[$path arrival] * 1e9 - [dict get $register_latest $clock]}]
+        if {$top eq "" || $offset > $top} {
+          set top $offset
+        }
+      }
+    }
+    $paths finish
+  }
+  if {$top eq ""} {
+    error "[$net getName]: no propagated clock reaches its SRAM clock pins"
+  }
+  return $top
+}
+
+proc trim_sram_delays {late early top} {
   set block [ord::get_db_block]
+  set register_latest [latest_register_arrivals]
   set ends {}
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -384,11 +473,12 @@ proc trim_sram_delays {late early} {
       set gain [expr {[latest_clock_arrival [$buffer findITerm X]] - [latest_clock_arrival [$buffer findITerm A]]}]
       set latest [tcl::mathfunc::max {*}$offsets]
       set earliest [tcl::mathfunc::min {*}$offsets]
-      if {$latest <= $late || $earliest - $gain < -$early} {
+      set above [sram_top_offset $output $register_latest]
+      if {($latest <= $late && $above <= -$top) || $earliest - $gain < -$early} {
         break
       }
-      puts [format "%s: SRAM clock pins %s ns from their registers, %.3f ns less without it" [$buffer getName] \
-        [join [lmap offset $offsets {format %+.3f $offset}] " "] $gain]
+      puts [format "%s: SRAM clock pins %s ns from their registers, %+.3f ns from the clock's latest register,\
+        %.3f ns less without it" [$buffer getName] [join [lmap offset $offsets {format %+.3f $offset}] " "] $above $gain]
       set previous [$input getFirstOutput]
       set moved 0
       foreach load [$output getITerms] {
@@ -637,7 +727,7 @@ detailed_placement
 estimate_parasitics -placement
 downsize_sram_chains $::env(CTS_DELAY_BUF)
 estimate_parasitics -placement
-trim_sram_delays $::env(CTS_SRAM_LATE) $::env(CTS_SRAM_EARLY)
+trim_sram_delays $::env(CTS_SRAM_LATE) $::env(CTS_SRAM_EARLY) $::env(CTS_SRAM_TOP)
 report_clock_skew -setup
 report_clock_skew -hold
 report_clock_pin_slew

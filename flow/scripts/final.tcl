@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] load.tcl]
 set ::clock_tree_built 1
-load_design 5_4_eco.odb
+load_design 5_5_antenna.odb
 
 # SUPPLIES AND ROUTES
 global_connect
