@@ -20,6 +20,7 @@ help:
 	@echo "make place      flow through detailed placement"
 	@echo "make scan_shift_sim xprop_sim   the project's scan and four-state checks"
 	@echo "make clock_tree the clock trees' skew and insertion delay against their budgets"
+	@echo "make clock_gap  the clock paths of the latest and earliest sinks, global-route estimate against routed SPEF"
 	@echo "make spare_check the spare groups against their plan: mix, ties, chains, free clock tree, distance"
 	@echo "make rc_split   the occupancy model fitted on each half of the layout and judged on the other"
 	@echo "make model_check the hand-off timing models against the routed block"

@@ -32,6 +32,21 @@ clock_tree:
 	  --macros "$(MACRO_NAMES)" --design $(DESIGN_NAME) --views $(VIEWS_DIR) --out $(CHECKS_BUILD)/clock_tree \
 	  $(foreach budget,$(CLOCK_TREE_BUDGETS),--budget $(budget)) $(CLOCK_TREE_ARGS)
 
+# CLOCK ESTIMATE AGAINST ROUTE
+# The latest and earliest clk_px sinks' paths, net by net, on the global-route estimates against the routed SPEF of
+# each corner, with each net's difference split into route length and capacitance per micron
+CLOCK_GAP_GRT ?= $(STAB_DIR)/5_1_grt.odb
+CLOCK_GAP_ROUTED ?= $(STAB_DIR)/6_final.odb
+
+.PHONY: clock_gap
+
+clock_gap:
+	$(PYTHON_EXE) $(CHECKS_ROOT)/scripts/clock_gap.py $(CLOCK_GAP_GRT) $(CLOCK_GAP_ROUTED) \
+	  --stage-spef slow=$(STAB_DIR)/5_1_parasitics/stage_slow.spef \
+	  --stage-spef fast=$(STAB_DIR)/5_1_parasitics/stage_fast.spef \
+	  $(foreach corner,slow typ fast,--routed-spef $(corner)=$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).spef) \
+	  --platform $(PLATFORM_DIR) --jobs $(NUM_CORES) --out $(CHECKS_BUILD)/clock_gap
+
 # TIMING MODEL CHECK
 # The views' Liberty models against the routed database with the same corner's SPEF, at each corner in
 # MODEL_CHECK_CORNERS
