@@ -8,7 +8,8 @@ R1 to R13 come from that review and the rows S1 to S4 from a second reading of
 the revised plan. The rows T1 to T4 come from a reading of the sign-off runs
 r04 and r05 after RTL freeze, and T5 to T7 from runs r07 and r08. The rows
 P1 to P5 come from a review of the spare-cell plan of release 1.2 before it
-was built. Bench runs are named by their ``+test`` argument.
+was built, and Q1 to Q5 from a review of the work order of release 1.2.1
+(routed clock skew and strict antennas) before it was carried out. Bench runs are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -335,3 +336,55 @@ was built. Bench runs are named by their ``+test`` argument.
        row's figure and cause, and the release notes say the same of each
        release.
      - The record and release runs of r19 (r18 before it); the README
+   * - Q1
+     - high
+     - A tree-stage margin of the budget less r19's estimate-to-route gap
+       (0.084, 0.064 and 0.049 ns) would give 0.786 ns at slow. Trial r19b
+       read 0.848 ns at the tree stage and 0.854 ns at global route and met
+       every budget on its routed wires (0.800 ns). The gap at slow was
+       +0.008, -0.006, -0.030, +0.084 and -0.054 ns in r15, r16, r18, r19
+       and r19b, so such a gate would reject every tree, and at fast it
+       leaves ``clk_meta`` 0.001 ns.
+     - No margin gate. The tree-stage and global-route skew are reported
+       beside the budgets, and the tree is judged on a trial's routed wires
+       before the closing run.
+     - ``make clock_tree`` on the routed SPEF of trial r20b and of the
+       closing run r20
+   * - Q2
+     - high
+     - The fix reroutes the block, and ``release/views`` holds r19's views.
+       The abstract LEF carries each port's routed metal by layer, so
+       sign-off's ``rebuilt`` check fails in a clone of the fix commit, as
+       in r16 and r18.
+     - Two fresh clones are built side by side, the views of one are
+       committed, and sign-off runs in the other at that commit with no
+       stage rerun.
+     - The ``rebuilt`` item of the closing run r20
+   * - Q3
+     - high
+     - A repair right after detailed routing is followed by four ECO passes
+       that route nets again by OpenROAD's reading, and write-address nets
+       are regular ECO targets (r04, r08, r11), so the final GDS can fail
+       the strict check while the repair passed.
+     - The strict antenna repair is a stage of its own after the last ECO
+       pass, on the database from which the final stage and the GDS are
+       made.
+     - ``make antenna_strict`` on the final GDS of trial r20b and of the
+       closing run r20
+   * - Q4
+     - high
+     - A repair that stops with an error on a leftover item writes no final
+       database or GDS, so ``make signoff`` fails before sign-off runs and
+       a listed miss has no layout.
+     - The antenna stage reports what it leaves (log and ``left.csv``) and
+       writes its database, and the strict check on the final GDS fails on
+       the leftover.
+     - Trial r20b run through to the final GDS and views before the closing
+       run's sign-off
+   * - Q5
+     - low
+     - A margin line in ``flow/clock_budgets.txt`` is a key that
+       ``scripts/clock_tree.py`` does not read, so the routed check stops
+       with "cannot measure".
+     - Removed with Q1, since there is no margin gate.
+     - None needed

@@ -91,6 +91,14 @@ prints a ``STAGE`` block (setup and hold WNS and TNS, area) into its log in
        session (section Traps)
      - ``5_4_eco_N.odb``, ``5_4_eco_N_slow.spef`` and ``_fast.spef``,
        ``5_4_eco_N_violators.rpt``, and ``5_4_eco.odb`` from the last pass
+   * - ``antenna``
+     - ``antenna.tcl``, ``scripts/antenna_strict.py``, KLayout
+       ``def2stream.py``
+     - The kit's antenna deck read layer by layer on the streamed layout,
+       then diodes at the gates it reports and their nets routed again, up
+       to ``ANTENNA_PASSES`` passes (section Traps)
+     - ``5_5_antenna_N.odb``, ``antenna/`` (each pass's deck report and
+       items, ``left.csv`` for items left), ``5_5_antenna.odb``
    * - ``final``
      - ``final.tcl``
      - Supply and route checks, extraction at nominal capacitance, final
@@ -293,8 +301,12 @@ The settings are in ``flow/config.mk``, by stage.
      - buf_4, buf_8
      - The ECO's buffer at each SRAM and at the driver
    * - ``ECO_PASSES``, ``ECO_SRAM_SLEW``, ``ECO_CAP_MARGIN``
-     - 3, 0.535, 2%
+     - 4, 0.535, 2%
      - Section Traps, ECO convergence
+   * - ``ANTENNA_PASSES``
+     - 2
+     - Diode passes of the antenna stage; the deck runs once more after the
+       last (section Traps, Strict antennas)
    * - ``GDS_ALLOW_EMPTY``
      - SRAM bit-cell frames
      - The SRAM layouts hold a few empty cells, which may stay empty
@@ -615,10 +627,11 @@ first run is.
 Held-out figures
 ~~~~~~~~~~~~~~~~
 
-The layouts of release 1.2 (runs r18 and r19, with the spare cells) are
-the first that the model was not fitted on, and it is kept as fitted on
-r14. ``make rc_correlation`` and ``make rc_split`` on them (r19's figures
-from r19a, the byte-identical build of the same commit):
+The layouts of releases 1.2 and 1.2.1 (runs r18, r19 and r20, with the
+spare cells) are the first that the model was not fitted on, and it is
+kept as fitted on r14. ``make rc_correlation`` and ``make rc_split`` on
+them (r19's figures from r19a, the byte-identical build of the same
+commit):
 
 .. list-table::
    :header-rows: 1
@@ -627,47 +640,52 @@ from r19a, the byte-identical build of the same commit):
      - r15 (fitted layout)
      - r18 (held out)
      - r19 (held out)
+     - r20 (held out)
    * - Long nets within 10%, the flow's estimate
      - 5,403 of 10,499 (51.5%)
      - 5,412 of 10,522 (51.4%)
      - 5,400 of 10,517 (51.3%)
+     - 5,420 of 10,508 (51.6%)
    * - Long nets within 10%, the model on the estimate's lengths
      - 53.9%
      - 52.9%
      - 52.6%
+     - 53.3%
    * - Endpoints within 5% (largest error)
      - 200 of 200 (-2.06%)
      - 200 of 200 (-4.73%)
      - 200 of 200 (-4.06%)
+     - 200 of 200 (-2.89%)
    * - Stage margins: global route from sign-off (window 0.25 ns)
      - 0.120 ns
      - 0.135 ns (+0.572 against +0.437)
      - 0.073 ns (+0.567 against +0.494)
+     - 0.064 ns (+0.583 against +0.519)
 
 ``make rc_split`` fits the same model on the long nets of one half of a
 layout, west or east of the middle of the guide extent by the
 length-weighted centroid of each net's guides, and judges it on the other
-half (x = 1272.2 um on both layouts; r18 4,661 nets west and 5,861 east,
-r19 4,650 and 5,867):
+half (x = 1272.2 um on each layout; r18 4,661 nets west and 5,861 east,
+r19 4,650 and 5,867, r20 4,650 and 5,858):
 
 .. list-table::
    :header-rows: 1
 
    * - Fitted on
      - Judged on
-     - Fitted half, r18 / r19
-     - Judged half, r18 / r19
-     - Committed model on the judged half, r18 / r19
+     - Fitted half, r18 / r19 / r20
+     - Judged half, r18 / r19 / r20
+     - Committed model on the judged half, r18 / r19 / r20
    * - west
      - east
-     - 52.9% / 53.8%
-     - 53.6% / 52.8%
-     - 53.3% / 52.6%
+     - 52.9% / 53.8% / 53.9%
+     - 53.6% / 52.8% / 52.4%
+     - 53.3% / 52.6% / 53.6%
    * - east
      - west
-     - 54.6% / 53.6%
-     - 52.5% / 53.1%
-     - 52.4% / 52.8%
+     - 54.6% / 53.6% / 54.4%
+     - 52.5% / 53.1% / 52.5%
+     - 52.4% / 52.8% / 53.1%
 
 On r15 the same test gave 51.6% (west fitted, east judged) and 54.0%
 (east fitted, west judged). A fit on half a layout judges the other half
@@ -1157,9 +1175,11 @@ specification, section Spare cells). It runs ``spares.tcl`` twice:
      - Farthest direct join of a spare group, by clock; the buffer at a far
        group's tap net, and the length from which it takes the larger size;
        the arrival allowed for each buffer stage (tree stage)
-   * - ``CTS_SRAM_LATE``, ``CTS_SRAM_EARLY``, ``CTS_DELAY_BUF``
-     - 0.2 ns, 0.2 ns, ``sg13g2_buf_2``
-     - SRAM delay-chain trim and the chains' buffer (tree stage)
+   * - ``CTS_SRAM_LATE``, ``CTS_SRAM_EARLY``, ``CTS_SRAM_TOP``,
+       ``CTS_DELAY_BUF``
+     - 0.2 ns, 0.2 ns, 0.05 ns, ``sg13g2_buf_2``
+     - SRAM delay-chain trim and the chains' buffer (tree stage; section
+       Traps, Routed clock skew)
    * - ``SPARE_DISTANCE``
      - ``clk_px:195 clk_meta:900``
      - The spare check's limit on the farthest register from a group of its
@@ -1370,6 +1390,76 @@ left the line banks 0.33 to 0.59 ns late against their port registers.
 The skew and insertion budgets and the macro arrival target are in the
 specification's timing plan, and ``make clock_tree`` measures them.
 
+Routed clock skew
+~~~~~~~~~~~~~~~~~
+
+Run r19's ``clk_px`` skew was 0.848 ns at slow at the tree stage and
+0.854 ns at global route, and 0.938 ns on the routed wires against the
+0.87 ns budget, with bank 2's ``A_CLK`` the latest sink and
+``u_lbuf.channel_data[142]`` the earliest at every corner. The gap between
+the two readings had been +0.008, -0.006 and -0.030 ns at slow in r15, r16
+and r18, so the tree stage holds no margin for it. A margin of r19's gap
+would have rejected trees that pass on the routed wires.
+
+``make clock_gap`` (``scripts/clock_gap.py``) takes the gap apart. It times
+the latest and earliest sinks' clock paths net by net on the global-route
+database and on the routed SPEF, one corner a session, and splits each
+net's change into route length (the estimate redrawn at the routed length)
+and RC per micron. On r19 at slow, against the clock-tree check's estimate
+(0.854 ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the skew gap
+     - ns
+   * - Latest path's own 21 nets: route length / RC per micron
+     - +0.130: -0.040 / +0.170
+   * - Earliest path's own 13 nets: route length / RC per micron
+     - +0.003: -0.044 / +0.047
+   * - The 4 nets both paths share (the estimate overstates the port net
+       and the root)
+     - -0.106
+   * - The estimate's own extreme sinks are other pins
+     - -0.043
+   * - Skew gap
+     - +0.084
+
+No net on either path detours. The routed nets are slightly shorter than
+their estimates, and the 340 um net of bank 2's chain through the channel
+between banks 2 and 3 runs straight on Metal3, as estimated. The gap is
+capacitance per micron. The routed SPEF gives 44% to 61% of the chain's
+capacitance as coupling to wires on the next tracks, and the estimate
+none. The largest share is ``delaynet_107_clk_px``, 727 um beside banks 1
+and 2, at 0.137 fF/um estimated and 0.229 fF/um routed (61% coupling),
+whose wire delay doubled and the next buffer's input slew rose from 0.128
+to 0.184 ns. The global-route stage's own SPEF, whose long nets are scaled
+by their track occupancy (section Layer RC), read 0.906 ns and came within
+0.032 ns. The clock-tree check's estimate at global route remains the
+reported figure, beside the budgets.
+
+Fix. The latest sink was an SRAM pin whose delay chain kept its last
+buffer, since the trim (section Spare cells) acted only on the pins' offset
+from their own registers (+0.185 ns at that step, under
+``CTS_SRAM_LATE``). The trim now
+also takes the buffer next to an SRAM's pins while they arrive within
+``CTS_SRAM_TOP`` (0.05 ns) of the latest register clock pin of their clock
+at slow, the early bound holding. On r19's placement it took
+``delaybuf_109_clk_px`` (bank 2's pins +0.005 ns from that latest register
+pin before it, 0.151 ns earlier without it), and the routed skew came to
+0.800, 0.497 and 0.342 ns (trial r19b and the closing run r20).
+
+A double-spacing rule on the tree's non-leaf nets, the usual fix for
+coupling, was not taken. It would need its own RC in the global-route
+estimate, set from the rule's geometry, checked on one routed database and
+judged on the next, and its tracks on Metal3 and Metal4 would come out of
+the correlator region and the bank channels, where the write-data nets
+already route round the banks. The trim removes the cause of r19's miss
+in the tree itself. The 0.070 ns left at slow is less than r19's gap of
+0.084 ns, so a later tree whose latest sink sits on a long coupled chain
+can miss again, and the routed check on a trial clone is the judge before
+a closing run.
+
 ECO convergence
 ~~~~~~~~~~~~~~~
 
@@ -1469,6 +1559,42 @@ pass both ways found the same two inputs (``A_ADDR[0]`` and ``A_ADDR[1]``
 of ``u_profile.g_memory[0]``), in 69 s against 89 s outside the ECO.
 Run r14's ECO took 16, 4, 4 and 1 minutes for its four passes.
 
+Strict antennas
+~~~~~~~~~~~~~~~
+
+The diodes at SRAM inputs left logic inputs uncovered. In r18,
+``_056810_`` into ``_129800_/B1`` read 200.7 in ``make antenna_strict``,
+and in r19 ``u_lbuf.write_address[0]`` into ``place15528/A``
+(``sg13g2_buf_2``) read 200.1 (Metal3 103.2, Metal4 95.1), against the
+kit's cumulative limit of 200. Both drivers join the net only on Metal4.
+OpenROAD's ``check_antennas`` read r18's pin as protected from Metal2
+(required ratio 22,496), so neither the routing stage's repair nor the ECO
+saw such a net, and a check with the cells' diffusion removed read 905 pins
+over, which is no stand-in for the deck.
+
+The antenna stage therefore runs the kit's deck itself, read layer by layer
+as in ``make antenna_strict``, on the layout after the last ECO pass. Each
+ECO pass routes nets again by OpenROAD's reading, and write-address nets are
+regular ECO targets, so a repair any earlier could be undone. The stage
+writes the database as DEF, streams it with the cell and SRAM layouts, runs
+the deck, and puts an ``sg13g2_antennanp`` (``ECO_DIODE_CELL``) beside the
+cell that holds each reported gate, on every signal input of that cell,
+since the report gives the gate's shape and not its pin (on an SRAM, the
+input pin nearest the gate). It then routes the diodes' nets again as the
+ECO does, repeats OpenROAD's antenna rounds, puts the spares back to
+LOCKED and fills. The deck runs again after each pass, up to
+``ANTENNA_PASSES`` (2). Items left after the last pass are printed and
+written to ``build/stab/antenna/left.csv``, the stage still writes its
+database, and ``make antenna_strict`` on the final GDS then fails on them
+while the rest of the sign-off runs.
+
+The deck runs mostly on one thread in its deep mode and takes 16 to 18
+minutes on this block. A layout with no item costs one run. On r19's ECO
+database the stage found ``place15528/A`` at 200.1, put one diode on
+``u_lbuf.write_address[0]`` beside the cell (7 minutes of routing on 4
+threads, 0 router violations after four iterations), and the deck found no
+item on the result (42 minutes in all).
+
 Smaller traps
 ~~~~~~~~~~~~~
 
@@ -1507,7 +1633,9 @@ views (25 in the ECO), 37 of sign-off (32 in the DRC deck) and 19 of
 own checks; run r15, with other runs beside its first 20 minutes and its
 own checks beside its release run, 58, 42 (37) and 17; run r18 (release
 1.2, with the spare stage), 66, 49 (42) and about 30; run r19, built side
-by side with a second clone of the same commit, 77, 45 and 27. Each open miss
+by side with a second clone of the same commit, 77, 45 and 27; run r20
+(release 1.2.1, with the antenna stage's deck run of 18 minutes), beside
+a second clone and two trials, 102, 53 (45) and 26. Each open miss
 stands in ``signoff/pending`` with its figure.
 Sign-off refuses ``--record`` and ``--release`` in one run: record first,
 commit ``runs/signoff.csv``, then run ``--release``.
@@ -1518,7 +1646,7 @@ commit ``runs/signoff.csv``, then run ``--release``.
 
    * - Check
      - What it covers
-     - Run r19
+     - Run r20
    * - ``power_sources``
      - Writes the IR analysis's feed points (the assumed chip TopMetal2
        straps crossing the block's TopMetal1 straps) from the final DEF, and
@@ -1547,18 +1675,18 @@ commit ``runs/signoff.csv``, then run ``--release``.
      - PASS
    * - ``rc_correlation``
      - The specification's extraction correlation (section Layer RC)
-     - FAIL, 51.3% of long nets, held out (endpoints pass; r18 51.4%)
+     - FAIL, 51.6% of long nets, held out (endpoints pass; r19 51.3%)
    * - ``stage_margins``
      - The specification's stage-margin targets (section Stage margins)
-     - PASS, 0.073 ns, held out (r18 0.135 ns; r15 0.120 ns; r14 FAIL,
+     - PASS, 0.064 ns, held out (r19 0.073 ns; r18 0.135 ns; r14 FAIL,
        0.305 ns)
    * - ``clock_tree``
      - Skew, insertion delay and each SRAM clock pin against its port
        registers, per clock, mode and corner on the views' SPEF, against
        ``flow/clock_budgets.txt``
-     - FAIL, 162 of 168: ``clk_px`` skew 0.938, 0.569 and 0.377 ns against
-       0.87, 0.54 and 0.36 ns, bank 2's SRAM clock pin the latest sink
-       (record r19; r18 PASS, 0.839 ns at slow)
+     - PASS, 168 of 168: ``clk_px`` skew 0.800, 0.497 and 0.342 ns
+       against 0.87, 0.54 and 0.36 ns (r19 FAIL, 0.938, 0.569 and
+       0.377 ns, bank 2's SRAM clock pin the latest sink)
    * - ``model_check``
      - Port-to-register and register-to-port slacks of the Liberty models
        against the routed block with the same SPEF, within 10 ps, at slow
@@ -1570,8 +1698,9 @@ commit ``runs/signoff.csv``, then run ``--release``.
        the views' GDS; fails on any item (section SRAM antennas). Seen
        passing on a 100 um clip of r09's logic and failing on r09's GDS
        (two nets at 222.4 and 214.3 against 200)
-     - FAIL, one logic input at 200.1 against 200 (r18 one at 200.7; r15
-       no item)
+     - PASS, no item (r19 FAIL, one logic input at 200.1 against 200; r18
+       one at 200.7). The antenna stage runs the same deck after the ECO
+       (section Strict antennas)
    * - ``power_report``
      - Sums sign-off's per-instance power table by class (tree buffers by
        size, dummy loads, clock gates, registers by unit and gated or free,
@@ -1580,7 +1709,7 @@ commit ``runs/signoff.csv``, then run ``--release``.
        sign-off's ``power_mw``. Seen failing on a table cut in mid-line, on
        one without a DEF instance's row and on a build without sign-off
        (specification, section Workload run and power)
-     - PASS, 23.073 mW (r18 22.579 mW)
+     - PASS, 23.063 mW (r19 23.073 mW)
    * - ``view_checksums``
      - Size and SHA-256 of every view, each SPEF's without its ``*DATE``
        line. Seen failing on a folder without the GDS

@@ -353,8 +353,9 @@ and the IR analysis is repeated. The block draws no TopMetal2,
 so the chip's straps over it meet no block shapes.
 
 The block's static IR drop is held within 3% of the supply on each of VDD
-and VSS, measured from the TopMetal1 pins. Run r19 (release 1.2) gave
-0.81 mV (0.068%) at 23.07 mW on the workload run (release 1.1, run r13:
+and VSS, measured from the TopMetal1 pins. Run r20 (release 1.2.1) gave
+0.805 mV (0.067%) at 23.06 mW on the workload run (release 1.2, run r19:
+0.81 mV at 23.07 mW; release 1.1, run r13:
 0.6 mV at 21.45 mW; release 1.0: 1.0 mV at 52.8 mW). The drops of the levels add, so
 the chip's own drop down to those pins comes on top of the block's and must
 be budgeted at chip level.
@@ -400,13 +401,14 @@ Hand-off views
 
 ``make gds views`` writes the views into ``build/stab/views``, and
 ``make signoff`` builds them as well. The LEF, the timing models and the
-SDC of run r13 are committed under ``release/views``, where sign-off holds
+SDC of run r20a are committed under ``release/views``, where sign-off holds
 them equal to the rebuilt ones, and ``release/README.md`` and the release
-notes (Japura-STAB release notes, release 1.1) give the size and checksum of
-r13's GDS, netlists and SPEF. The GDS carries no time stamps, and each
+notes (Japura-STAB release notes, release 1.2.1) give the size and checksum
+of r20's GDS, netlists and SPEF. The GDS carries no time stamps, and each
 SPEF's checksum is taken without its ``*DATE`` line (``make
 view_checksums``), so a rebuild compares by checksum: run r14, a fresh
-clone, gave every one of r13's checksums.
+clone, gave every one of r13's checksums, and runs r20 and r20a, two fresh
+clones of release 1.2.1, gave the same checksums as each other.
 
 .. list-table::
    :header-rows: 1
