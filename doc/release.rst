@@ -1,6 +1,197 @@
 Japura-STAB release notes
 =========================
 
+Release 1.2.1
+-------------
+
+Release 1.2.1 of Japura-STAB is release 1.2 with two changes to the flow,
+each at the cause of an own check that failed in 1.2 (run r19): the routed
+``clk_px`` skew and one strict antenna item. RTL, testbench, cases, model,
+floorplan, spare plan, constraints, clock budgets and limits are 1.2's. The
+layout is that of commit 2a367e9 (run r20); later commits change
+documents, the ``make clock_gap`` analysis, views, records and the pending
+list only. Its sign-off runs give SIGNOFF PASS, the clock-tree budgets and
+the strict antenna check now pass, and it is not signed off by the
+requirements' definition, since the extraction correlation still fails.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+- Tree stage. The SRAM delay-chain trim also takes the buffer next to an
+  SRAM's clock pins while they arrive within ``CTS_SRAM_TOP`` (0.05 ns) of
+  the latest register clock pin of their clock at slow, the early bound
+  (``CTS_SRAM_EARLY``) holding. In r19 bank 2's ``A_CLK`` kept its last
+  delay buffer and was the tree's latest sink, and on the routed wires its
+  chain carried more capacitance per micron than the estimate (coupling to
+  the next tracks, 44% to 61% of the chain nets' capacitance; no detour),
+  so the skew rose from 0.854 ns at global route to 0.938 ns routed. With
+  the rule the tree took ``delaybuf_109_clk_px`` as well (10 trimmed
+  buffers against 9), and the latest sink is now bank 3's ``A_CLK``.
+- Antenna stage, new, after the last ECO pass. It streams the database,
+  runs the kit's antenna deck read layer by layer (as ``make
+  antenna_strict`` does) and puts an ``sg13g2_antennanp`` beside the cell
+  of each gate it reports, on every signal input of that cell, then routes
+  the diodes' nets and runs the deck again, for up to two passes. Items
+  left are reported and the database is still written, so the strict
+  check on the final GDS fails on them while the rest of sign-off runs.
+  OpenROAD's antenna check, which the routing and ECO stages repair by,
+  reads a gate whose driver joins only on a higher metal as protected. In
+  r20 the deck found no item after the ECO, so the stage added no diode;
+  on r19's layout it found release 1.2's item, added one diode and left no
+  item (record r20).
+
+Status
+~~~~~~
+
+Run r20 is a fresh clone of commit 2a367e9, built from an empty build
+folder with ``make gds views NUM_CORES=8`` in 102 minutes, side by side with
+a second fresh clone of the same commit (r20a), whose LEF, Liberty and SDC
+are committed under release/views (commit 87c6ee7). The two builds, and
+trial r20b before them, agree byte for byte in the GDS, the netlists and
+every view. ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` in r20's
+clone at commit 4287a6b reran no stage::
+
+    SIGNOFF PASS stab: 31 passed; not applicable: frozen, levels, record
+
+- DRC clean on the kit's deck with its extra rules, LVS matched, setup
+  +0.519 ns at slow, hold +0.067 ns at fast, every clock pin within 150 ps
+  at typical (128.3 ps at the slowest), power 23.06 mW and clock power
+  9.49 mW against the goals of 38.0 and 10.0 mW, IR drop 0.067%, the
+  committed views equal to the rebuilt ones, and every planted fault
+  caught.
+- The project's own checks: the clock-tree budgets (168 of 168 on the
+  routed SPEF), the strict antenna check (no item), the scan shift
+  simulation through every chain (spares included), the spare check on the
+  placed and routed databases, the four-state simulation, TopMetal2, the
+  stage margins (0.064 ns, held out), the timing models, the power report
+  and the view checksums pass. One fails, in ``signoff/pending`` with its
+  cause: the extraction correlation, 51.6% of long nets within 10% against
+  90%, on the third layout the occupancy model was not fitted on.
+
+``make signoff`` ended ``make signoff: failed: rc_correlation``. The record
+was committed (commit ac032e3), and ``signoff run signoff/stab.toml
+--release`` on it gave ``SIGNOFF PASS stab: 32 passed; not applicable: frozen, levels`` in 21 minutes.
+
+Figures against 1.2
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.2 (r19)
+     - 1.2.1 (r20)
+   * - ``clk_px`` skew, routed, slow / typical / fast (budgets 0.87 /
+       0.54 / 0.36 ns)
+     - 0.938 / 0.569 / 0.377
+     - 0.800 / 0.497 / 0.342
+   * - ``clk_px`` insertion delay at slow (budget 3.85 ns)
+     - 3.381
+     - 3.235
+   * - SRAM pins against their registers, slow (-0.30 to +0.35 ns)
+     - -0.004 to +0.287
+     - +0.002 to +0.299
+   * - Strict antenna items
+     - 8 on one gate (200.1)
+     - none
+   * - Tree buffers
+     - 1,730
+     - 1,729
+   * - Hold delay cells
+     - 1,189
+     - 1,186
+   * - Power, clock power (mW)
+     - 23.07, 9.49
+     - 23.06, 9.49
+   * - Setup, hold (ns)
+     - +0.494, +0.065
+     - +0.519, +0.067
+   * - Slowest clock pin at typical (ps)
+     - 123.5
+     - 128.3
+   * - Placed cell area (um2)
+     - 864,783
+     - 864,683
+   * - Wire length (m)
+     - 2.740
+     - 2.738
+
+Views
+~~~~~
+
+The views of r20 are written by ``make views``; LEF, Liberty and SDC are
+committed under release/views (from r20a, equal to r20's), and the whole
+sign-off holds them equal to the ones that a clean build writes. ``make
+view_checksums`` on r20 lists them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - File
+     - Bytes
+     - SHA-256
+   * - ``stab_top.gds``
+     - 60,966,534
+     - ``ad1bf926a3c60bc1a293239b51669d58c86c2bcc0c336a4426fee07c90e76e87``
+   * - ``stab_top.v``
+     - 6,533,296
+     - ``1c83973bb875d8d0f676d776c58477892ed1397bfcdcb9aa79eca498f87be112``
+   * - ``stab_top_pg.v``
+     - 16,412,237
+     - ``4964d46ea1cd97822018fd095073038126de78bf37b2ed8a2053b1437ed39393``
+   * - ``stab_top_slow.spef``
+     - 50,797,259
+     - ``987731069bac26c48e7c1f42cc566a46686b1025d3f6ba91c3c2d68bf63b72f0`` (without ``*DATE``)
+   * - ``stab_top_typ.spef``
+     - 50,797,259
+     - ``8411668befcc5c7f7c7685d3fa30fff80577e130ebeb26921975ffa75d7b6a70`` (without ``*DATE``)
+   * - ``stab_top_fast.spef``
+     - 50,797,259
+     - ``a10a196c377e3787978246a95bfc7cd4cc4b5935c1794f2b5901f1e5b519191b`` (without ``*DATE``)
+   * - ``stab_top.lef``
+     - 32,358
+     - ``65753f7b8e3ac5c9c99db67b5f76e0f302ea2d116893384d192af315cf99ea86``
+   * - ``stab_top_slow.lib``
+     - 83,492
+     - ``80c507266578bb3b9a24ba81c5145bf2f9f6916087554bd1d6435457999d5227``
+   * - ``stab_top_typ.lib``
+     - 83,489
+     - ``5d37a0086d754e2a862677919ee27d30ae4e6e0f4f255a70d52fc13072ffd671``
+   * - ``stab_top_fast.lib``
+     - 83,491
+     - ``824953af66d704d945ad0a05a9dbe77adf4fca6c89aefd69883bbe3e09752d7d``
+   * - ``stab_top_func.sdc``
+     - 87,163
+     - ``0f82aef2e5da8a0eae8f74e51407befc32cac0e0f1a50dfcdca63cdb3a5074f1``
+   * - ``stab_top_shift.sdc``
+     - 87,183
+     - ``015c73fe54cb77e9eff08247a68d0b2ccb555af37e26e394ba8afa3e643ba37b``
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+- The routed skew leaves 0.070 ns at slow, less than r19's gap of
+  0.084 ns between the global-route estimate and the routed wires. The
+  gap is coupling on long clock nets, which the estimate does not model,
+  and the estimate read 0.854 ns for both r19 and r20 (its latest sink a
+  register, not the SRAM pin), so it shows neither the miss nor the gain.
+  The routed check on a trial clone is the judge; a double-spacing rule on
+  the tree's non-leaf nets, with its own estimate, is the fix when a later
+  tree misses (flow guide, section Routed clock skew).
+- The antenna stage runs the kit's deck, 16 to 18 minutes, mostly on one
+  thread, and each repair pass costs a detailed route and another deck
+  run. Its diodes go on every signal input of a reported cell, since the
+  deck reports the gate's shape and not its pin.
+- The closing run's layout held no strict antenna item, so the repair was
+  exercised only on r19's layout (one diode; sign-off's DRC, LVS, routing
+  and antenna items passed on it).
+- The weaknesses of 1.2 on the spare cells stand: eleven
+  ``sg13g2_buf_16`` spare clock taps, the distance rule from 1.1's margin,
+  and the ``clk_meta`` groups placed from an estimate.
+- The extraction-correlation target stays missed on the held-out layouts
+  (51.6% on r20, 51.3% on r19; flow guide, section Held-out figures).
+
 Release 1.2
 -----------
 

@@ -29,6 +29,12 @@ Runs, in order:
    ``make gds views NUM_CORES=8``. They were started with the tree-stage
    test's result, while runs 2 and 3 went on; sign-off started only after
    the trial had passed.
+5. r20a's LEF, Liberty and SDC were committed under release/views
+   (87c6ee7), the pending rows of the clock tree and the strict antennas
+   were taken off (4287a6b), and in r20's clone, brought to 4287a6b (no
+   flow input changed, and make reran no stage), ``make signoff
+   NUM_CORES=8 SIGNOFF_ARGS=--record`` ran sign-off and every own check.
+6. The record was committed (ac032e3) and the release run made on it.
 
 Estimate against route
 ----------------------
@@ -416,3 +422,15 @@ Not run or not checked
 - ``make clock_gap`` on r20 used trial r20b's databases (r19b's global
   route, the trial's routed SPEF), which equal r20's apart from the bytes
   of the global-route database noted above.
+
+Release run
+-----------
+
+The record was committed (ac032e3) with the renewed correlation row, the
+clone brought to it, and ``signoff run signoff/stab.toml --release --out
+build/signoff/release`` run on it::
+
+    SIGNOFF PASS stab: 32 passed; not applicable: frozen, levels
+
+in 21 minutes. The record check passed 18 of 18 items against the
+committed record, and ``rebuilt`` 6 of 6 views.

@@ -218,3 +218,23 @@ standard-cell area without macros.
      - kit deck clean; LVS passed
      - 0.86
      - r19_release.rst
+   * - r20b
+     - 2a367e9 (antenna stage and later)
+     - trial of release 1.2.1: r19b's database after the ECO (r19's placement, the tree stage's new SRAM trim) through the new antenna stage, the final stage, GDS and views; routed ``clk_px`` skew 0.800 / 0.497 / 0.342 ns, 168 of 168 clock-tree budgets; strict antenna check passed (the deck found no item, no diode added)
+     - +0.594 at the final stage (the flow's)
+     - 0
+     - +0.057 at the final stage
+     - 0
+     - not run (equal to r20's GDS)
+     - 0.86
+     - r20_release.rst
+   * - r20
+     - 2a367e9 (flow), 4287a6b (sign-off)
+     - release 1.2.1 closing run, fresh clone beside a second (r20a) that gave the committed views, byte-identical to each other and to r20b: SRAM delay-chain trim by the clock's latest register, antenna stage after the ECO; SIGNOFF PASS (31 checks), release run SIGNOFF PASS, 32 checks; routed skew within all 168 budgets, strict antenna check passed; own checks pass but the extraction correlation (51.6%, held out)
+     - +0.519 sign-off; +0.583 at global route
+     - 0
+     - +0.067 sign-off (fast)
+     - 0
+     - kit deck clean; LVS passed
+     - 0.86
+     - r20_release.rst
