@@ -9,7 +9,11 @@ the revised plan. The rows T1 to T4 come from a reading of the sign-off runs
 r04 and r05 after RTL freeze, and T5 to T7 from runs r07 and r08. The rows
 P1 to P5 come from a review of the spare-cell plan of release 1.2 before it
 was built, and Q1 to Q5 from a review of the work order of release 1.2.1
-(routed clock skew and strict antennas) before it was carried out. Bench runs are named by their ``+test`` argument.
+(routed clock skew and strict antennas) before it was carried out. The rows
+E1 to E5 come from a review of the work order of release 1.3 (the metal-only
+ECO) before it was filed, and F1 to F8 from our own reading of the change
+against release 1.2.1's netlist and layout before the patches and the ECO
+script were written. Bench runs are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -388,3 +392,129 @@ was built, and Q1 to Q5 from a review of the work order of release 1.2.1
        with "cannot measure".
      - Removed with Q1, since there is no margin gate.
      - None needed
+   * - E1
+     - high
+     - Both mode constraints select the bridge words by name
+       (``u_meta.entry_*``) for the 8.47 ns limit and the hold exception.
+       The spare flops that take entry bit 12 are named ``spare_px_*``, so
+       their path to ``meta_data[12]`` is timed from ``clk_px`` to
+       ``clk_meta`` on the nearest edges (0.01 ns) and fails setup. Renaming
+       the spares fails the frozen check, which compares instance names.
+     - The constraint patches in ``eco/`` name the used spare flops beside
+       ``u_meta.entry_*`` with the same reason. The ECO's configuration,
+       database and views use the patched constraints, and the same flops
+       get the ``qualified`` crossing.
+     - Sign-off of the ECO configuration, slack and crossings items
+   * - E2
+     - high
+     - The frozen check holds every layer listed in ``layers`` unchanged net
+       by net. Listing Metal1 to Metal5 and their vias fails every net that
+       the ECO routes again.
+     - ``layers`` names what must not change (TopVia1, TopMetal1, TopVia2,
+       TopMetal2). The signal metals are left to ``nets_rerouted``.
+     - The frozen item of the ECO configuration
+   * - E3
+     - medium
+     - The live ``STAB_EN`` is loaded from the shadow copy at every start of
+       frame and read only after that, and the output-side copy likewise,
+       so a fault on the live copy's reset value never reaches a port. The
+       first frame after reset has no reference, so "not warped" proves
+       nothing there.
+     - The planted fault is the shadow ``CTRL`` reset back to 3, caught by
+       bit 12 of the first record after reset. Equivalence holds the live
+       and output-side reset values. "Not warped" is judged on the second
+       frame, whose band has moved.
+     - The faults item of the ECO configuration and bench run ``eco_reset``
+   * - E4
+     - medium
+     - ``nets_rerouted`` counts every net with any changed shape, power and
+       untouched neighbours included, and the detailed router moves
+       neighbours in an ECO, so a goal at the planned count of functional
+       nets is missed.
+     - The goal is the planned count plus the neighbours moved in the
+       trial, each named with its reason in the run record.
+     - The goals item of the ECO configuration and the ECO's run record
+   * - E5
+     - low
+     - With no packet every frame has its reset size (1,684 lines, about
+       3.7 million cycles), and "not warped" needs a second frame, eleven
+       times the workload run.
+     - Each run after a reset starts with a packet that writes only
+       ``BAND_LOG`` and ``PIC_LINES`` (address 1, two words) and leaves
+       ``CTRL`` at its reset value.
+     - The bench item's run time in the ECO configuration
+   * - F1
+     - high
+     - The three ``STAB_EN`` copies that reset to 1 (shadow, live and
+       output-side) are scan flops that reset to 0 and hold the inverted
+       bit, with the inversion taken into the logic on both sides. A flop
+       without a set pin cannot be made to reset to 1 or 0 by metal alone.
+     - Each of the three flops holds the true bit after the ECO. A spare
+       inverter goes between its D pin and the old D logic, and another
+       between its Q pin and its functional loads. The scan path stays on
+       Q, which a polarity change does not break.
+     - Equivalence of the ECO's netlist against the resynthesized patched
+       RTL; ``make scan_shift_sim`` on the ECO's database
+   * - F2
+     - high
+     - A spare flop sits on the free clock tree. ``rec_flags[11]`` is behind
+       ``u_smooth``'s clock gate, and its load condition (abort, or a
+       measurement while busy) is not implied by the gate's enable as a
+       logic function, so a spare flop that copies its D logic would differ
+       from a gated RTL register in states that equivalence still compares.
+     - The record's ``STAB_EN`` register is written in the patched RTL on
+       the free clock with that load condition, which the ECO takes from
+       the net that already carries it. The frame register and the bridge
+       entries stay behind their gates in the RTL, since their load
+       conditions imply the gate's enable.
+     - Equivalence of the ECO's netlist, tried on the connected database
+       before routing
+   * - F3
+     - high
+     - IHP's fanout limit of 8 is met with no room on many enable and reset
+       nets (``u_smooth``'s reset net and the bridge's entry enable nets
+       carry 8 loads each in release 1.2.1). One more load breaks the
+       electrical item.
+     - The ECO takes each signal from the net of its buffer tree with the
+       fewest loads, nearest the new cell, and never from a net that has 8.
+     - The electrical item of the ECO configuration
+   * - F4
+     - medium
+     - The live ``STAB_EN`` in ``u_pkt`` and the new frame register beside
+       ``frame_first_pass`` are some 1.3 mm apart. One spare inverter
+       cannot drive the wire within the slew and capacitance limits.
+     - Spare inverters in pairs along the path, each stage under 400 um.
+     - The electrical and slack items of the ECO configuration; the new
+       paths' slack at slow and fast in the ECO's run record
+   * - F5
+     - medium
+     - Disconnecting a spare's input from its group's tie net, or moving
+       loads from a net to a new one, leaves the old wires on the pins. The
+       old wire then shorts the new net at the pin.
+     - Every net that gains or loses a pin loses its wires and is routed
+       again, tie nets included.
+     - LVS and DRC of the ECO configuration
+   * - F6
+     - medium
+     - New long wires can break the antenna rule at the new gates, and the
+       release forbids diodes in a metal-only change.
+     - No diode. A violation is repaired by routing that gate's net again
+       with a layer change near the gate, and the kit's deck read layer by
+       layer runs on the ECO's GDS.
+     - ``make antenna_strict`` on the ECO's GDS; sign-off's antenna item
+   * - F7
+     - medium
+     - Existing runs whose frames were warped because ``STAB_EN`` reset to
+       1 would leave unwarped under release 1.3, and the warp would lose
+       its coverage and the workload its power.
+     - The patched cases give those runs a first packet that sets
+       ``STAB_EN``, so each run keeps its purpose; their records carry
+       bit 12.
+     - The bench, coverage and power items of the ECO configuration
+   * - F8
+     - low
+     - The frozen check's ``clock_tree`` compares the tree's cells, places
+       and sinks. Moving a spare flop to a gated clock would change a sink.
+     - Spare flops keep their clock nets. Registers that the RTL holds
+       behind a gate take the group's mux as their hold path.
+     - The frozen item of the ECO configuration
