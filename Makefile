@@ -8,6 +8,7 @@ export NUM_CORES
 include flow/flow.mk
 include scripts/checks.mk
 include flow/power.mk
+include eco/eco.mk
 
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/stab.toml
