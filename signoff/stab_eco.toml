@@ -87,7 +87,7 @@ reason = "Gray write and read pointers of the metadata bridge and its clear hand
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_meta.entry_0", "u_meta.entry_1", "SPARE_ENTRY_0", "SPARE_ENTRY_1"]
+from = ["u_meta.entry_0", "u_meta.entry_1", "spare_px_068_flop1", "spare_px_069_flop0"]
 reason = "FIFO words, bit 12 of each in a spare flop since release 1.3, are read into the record register only after the synchronized write pointer shows them written"
 
 [[crossing]]
