@@ -93,3 +93,63 @@ $(ECO_VIEWS)/$(DESIGN_NAME)_%.sdc: $(ECO_VIEWS)/$(DESIGN_NAME)_slow.lib
 $(ECO_VIEWS)/$(DESIGN_NAME).gds: $(ECO_GDS).sha
 	mkdir -p $(ECO_VIEWS)
 	cp $(ECO_GDS) $@
+
+# NETS ROUTED AGAIN
+# Every net whose wires differ from release 1.2.1's, the planned ones apart, with the planned net nearest to each
+eco_rerouted: $(ECO_DB).sha
+	$(PYTHON_EXE) $(ECO_ROOT)/eco/rerouted.py $(STAB_DIR)/6_final.def $(ECO_DIR)/6_final.def \
+	  --planned $(ECO_DIR)/eco_nets.txt --out $(ECO_DIR)/rerouted.csv
+
+# OWN CHECKS ON THE ECO'S LAYOUT
+# The base's checks on the ECO's database, GDS and views, each even when an earlier one failed, and the power report
+# once the ECO's sign-off has run. The ECO has no
+# placement, tree or global-route stage of its own, so the stage margins are not judged on it, and the correlation
+# reads release 1.2.1's global-route estimate against the ECO's routed wires.
+ECO_CHECKS := $(ECO_ROOT)/build/checks/eco
+
+.PHONY: eco_rerouted eco_checks eco_spare_check eco_power_report
+
+eco_spare_check:
+	$(PYTHON_EXE) $(ECO_ROOT)/scripts/check_spares.py $(ECO_DB) --plan $(STAB_DIR)/2_4_spares.csv \
+	  --config $(ECO_ROOT)/flow/config.mk --used $(ECO_DIR)/eco_plan.csv
+
+eco_checks:
+	set +e; failed=""; \
+	$(MAKE) scan_shift_sim SCAN_SHIFT_INPUT=$(ECO_DB) CHECKS_BUILD=$(ECO_CHECKS) || failed="$$failed scan_shift_sim"; \
+	$(MAKE) eco_spare_check || failed="$$failed spare_check"; \
+	$(PYTHON_EXE) $(ECO_ROOT)/scripts/xprop_sim.py --design $(ECO_SRC)/design.json --sources $(ECO_SRC) \
+	  --work $(ECO_CHECKS)/xprop || failed="$$failed xprop_sim"; \
+	$${PYTHON_EXE:-python3} $(ECO_ROOT)/scripts/check_topmetal2.py $(ECO_GDS) || failed="$$failed tm2_check"; \
+	$(MAKE) antenna_strict ANTENNA_STRICT_GDS=$(ECO_VIEWS)/$(DESIGN_NAME).gds CHECKS_BUILD=$(ECO_CHECKS) \
+	  || failed="$$failed antenna_strict"; \
+	$(PYTHON_EXE) $(ECO_ROOT)/scripts/rc_correlation.py $(STAB_DIR)/5_1_grt.odb $(ECO_DB) \
+	  --platform $(STAB_PLATFORM)/ihp-sg13g2 --out $(ECO_CHECKS)/rc --rc-out $(ECO_CHECKS)/rc/layer_rc.tcl \
+	  --threads $(NUM_CORES) || failed="$$failed rc_correlation"; \
+	echo "stage_margins: not judged on the ECO, which has no placement, tree or global-route stage of its own"; \
+	$(MAKE) clock_tree CLOCK_TREE_INPUT=$(ECO_DB) VIEWS_DIR=$(ECO_VIEWS) CHECKS_BUILD=$(ECO_CHECKS) \
+	  || failed="$$failed clock_tree"; \
+	$(MAKE) model_check MODEL_CHECK_DB=$(ECO_DB) MODEL_CHECK_VIEWS=$(ECO_VIEWS) CHECKS_BUILD=$(ECO_CHECKS) \
+	  || failed="$$failed model_check"; \
+	$(PYTHON) $(ECO_ROOT)/scripts/view_checksums.py $(ECO_VIEWS) --out $(ECO_CHECKS)/view_checksums.md \
+	  || failed="$$failed view_checksums"; \
+	$(MAKE) eco_rerouted || failed="$$failed eco_rerouted"; \
+	$(MAKE) eco_paths || failed="$$failed eco_paths"; \
+	if [ -n "$$failed" ]; then echo "eco_checks: failed:$$failed"; exit 1; fi; \
+	echo "eco_checks: every own check on the ECO's layout passed"
+
+eco_power_report:
+	$(MAKE) power_report POWER_REPORT_SIGNOFF=$(ECO_ROOT)/build/signoff/eco POWER_REPORT_NETLIST=$(ECO_DIR)/6_final.def \
+	  CHECKS_BUILD=$(ECO_CHECKS)
+
+# NEW PATHS
+# The worst setup and hold path through each cell the ECO used, at slow and fast on the views' SPEF, each corner in
+# a session of its own
+.PHONY: eco_paths
+
+eco_paths: $(ECO_VIEW_FILES)
+	for corner in slow fast; do \
+	  PATHS_CORNER=$$corner PATHS_OUT=$(ECO_DIR)/paths_$$corner.csv STAB_DIR=$(ECO_DIR) VIEWS_DIR=$(ECO_VIEWS) \
+	    SDC_FILE=$(ECO_SDC) $(RUN_OPENROAD) $(ECO_ROOT)/eco/paths.tcl > $(ECO_DIR)/logs/paths_$$corner.log 2>&1 \
+	    || { tail -20 $(ECO_DIR)/logs/paths_$$corner.log; exit 1; }; \
+	done
+	cat $(ECO_DIR)/paths_slow.csv $(ECO_DIR)/paths_fast.csv

@@ -461,8 +461,31 @@ foreach net [dict values $touched] {
   }
 }
 global_route -end_incremental
+
+# ANTENNAS
+# No diode may be added, so a new wire that breaks the antenna rule at a gate takes a jumper to a higher metal near
+# that gate on its global route, and the router follows it. What the routed wires still break is routed again so.
+repair_antennas -jumper_only -iterations 1
 detailed_route -output_drc $::env(STAB_DIR)/eco_drc.rpt -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1
-check_antennas -report_file $::env(STAB_DIR)/eco_antennas.rpt
+set round 0
+while {[check_antennas -report_file $::env(STAB_DIR)/eco_antennas.rpt] && $round < 3} {
+  set file [open $::env(STAB_DIR)/eco_antennas.rpt]
+  set nets [lsort -unique [regexp -all -inline -line {^Net: \S+$} [read $file]]]
+  close $file
+  global_route -start_incremental
+  foreach line $nets {
+    set net [$block findNet [lindex $line 1]]
+    if {$net eq "NULL"} {
+      error "ECO: cannot find the antenna report's net [lindex $line 1]"
+    }
+    puts "ECO: antenna on [$net getName], routed again with a jumper"
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+  repair_antennas -jumper_only -iterations 1
+  detailed_route -output_drc $::env(STAB_DIR)/eco_drc.rpt -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1
+  incr round
+}
 
 # FINAL VIEWS
 write_db $::env(STAB_DIR)/6_final.odb

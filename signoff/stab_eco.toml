@@ -105,6 +105,31 @@ reason = "scan_mode bypasses the reset synchronizers, so the tester drives every
 [limits]
 size_ratio = 0.75
 
+# FROZEN LAYOUT
+# The ECO reconnects cells of release 1.2.1's final database and routes the touched nets again on the signal metals,
+# which nets_rerouted counts. The layers listed are held net by net, so they name what the ECO must not touch.
+[frozen]
+start = "build/stab/6_final.odb"
+keep = ["ports", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "release 1.3 is a metal-only ECO on release 1.2.1: no cell is added, removed, moved or resized, and the grid and TopMetal1 stay"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
 # POWER
 # The goals of release 1.1, on the workload run at the typical corner
 [[goal]]
