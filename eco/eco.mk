@@ -44,12 +44,14 @@ eco_synth: eco_src
 
 # ECO STAGE
 # Reconnects spare cells on release 1.2.1's final database and routes the touched nets again (eco/metal_eco.tcl).
-# The patched constraints come from the patches, so the patches stand in for them in the stamp.
+# Of the patched copy the stage reads only the constraints, so their patch and the frozen constraints stand in for
+# them in the stamp.
 ECO_DB := $(ECO_DIR)/6_final.odb
 ECO_GDS := $(ECO_DIR)/6_final.gds
 ECO_VIEWS := $(ECO_DIR)/views
 ECO_STAGE_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER DETAIL_ROUTE_ITERATIONS FILL_CELLS
-ECO_STAGE_STAMP := $(call stamp,eco_metal,$(LOAD) $(ECO_PATCHES) $(ECO_ROOT)/eco/metal_eco.tcl $(CONSTRAINTS),\
+ECO_STAGE_STAMP := $(call stamp,eco_metal,$(LOAD) $(ECO_ROOT)/eco/constraints.patch $(ECO_ROOT)/eco/metal_eco.tcl \
+  $(CONSTRAINTS),\
   $(call settings,$(ECO_STAGE_SETTINGS)))
 
 eco: $(ECO_DB)

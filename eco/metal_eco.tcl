@@ -461,12 +461,12 @@ foreach net [dict values $touched] {
   }
 }
 global_route -end_incremental
+detailed_route -output_drc $::env(STAB_DIR)/eco_drc.rpt -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1
 
 # ANTENNAS
-# No diode may be added, so a new wire that breaks the antenna rule at a gate takes a jumper to a higher metal near
-# that gate on its global route, and the router follows it. What the routed wires still break is routed again so.
-repair_antennas -jumper_only -iterations 1
-detailed_route -output_drc $::env(STAB_DIR)/eco_drc.rpt -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1
+# No diode may be added, so a net whose routed wires break the antenna rule at a gate loses them, takes a jumper to
+# a higher metal near that gate on its global route, and is routed again. A jumper on the global route before the
+# first detailed route moved 487 untouched nets in trial t24b, against 39 this way.
 set round 0
 while {[check_antennas -report_file $::env(STAB_DIR)/eco_antennas.rpt] && $round < 3} {
   set file [open $::env(STAB_DIR)/eco_antennas.rpt]
