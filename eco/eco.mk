@@ -57,12 +57,29 @@ ECO_STAGE_STAMP := $(call stamp,eco_metal,$(LOAD) $(ECO_ROOT)/eco/constraints.pa
 eco: $(ECO_DB)
 eco_gds: $(ECO_GDS)
 
+# The connect session routes the touched nets; each antenna session takes the nets whose routed wires break the
+# antenna rule, with a jumper and no diode, until none is left or ECO_ANTENNA_PASSES have run; the final session
+# writes the database, DEF, netlist and SPEF.
+ECO_ANTENNA_PASSES := 3
+RUN_ECO = STAB_DIR=$(ECO_DIR) ECO_BASE=$(FINAL_DB) ECO_SPARES=$(STAB_DIR)/2_4_spares.csv SDC_FILE=$(ECO_SDC) \
+  $(RUN_OPENROAD) $(ECO_ROOT)/eco/metal_eco.tcl
+
 $(ECO_DB): $(ECO_STAGE_STAMP) $(FINAL_DB).sha
 	$(MAKE) eco_src
 	mkdir -p $(ECO_DIR)/logs
-	STAB_DIR=$(ECO_DIR) ECO_BASE=$(FINAL_DB) ECO_SPARES=$(STAB_DIR)/2_4_spares.csv SDC_FILE=$(ECO_SDC) \
-	  $(RUN_OPENROAD) $(ECO_ROOT)/eco/metal_eco.tcl 2>&1 | tee $(ECO_DIR)/logs/6_eco.log
-	! grep -E '^\[ERROR' $(ECO_DIR)/logs/6_eco.log
+	rm -f $(ECO_DIR)/6_*.odb
+	ECO_PHASE=connect ECO_OUTPUT=6_1_route $(RUN_ECO) 2>&1 | tee $(ECO_DIR)/logs/6_1_route.log
+	input=6_1_route; \
+	for pass in $$(seq $(ECO_ANTENNA_PASSES)); do \
+	  log=$(ECO_DIR)/logs/6_2_antenna_$$pass.log; \
+	  ECO_PHASE=antenna ECO_INPUT=$$input ECO_OUTPUT=6_2_antenna_$$pass $(RUN_ECO) > $$log 2>&1 \
+	    || { tail -20 $$log; exit 1; }; \
+	  grep '^ECO:' $$log; \
+	  if grep -q '^ECO: no antenna item' $$log; then break; fi; \
+	  input=6_2_antenna_$$pass; \
+	done; \
+	ECO_PHASE=final ECO_INPUT=$$input $(RUN_ECO) 2>&1 | tee $(ECO_DIR)/logs/6_final.log
+	! grep -E '^\[ERROR' $(ECO_DIR)/logs/6_1_route.log $(ECO_DIR)/logs/6_final.log
 	$(call publish,$@)
 
 $(ECO_GDS): $(GDS_STAMP) $(ECO_DB).sha

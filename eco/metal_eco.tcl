@@ -1,12 +1,69 @@
 source $::env(STAB_ROOT)/flow/scripts/load.tcl
 set ::clock_tree_built 1
-read_db $::env(ECO_BASE)
+set phase $::env(ECO_PHASE)
+if {$phase eq "connect"} {
+  read_db $::env(ECO_BASE)
+} else {
+  read_db $::env(STAB_DIR)/$::env(ECO_INPUT).odb
+}
 read_constraints
 source $::env(STAB_ROOT)/flow/rc/layer_rc.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# ANTENNAS
+# No diode may be added, so a net whose routed wires break the antenna rule at a gate loses them, takes a jumper to
+# a higher metal near that gate on its global route, and is routed again. This runs in a session of its own on the
+# routed database: within the routing session the jumper left the item in place three times (trial t24c), and a
+# jumper on the global route before the first detailed route moved 487 untouched nets (trial t24b).
+if {$phase eq "antenna"} {
+  if {![check_antennas -report_file $::env(STAB_DIR)/$::env(ECO_OUTPUT)_antennas.rpt]} {
+    puts "ECO: no antenna item"
+    exit
+  }
+  set file [open $::env(STAB_DIR)/$::env(ECO_OUTPUT)_antennas.rpt]
+  set nets [lsort -unique [regexp -all -inline -line {^Net: \S+$} [read $file]]]
+  close $file
+  global_route -start_incremental
+  foreach line $nets {
+    set net [$block findNet [lindex $line 1]]
+    if {$net eq "NULL"} {
+      error "ECO: cannot find the antenna report's net [lindex $line 1]"
+    }
+    puts "ECO: antenna on [$net getName], routed again with a jumper"
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+  repair_antennas -jumper_only -iterations 1
+  detailed_route -output_drc $::env(STAB_DIR)/$::env(ECO_OUTPUT)_drc.rpt -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) \
+    -verbose 1
+  write_db $::env(STAB_DIR)/$::env(ECO_OUTPUT).odb
+  exit
+}
+
+# FINAL VIEWS
+# The database and DEF are written before extraction, as in the flow's final stage
+if {$phase eq "final"} {
+  if {[check_antennas -report_file $::env(STAB_DIR)/eco_antennas.rpt]} {
+    puts "ECO: antenna items left, see eco_antennas.rpt"
+  }
+  write_db $::env(STAB_DIR)/6_final.odb
+  write_def $::env(STAB_DIR)/6_final.def
+  write_verilog -remove_cells $::env(FILL_CELLS) $::env(STAB_DIR)/6_final.v
+
+  define_process_corner -ext_model_index 0 slow
+  extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+  write_spef $::env(STAB_DIR)/6_final.spef
+  read_spef $::env(STAB_DIR)/6_final.spef
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  report_stage eco
+  exit
+}
+if {$phase ne "connect"} {
+  error "ECO_PHASE $phase is none of connect, antenna, final"
+}
 
 # IHP's Liberty allows eight loads on a net, clocks and resets included
 set max_loads 8
@@ -462,49 +519,4 @@ foreach net [dict values $touched] {
 }
 global_route -end_incremental
 detailed_route -output_drc $::env(STAB_DIR)/eco_drc.rpt -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1
-
-# ANTENNAS
-# No diode may be added, so a net whose routed wires break the antenna rule at a gate loses them, takes a jumper to
-# a higher metal near that gate on its global route, and is routed again. A jumper on the global route before the
-# first detailed route moved 487 untouched nets in trial t24b, against 39 this way.
-set round 0
-while {[check_antennas -report_file $::env(STAB_DIR)/eco_antennas.rpt] && $round < 3} {
-  set file [open $::env(STAB_DIR)/eco_antennas.rpt]
-  set nets [lsort -unique [regexp -all -inline -line {^Net: \S+$} [read $file]]]
-  close $file
-  global_route -start_incremental
-  foreach line $nets {
-    set net [$block findNet [lindex $line 1]]
-    if {$net eq "NULL"} {
-      error "ECO: cannot find the antenna report's net [lindex $line 1]"
-    }
-    puts "ECO: antenna on [$net getName], routed again with a jumper"
-    odb::dbWire_destroy [$net getWire]
-  }
-  global_route -end_incremental
-  repair_antennas -jumper_only -iterations 1
-  detailed_route -output_drc $::env(STAB_DIR)/eco_drc.rpt -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1
-  incr round
-}
-
-# FINAL VIEWS
-write_db $::env(STAB_DIR)/6_final.odb
-write_def $::env(STAB_DIR)/6_final.def
-write_verilog -remove_cells $::env(FILL_CELLS) $::env(STAB_DIR)/6_final.v
-
-define_process_corner -ext_model_index 0 slow
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef $::env(STAB_DIR)/6_final.spef
-read_spef $::env(STAB_DIR)/6_final.spef
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_stage eco
-foreach row $plan {
-  set cell [lindex $row 1]
-  foreach pin {D A} {
-    set name $cell/$pin
-    if {[get_pins -quiet $name] ne ""} {
-      report_checks -through [get_pins $name] -path_delay max -format end
-      report_checks -through [get_pins $name] -path_delay min -format end
-    }
-  }
-}
+write_db $::env(STAB_DIR)/$::env(ECO_OUTPUT).odb

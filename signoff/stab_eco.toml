@@ -149,3 +149,11 @@ max = 4347397
 [[fault]]
 patch = "eco/faults/shadow_ctrl_reset.patch"
 fails = "bench:run/test=eco_reset"
+
+# An unused spare gate's input on a functional net in the ECO's database: the spare check of the ECO's layout, which
+# holds the unused spares to the plan, must catch it
+[[fault]]
+name = "eco_spare_untied"
+build = "openroad -no_init -threads 1 -exit eco/faults/spare_untied.tcl"
+command = "make eco_spare_check"
+says = "SPARE CHECK FAIL"
