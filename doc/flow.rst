@@ -1280,6 +1280,93 @@ Traps met on the way in (run r16):
 - The stamps hash the stage's script, so a changed comment in
   ``spares.tcl`` reruns every stage from the spares on.
 
+Metal-only ECO
+--------------
+
+Release 1.3 changes the function of release 1.2.1 in metal and vias alone
+(Japura-STAB specification, section Metal-only ECO of release 1.3). The
+frozen design keeps its RTL, testbench, cases, model, constraints and flow
+scripts, and ``make gds views`` still builds release 1.2.1 into
+``build/stab``. The ECO's changes to RTL, model, testbench, cases, run
+list and constraints are patches in ``eco/``, and its layout is a script on
+1.2.1's final database with its own build folder ``build/eco``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Target
+     - Work
+     - Writes
+   * - ``eco_src``
+     - Copies the design, bench, model, cases and flow into a scratch
+       folder, applies every ``eco/*.patch``, regenerates the cases with the
+       patched model, and synchronizes the result by content
+     - ``build/eco/src``, ``build/eco/design.json`` (paths from the
+       project's root, for sign-off)
+   * - ``eco_synth``
+     - The flow's synthesis on the patched RTL, the reference for
+       equivalence
+     - ``build/eco/synth/stab/1_synth.v``
+   * - ``eco``
+     - ``eco/metal_eco.tcl`` in sessions on ``build/stab/6_final.odb``:
+       ``connect`` plans the spares and reconnects them, then routes the
+       touched nets; each ``antenna`` session takes the nets that
+       ``check_antennas`` reports, with a jumper and no diode, up to three
+       sessions; ``final`` writes the views of the stage
+     - ``build/eco/stab``: ``eco_plan.csv`` (function, spare, place),
+       ``eco_nets.txt`` (the touched nets), ``6_0_connected.v``,
+       ``6_1_route.odb``, ``6_2_antenna_N.odb``, ``6_final.odb``, ``.def``,
+       ``.v``, ``.spef``
+   * - ``eco_gds``, ``eco_views``
+     - Stream-out, and ``views.tcl`` with the patched constraints (the copy
+       is given as ``STAB_ROOT``)
+     - ``6_final.gds``, ``views/``, committed as ``release/eco_views``
+   * - ``eco_checks``
+     - The own checks on the ECO's layout (table in section Sign-off and
+       own checks)
+     - ``build/checks/eco``
+
+The ECO stage has a content stamp like the flow's stages. It hashes
+``load.tcl``, the layer RC, the ECO script, the constraint patch and the
+frozen constraints, since the script reads nothing else of the patched
+copy. The RTL, model and bench patches therefore leave the layout alone.
+
+The script finds every cell and net by query. The registers are found by
+the patched RTL's names, and the spare cells by the spare stage's plan
+(``build/stab/2_4_spares.csv``), with a spare counted free while each of
+its inputs is on a tie net of its own group. Each function takes the
+nearest free spare of its kind, a register takes a flop and the mux of the
+same group, and every load goes on the net of its signal's buffer tree that
+has room under the fanout limit of 8, nearest the new pin. The nets that
+carry the load conditions are read from the D logic of the register beside
+the new one (``frame_first_pass``, ``rec_flags[11]``, ``entry_N[11]``,
+``meta_data[12]``), and the script stops when that logic is not the
+structure it expects. The constraint patch names the two spare flops of the
+bridge entries, and the script stops when they are not the ones it took.
+
+Every net that gains or loses a pin loses its wires, tie nets included, and
+is routed again on the incremental global route's guides. On trial t24d
+(commit f2d3350, on run r20's final database) the detailed route of the 50
+touched nets took 2 minutes on 8 threads with no violation left, and moved
+10 other nets. One long new net (``u_smooth.rec_stab_en``, Metal3 and
+Metal4 across 340 um) then broke the antenna rule at a spare mux's input
+(233 against 200 on Metal3). The antenna session gave it a jumper to a
+higher metal near that gate and moved 29 more nets, and a second session
+found no item. We tried two other orders first.
+
+- A jumper on the global route before the first detailed route
+  (``repair_antennas -jumper_only`` right after the incremental global
+  route, trial t24b) fixed the item but moved 487 untouched nets.
+- Jumper rounds inside the routing session (trial t24c) left the item in
+  place three times. The same repair in a session of its own on the routed
+  database removed it at once, so the stage runs it that way.
+
+The router also moved two clock nets (``root_clk_meta_117809`` and a leaf
+of ``u_corr``'s lane clock), which the frozen check's ``clock_tree`` item
+does not hold, since it compares the tree's cells, places and sinks. The
+clock budgets are judged again on the ECO's SPEF by ``make clock_tree``.
+
 Traps
 -----
 

@@ -9,6 +9,10 @@ Each frame's vector record leaves on a valid/ready port on ``clk_meta``.
 Everything below is seen at the ports. Arithmetic and unit behaviour are in
 the Japura-STAB specification.
 
+This is the interface of release 1.3. Release 1.3 differs from release 1.2.1
+in two places only, the reset value of ``CTRL`` and flag bit 12 of the
+vector record, and each is marked where it is described.
+
 Ports
 -----
 
@@ -255,7 +259,7 @@ Registers
    * - 0
      - ``CTRL``
      - 1:0
-     - 3
+     - 2
      - 0 to 3
      - Bit 0 ``STAB_EN``: picture lines are warped by the correction, else
        they leave with a zero correction. Bit 1 ``FIRST_PASS``: this pass
@@ -313,6 +317,15 @@ word always lies in a blanking, every complete packet applies to the next
 frame. ``STAB_EN``, ``BAND_LOG`` and ``PIC_LINES`` have a second, output-side
 copy, loaded from the live set when the frame's output line 0 starts, so the
 last four lines of a frame leave with their own frame's settings.
+
+``CTRL`` resets to 2, so after ``rst_px_n`` ``STAB_EN`` is clear and
+``FIRST_PASS`` is set in the shadow, live and output-side copies. Every frame
+that starts before a packet has set ``STAB_EN`` leaves with a zero
+correction. A scanner must not warp pictures before its controller has
+written the measurement windows for the film gauge in use. Such frames are
+still measured and produce their records as usual. In release 1.2.1
+``CTRL`` resets to 3, and frames are warped from the first frame after
+reset.
 
 Vector record
 -------------
@@ -398,9 +411,16 @@ two's complement.
    * - 11
      - ``FIRST_PASS``
      - The frame's ``FIRST_PASS`` setting
+   * - 12
+     - ``STAB_EN``
+     - The frame's ``STAB_EN`` setting
 
-Bits 15:12 are 0. The record of a frame enters the bridge in the cycle after
-its correction is loaded, or at the aborting ``px_in_sof``. ``meta_valid``
+Bits 15:13 are 0. Bits 11 and 12 are the live settings that the frame
+started with, taken at its ``px_in_sof``, and an aborted frame's record
+carries them as well. In release 1.2.1 bit 12 is always 0.
+
+The record of a frame enters the bridge in the cycle after its correction is
+loaded, or at the aborting ``px_in_sof``. ``meta_valid``
 rises within 12 ``clk_meta`` periods after that when the bridge is empty. The
 latency field is at most 6,600 for every band height.
 
@@ -464,4 +484,5 @@ reset is low, no port accepts a transfer. ``px_out_valid`` is low while
 
 After ``rst_px_n`` the registers hold their reset values, there is no
 reference, the path and the smoothing filter are 0, the pending correction is
-0, the line-bank ring index is 0 and the frame count restarts at 0.
+0, the line-bank ring index is 0 and the frame count restarts at 0. Frames
+leave unwarped until a packet sets ``STAB_EN`` (section Registers).

@@ -134,23 +134,23 @@ eco_spare_check:
 
 eco_checks:
 	set +e; failed=""; \
-	$(MAKE) scan_shift_sim SCAN_SHIFT_INPUT=$(ECO_DB) CHECKS_BUILD=$(ECO_CHECKS) || failed="$$failed scan_shift_sim"; \
-	$(MAKE) eco_spare_check || failed="$$failed spare_check"; \
+	$(MAKE) scan_shift_sim SCAN_SHIFT_INPUT=$(ECO_DB) CHECKS_BUILD=$(ECO_CHECKS) || failed="$$failed eco_scan_shift_sim"; \
+	$(MAKE) eco_spare_check || failed="$$failed eco_spare_check"; \
 	$(PYTHON_EXE) $(ECO_ROOT)/scripts/xprop_sim.py --design $(ECO_SRC)/design.json --sources $(ECO_SRC) \
-	  --work $(ECO_CHECKS)/xprop || failed="$$failed xprop_sim"; \
-	$${PYTHON_EXE:-python3} $(ECO_ROOT)/scripts/check_topmetal2.py $(ECO_GDS) || failed="$$failed tm2_check"; \
+	  --work $(ECO_CHECKS)/xprop || failed="$$failed eco_xprop_sim"; \
+	$${PYTHON_EXE:-python3} $(ECO_ROOT)/scripts/check_topmetal2.py $(ECO_GDS) || failed="$$failed eco_tm2_check"; \
 	$(MAKE) antenna_strict ANTENNA_STRICT_GDS=$(ECO_VIEWS)/$(DESIGN_NAME).gds CHECKS_BUILD=$(ECO_CHECKS) \
-	  || failed="$$failed antenna_strict"; \
-	$(PYTHON_EXE) $(ECO_ROOT)/scripts/rc_correlation.py $(STAB_DIR)/5_1_grt.odb $(ECO_DB) \
+	  || failed="$$failed eco_antenna_strict"; \
+	$(PYTHON_EXE) $(ECO_ROOT)/scripts/rc_correlation.py $(STAB_DIR)/5_1_grt.odb $(ECO_DB) --sdc $(ECO_SDC) \
 	  --platform $(STAB_PLATFORM)/ihp-sg13g2 --out $(ECO_CHECKS)/rc --rc-out $(ECO_CHECKS)/rc/layer_rc.tcl \
-	  --threads $(NUM_CORES) || failed="$$failed rc_correlation"; \
+	  --threads $(NUM_CORES) || failed="$$failed eco_rc_correlation"; \
 	echo "stage_margins: not judged on the ECO, which has no placement, tree or global-route stage of its own"; \
 	$(MAKE) clock_tree CLOCK_TREE_INPUT=$(ECO_DB) VIEWS_DIR=$(ECO_VIEWS) CHECKS_BUILD=$(ECO_CHECKS) \
-	  || failed="$$failed clock_tree"; \
+	  || failed="$$failed eco_clock_tree"; \
 	$(MAKE) model_check MODEL_CHECK_DB=$(ECO_DB) MODEL_CHECK_VIEWS=$(ECO_VIEWS) CHECKS_BUILD=$(ECO_CHECKS) \
-	  || failed="$$failed model_check"; \
+	  || failed="$$failed eco_model_check"; \
 	$(PYTHON) $(ECO_ROOT)/scripts/view_checksums.py $(ECO_VIEWS) --out $(ECO_CHECKS)/view_checksums.md \
-	  || failed="$$failed view_checksums"; \
+	  || failed="$$failed eco_view_checksums"; \
 	$(MAKE) eco_rerouted || failed="$$failed eco_rerouted"; \
 	$(MAKE) eco_paths || failed="$$failed eco_paths"; \
 	if [ -n "$$failed" ]; then echo "eco_checks: failed:$$failed"; exit 1; fi; \

@@ -343,8 +343,9 @@ foreach {label name} {
 }
 
 # FRAME AND RECORD STAB_EN
-# Beside frame_first_pass and rec_flags[11], whose D logic shows the nets that carry their load conditions: an
-# o21ai whose A2 input is the hold select (not s_sof, and not the record load) and whose A1 input is the new value.
+# Beside frame_first_pass and rec_flags[11], whose D logic shows the nets that carry their load conditions. Each is
+# an o21ai: for frame_first_pass A1 is the live FIRST_PASS and A2 the hold select (not s_sof); for rec_flags[11] A1
+# is its own inverted output and A2 the record's load condition (an abort, or a measurement while busy).
 set first_pass [register u_smooth.frame_first_pass]
 set select_gate [driver [pin_net $first_pass D]]
 if {![regexp {^sg13g2_o21ai_} [master_of $select_gate]] || \
