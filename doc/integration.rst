@@ -399,12 +399,30 @@ Japura-STAB specification, section Latency budget.
 Hand-off views
 --------------
 
-``make gds views`` writes the views into ``build/stab/views``, and
-``make signoff`` builds them as well. The LEF, the timing models and the
-SDC of run r20a are committed under ``release/views``, where sign-off holds
-them equal to the rebuilt ones, and ``release/README.md`` and the release
-notes (Japura-STAB release notes, release 1.2.1) give the size and checksum
-of r20's GDS, netlists and SPEF. The GDS carries no time stamps, and each
+Release 1.3 is a metal-only ECO on release 1.2.1, and its views are the
+ones to integrate. ``make eco_views`` writes them into
+``build/eco/stab/views``, and ``make signoff`` builds them as well. Its
+LEF, timing models and SDC (trial t24d, equal to run r21's) are committed
+under ``release/eco_views``, where the ECO's sign-off holds them equal to
+the rebuilt ones. They differ from release 1.2.1's only where the ECO's
+wires moved: the antenna data of the port ``meta_data[10]``, whose wire the
+router moved, the timing models by up to 0.021 ns at slow, and the SDC, whose
+port budgets follow the clock arrivals and whose bridge bound names the two
+spare flops that hold bit 12 of the FIFO words. The pins, their shapes and
+the outline are release 1.2.1's, which the ECO's frozen check holds.
+
+A controller written for release 1.2.1 that relies on ``STAB_EN`` being
+set after reset must now write ``CTRL`` before the first frame that it
+wants warped, since ``CTRL`` resets to 2 in release 1.3 (Japura-STAB
+interface, section Registers). Bit 12 of a record's flags carries the
+frame's ``STAB_EN``.
+
+``make gds views`` still writes release 1.2.1's views into
+``build/stab/views``. Its LEF, timing models and SDC of run r20a are
+committed under ``release/views``, where sign-off holds them equal to the
+rebuilt ones, and ``release/README.md`` and the release notes (Japura-STAB
+release notes, releases 1.2.1 and 1.3) give the size and checksum of each
+release's GDS, netlists and SPEF. The GDS carries no time stamps, and each
 SPEF's checksum is taken without its ``*DATE`` line (``make
 view_checksums``), so a rebuild compares by checksum: run r14, a fresh
 clone, gave every one of r13's checksums, and runs r20 and r20a, two fresh

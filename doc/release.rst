@@ -1,6 +1,207 @@
 Japura-STAB release notes
 =========================
 
+Release 1.3
+-----------
+
+Release 1.3 of Japura-STAB changes two things in the function of release
+1.2.1, in metal and vias alone, with the spare cells that release 1.2 put
+in for this. It is the first use of the spares. Release 1.2.1 (the layout
+of commit 2a367e9, run r20) is taken as taped out, and its RTL, bench,
+cases, model, constraints and flow are unchanged, so that ``make gds
+views`` still rebuilds it. The layout of release 1.3 is that of commit
+b803f30 (run r21), whose ECO script is that of trial t24d.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+- ``CTRL`` resets to 2. After ``rst_px_n``, ``STAB_EN`` is clear and
+  ``FIRST_PASS`` set in the shadow, live and output-side copies, and a
+  frame that arrives before any packet sets ``STAB_EN`` leaves with a zero
+  correction. A scanner must not warp pictures before its controller has
+  written the measurement windows for the film gauge in use.
+- Bit 12 of the first beat of every vector record is the frame's
+  ``STAB_EN``, taken at the frame's start of frame as bit 11
+  ``FIRST_PASS`` is, aborted frames included. Bits 15 to 13 stay 0.
+
+Everything else is 1.2.1's: the other reset values, the record's other
+fields, the latencies and the ports (Japura-STAB interface, sections
+Registers and Vector record).
+
+How it is made
+~~~~~~~~~~~~~~
+
+The RTL, model, bench, cases, run list and constraints of the change are
+patches in ``eco/``, applied by ``make eco_src`` to a copy in
+``build/eco/src``, where the cases are regenerated from the patched model.
+The layout change is the script ``eco/metal_eco.tcl`` on 1.2.1's final
+database (Japura-STAB specification, section Metal-only ECO of release 1.3).
+
+- The three ``STAB_EN`` copies were scan flops that reset to 0 and hold
+  the inverted bit. Each gets a spare inverter at D and one at Q, so it
+  holds the true bit and resets to 0.
+- The frame and record ``STAB_EN`` registers, and bit 12 of both bridge
+  entries, are spare flops with their group's mux as the hold path.
+- ``meta_data[12]`` gets a spare mux ahead of D that takes the read
+  entry's bit 12 at ``meta_load``, and a second spare mux reads that bit
+  from the two entries.
+- Four spare inverters repeat the live ``STAB_EN`` over the 1,315 um to the
+  frame register.
+- The constraints name the two spare entry flops beside
+  ``u_meta.entry_*`` for the bridge's 8.47 ns bound and hold exception.
+- One antenna item on a new net (the record register's output,
+  233 against 200 on Metal3) was repaired by routing it again with a
+  jumper to a higher metal near the gate. No diode was added.
+
+The ECO used 20 of the 1,134 spare cells: 4 of the 162 flops, 6 of the 81
+muxes and 10 of the 162 inverters, from 12 of the 81 groups, and no delay
+cell, two- or three-input gate or tie cell. Every new path met setup and
+hold at slow and fast with no delay cell (worst setup +3.375 ns at slow,
+worst hold +0.209 ns at fast). The groups nearest each register served
+every register function, and the 1.3 mm path took four of the groups'
+inverters as repeaters.
+
+Status
+~~~~~~
+
+Run r21 is a fresh clone of commit cdc5111, built from an empty build
+folder with ``make gds views NUM_CORES=8``. It reproduced release 1.2.1's
+final database, GDS, netlist and views byte for byte. Brought to b803f30,
+with no stage of the frozen design rerun, ``make signoff NUM_CORES=8
+SIGNOFF_ARGS=--record`` built the ECO and gave::
+
+    SIGNOFF PASS stab: 31 passed; not applicable: frozen, levels, record
+    SIGNOFF PASS stab_eco: 32 passed; not applicable: levels, record
+
+- The ECO's frozen check passed: ports, pins, pin order, outline, clock
+  tree and base layers unchanged, TopVia1 to TopMetal2 unchanged net by
+  net, no cell added, removed, moved or resized, and 89 nets with changed
+  wires against the goal of 89.
+- Equivalence of the ECO's netlist against the resynthesized patched RTL
+  passed on all 5,395 registers, the three new reset values among them.
+- The patched bench passed its nine runs, the two new ones (``eco_reset``
+  and ``eco_abort``) included, on the RTL and the netlists. Both planted
+  faults of the ECO were caught.
+- DRC clean, LVS matched, setup +0.519 ns, hold +0.069 ns, power
+  23.06 mW and clock power 9.49 mW (goals 38.0 and 10.0 mW), IR drop
+  0.067%.
+- The own checks on the ECO's layout pass (scan shift, spare check with
+  the 20 used cells listed, four-state, TopMetal2, strict antennas, clock
+  tree 168 of 168, timing models, view checksums) but the extraction
+  correlation, 51.4% against 90%, held against 1.2.1's global-route
+  estimate since the ECO has none. Stage margins are not judged on the
+  ECO, which has no placement, tree or global-route stage.
+
+The release is not signed off by the requirements' definition, since the
+extraction correlation fails on both layouts.
+
+Cost against 1.2.1
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.2.1 (r20, r21)
+     - 1.3 (r21)
+   * - Cells placed, cell area
+     - 51,736, 864,683 um2
+     - the same (20 spare cells in use)
+   * - Wire length, vias
+     - 2,738,358 um, 328,420
+     - 2,745,239 um, 328,581
+   * - Nets with changed wires
+     -
+     - 89 (50 planned, 39 moved by the router)
+   * - Setup, hold (ns)
+     - +0.519, +0.067
+     - +0.519, +0.069
+   * - Power, clock power (mW)
+     - 23.063, 9.488
+     - 23.060, 9.489
+   * - ``clk_px`` skew at slow, routed (ns)
+     - 0.800
+     - 0.800
+   * - Spare cells left
+     - 1,134
+     - 1,114
+
+Views
+~~~~~
+
+The views of release 1.3 are written by ``make eco_views``. LEF, Liberty
+and SDC are committed under release/eco_views (from trial t24d, equal to
+run r21's), and the ECO's sign-off holds them equal to the ones that a
+clean build writes. ``make eco_checks`` lists them (trial t24d):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - File
+     - Bytes
+     - SHA-256
+   * - ``stab_top.gds``
+     - 60,989,858
+     - ``62bd784a5acee76a8fdf1952a70387ba41aca9904647a8c8b124548500f42cbd``
+   * - ``stab_top.v``
+     - 6,534,211
+     - ``33252c4b912647b83470c5ef2b7ff8a9d255f2d63f31cd82f2686f21cb03bb83``
+   * - ``stab_top_pg.v``
+     - 16,413,152
+     - ``b03056dc3d785606f4669058f9f8d4837f9cde3b4030d1f1336c28a5a270676b``
+   * - ``stab_top_slow.spef`` (without ``*DATE``)
+     - 50,827,188
+     - ``14cb1772270f925a651626c393f36d38581f85e0bcece3aeaae13e69e868ad5c``
+   * - ``stab_top_typ.spef`` (without ``*DATE``)
+     - 50,827,188
+     - ``4a2f6a9a08fba59013f7253f18d8f1938fc0f903873c9413147dd0fb3a726b77``
+   * - ``stab_top_fast.spef`` (without ``*DATE``)
+     - 50,827,188
+     - ``8e40143e7a9c35f4ac481b8e45ba3ecb34b0ca73173c0f3647f137e1f83dceca``
+   * - ``stab_top.lef``
+     - 32,408
+     - ``3310809bd351dee6f9f88b87124db546df98714d77cb7b465ac08521b19615f9``
+   * - ``stab_top_slow.lib``
+     - 83,492
+     - ``504c4a06959441eb29ce5b90255100587d2544ad754f58b9e6da86a5355ca1d3``
+   * - ``stab_top_typ.lib``
+     - 83,489
+     - ``595ba60341252a6aca48df513301b3a6c66bfb1689ae24c61ca390ada55330f8``
+   * - ``stab_top_fast.lib``
+     - 83,491
+     - ``3cd9d53c8920a87b93f7d04eebbe6315b2fce019315d6fd86c380bf3c5f1d74c``
+   * - ``stab_top_func.sdc``
+     - 87,448
+     - ``21814d593c352448ea4792bc33be7743f60244786805bfbb69c459af3c03d9b2``
+   * - ``stab_top_shift.sdc``
+     - 87,468
+     - ``fbc57bca988046f4cbbe1f2e4be9fc712b3530f0dd6c111c69b79609e933f2db``
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+- The detailed router moved 39 nets that the ECO did not touch, two clock
+  nets and the port net ``meta_data[10]`` among them. The clock budgets
+  hold on the ECO's SPEF, and the frozen check holds the pins, but routing
+  only the planned nets with every other net held (as special nets in a
+  scratch session from the DEF) was not tried.
+- The antenna repair by jumper worked only in a session of its own on the
+  routed database; in the routing session the same repair left the item
+  three times, for a reason we did not find.
+- The reset values of the live and output-side ``STAB_EN`` are reloaded
+  before anything reads them, so only equivalence holds them; the bench
+  and the planted fault see the shadow copy's.
+- The record's ``STAB_EN`` register is on the free clock in the patched RTL
+  with its own load condition, beside ``rec_flags[11]`` behind the
+  smoother's gate, so the two are proved to load on the same edges only
+  by the bench, not by equivalence.
+- The third repeater is an inverter of a ``clk_meta`` group
+  (``spare_meta_01``), one of the three groups kept for that clock.
+- The extraction correlation of the ECO's layout reads 1.2.1's global-route
+  estimate, and the stage margins are not judged on the ECO.
+- The weaknesses of release 1.2.1 stand.
+
 Release 1.2.1
 -------------
 

@@ -37,3 +37,12 @@ That reading is reasoning, not a proof.
        write on a frame with no reference, whose scores are all zero.
    * - ``ref_index`` bit flipped on ``s_sof``
      - The index is not read until the next band end reloads it.
+
+The ECO configuration of release 1.3 (``signoff/stab_eco.toml``, the
+patched copy with the runs ``eco_reset`` and ``eco_abort``) draws from the
+patched RTL. Its sign-off on trial t24d caught 27 of 30 mutants over all
+modules and 17 of 20 in control logic. The six survivors are rows of the
+table above (the line timer's tap phase, ``u_corr.previous`` and
+``u_smooth.reference_take`` never reset, the abort ignoring ``corr_load``,
+the weight unit's ``start`` and the measured field loaded on every cycle),
+and none is in the logic that release 1.3 changed.

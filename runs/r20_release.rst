@@ -406,8 +406,9 @@ rc_correlation`` in ``make signoff`` and ``make rc_split`` in r20's clone).
 On r20 the capacitance per routed micron carries 66.8% of the spread and
 the route length 29.8%.
 
-runs/routed.png (layout by unit with the spare groups marked, the clock
-gates and tree buffers by level), runs/r20_density.png and
+runs/r20_routed.png (layout by unit with the spare groups marked, the
+clock gates and tree buffers by level; it was runs/routed.png until release
+1.3), runs/r20_density.png and
 runs/r20_congestion.png come from ``make pictures`` on r20a's final
 database, which equals r20's.
 

@@ -238,3 +238,53 @@ standard-cell area without macros.
      - kit deck clean; LVS passed
      - 0.86
      - r20_release.rst
+   * - t24
+     - da7074d
+     - release 1.3 ECO trial on r20's final database: spares connected (equivalence against the resynthesized patched RTL passed before routing), 50 touched nets routed in 2 minutes with no violation and 10 neighbours moved; one antenna item on the record register's output (233 against 200 on Metal3), removed in a scratch session by a jumper on its global route
+     - +0.594 at the ECO's final session (the flow's)
+     - 0
+     - +0.058 at the ECO's final session
+     - 0
+     - router 0
+     - 0.86
+     - r21_release.rst
+   * - t24b
+     - ee01c17
+     - ECO trial with the jumper on the global route before the first detailed route: the item gone, 487 untouched nets moved; dropped
+     - not timed
+     - 
+     - 
+     - 0
+     - router 0
+     - 0.86
+     - r21_release.rst
+   * - t24c
+     - 40d5632
+     - ECO trial with jumper rounds in the routing session: the item stayed after three rounds; stopped
+     - not timed
+     - 
+     - 
+     - 0
+     - not run
+     - 0.86
+     - r21_release.rst
+   * - t24d
+     - f2d3350 (ECO), 3aef27d (sign-off)
+     - ECO trial with antenna sessions of their own: item repaired by one jumper, 89 nets with changed wires (50 planned); GDS, views (committed as release/eco_views), SIGNOFF PASS stab_eco (32 checks, frozen 10 of 10, goals 12 of 12); own checks pass but the correlation (51.4% against 1.2.1's estimate)
+     - +0.519 sign-off
+     - 0
+     - +0.069 sign-off (fast)
+     - 0
+     - kit deck clean; LVS passed
+     - 0.86
+     - r21_release.rst
+   * - r21
+     - cdc5111 (base), b803f30 (ECO, sign-off)
+     - release 1.3 closing run: fresh clone of release 1.2.1 from an empty build, byte-identical to r20; ECO built beside 1.2.1's sign-off; both configurations SIGNOFF PASS in the record and release runs
+     - +0.519 (1.2.1 and 1.3)
+     - 0
+     - +0.067 (1.2.1), +0.069 (1.3)
+     - 0
+     - kit deck clean; LVS passed (both)
+     - 0.86
+     - r21_release.rst
