@@ -1802,8 +1802,21 @@ commit ``runs/signoff.csv``, then run ``--release``.
        line. Seen failing on a folder without the GDS
      - PASS
 
+Since release 1.3, ``make signoff`` also builds the ECO (``make eco_synth
+eco eco_gds eco_views``) beside release 1.2.1's sign-off, then runs
+``signoff run signoff/stab_eco.toml`` into ``build/signoff/eco`` beside the
+own checks, and ``make eco_checks`` runs the checks above on the ECO's
+layout into ``build/checks/eco`` with its patched copy and views. There the
+spare check lists the spares that the ECO used and holds the others to the
+plan, the correlation reads release 1.2.1's global-route estimate, since
+the ECO has no global-route stage, and the stage margins are not judged.
+``make eco_rerouted`` and ``make eco_paths`` add the nets routed again
+beyond the plan and the new paths' slack at slow and fast. On trial t24d
+every check on the ECO's layout passed but the correlation (51.4%).
+
 CI (``make ci``) runs ``signoff run`` for lock, design, bench, coverage and
-mutants, then the flow through detailed placement and these checks:
+mutants, then the ECO configuration's lock, design and bench on the
+patched copy, then the flow through detailed placement and these checks:
 
 - ``flow_checks`` runs ``check.tcl`` in each mode. It fails on unclocked,
   unconstrained or looping endpoints, an illegal placement, a supply pin off
