@@ -1811,7 +1811,10 @@ spare check lists the spares that the ECO used and holds the others to the
 plan, the correlation reads release 1.2.1's global-route estimate, since
 the ECO has no global-route stage, and the stage margins are not judged.
 ``make eco_rerouted`` and ``make eco_paths`` add the nets routed again
-beyond the plan and the new paths' slack at slow and fast. On trial t24d
+beyond the plan and the new paths' slack at slow and fast. The comparison
+of routed nets was seen failing on an empty list of planned nets and on a
+truncated DEF, and the ECO's spare check on the planted
+``eco_spare_untied`` fault. On trial t24d
 every check on the ECO's layout passed but the correlation (51.4%).
 
 CI (``make ci``) runs ``signoff run`` for lock, design, bench, coverage and
