@@ -309,3 +309,78 @@ The ECO's final report lists five nets over a fanout of 8
 (``place15447/X`` with 15 loads and four more). Each has the same loads in
 release 1.2.1 and the extra loads are antenna diodes, which sign-off's
 electrical check leaves aside; it passes with ``place15447/X`` at 6 of 8.
+
+Closing run
+-----------
+
+Run r21 built release 1.2.1 from an empty build folder in a fresh clone of
+cdc5111 while the ECO was written and tried. Its final database, GDS,
+netlist and the six committed views equal run r20's byte for byte (the
+global-route database differs in bytes, as between r19 and r19b, while the
+databases after it are equal again). At b803f30 make found every stage of
+the frozen design up to date, and ``make signoff NUM_CORES=8
+SIGNOFF_ARGS=--record`` took 93 minutes:
+
+- 08:22 to 08:37, beside 1.2.1's sign-off: the ECO flow (patched copy,
+  resynthesis, ECO stage with one antenna session repairing
+  ``scan_72783_Q`` and a second finding nothing, GDS, views). The ECO's
+  database, GDS and views equal trial t24d's byte for byte, so the
+  committed release/eco_views stand.
+- 08:22 to 09:08: ``SIGNOFF PASS stab: 31 passed; not applicable: frozen,
+  levels, record`` (DRC 40 minutes).
+- 09:08 to 09:53, beside the own checks of both layouts: ``SIGNOFF PASS
+  stab_eco: 32 passed; not applicable: levels, record`` (DRC 42 minutes).
+
+The ECO's sign-off items that the change bears on::
+
+    PASS  frozen       10 of 10 items passed
+    PASS  goals        12 of 12 items passed
+        cells_added 0, cells_removed 0, cells_moved 0, cells_resized 0 (at most 0)
+        nets_rerouted 89 (at most 89)
+    PASS  equiv        5,395 of 5,395 registers' next states, clocks and resets
+    PASS  crossings    qualified/u_meta.entry_0 236 crossings (the two spare flops among them)
+    PASS  bench        9 runs, eco_reset and eco_abort among them
+    PASS  faults       shadow_ctrl_reset caught by bench:run/test=eco_reset
+                       (record of frame 0 beat 0: expected 00000803, got 00001803);
+                       eco_spare_untied caught by the ECO's spare check
+
+Own checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - 1.2.1
+     - 1.3 (ECO)
+   * - Scan shift, spare check, four-state, TopMetal2
+     - pass
+     - pass (spare check with the 20 used cells listed)
+   * - Strict antennas
+     - pass, no item
+     - pass, no item
+   * - Clock tree, 168 budgets
+     - pass (``clk_px`` 0.800 ns at slow)
+     - pass (the same)
+   * - Timing models, 20 slacks at slow and fast
+     - pass
+     - pass
+   * - Power report
+     - pass, 23.063 mW
+     - pass, 23.060 mW
+   * - View checksums
+     - pass
+     - pass
+   * - Stage margins
+     - pass, 0.064 ns
+     - not judged (no stage of its own)
+   * - Extraction correlation
+     - FAIL, 51.6%; 200 of 200 endpoints
+     - FAIL, 51.4% against 1.2.1's estimate; 200 of 200 endpoints
+   * - Nets routed again, new paths
+     - 
+     - 89 nets (39 beyond the plan, as in t24d); the new paths as in t24d
+
+``make signoff`` ended ``make signoff: failed: rc_correlation eco_checks``,
+the second failing on ``eco_rc_correlation`` alone. Both correlation rows
+stand in signoff/pending. The record (runs/signoff.csv, the ECO
+configuration's rows added and 1.2.1's unchanged) was committed as e74744f.

@@ -104,9 +104,23 @@ Sign-off's figures unless marked as an own check's.
 | Scan shift, four-state, TopMetal2, timing models, power report, view checksums (own checks) | pass | pass | pass |
 | Sign-off run | SIGNOFF PASS | **SIGNOFF PASS** (31 checks; release run 32) | **SIGNOFF PASS** (32 checks; release run 33) |
 
-The power of release 1.2.1 by class is given in the release notes
-(section Release 1.2.1) and in runs/r20_release.rst; the ECO moves it by
-less than 0.01 mW.
+Power of release 1.3 by class (`make eco_power_report` on the ECO's sign-off table, run r21); release 1.2.1's
+differs by less than 0.01 mW in every class (23.063 mW in all):
+
+| Class | Count | mW |
+|---|---|---|
+| Clock-tree buffers `sg13g2_buf_4` (leaves, the second stage of five far spare groups) | 525 | 2.615 |
+| Clock-tree buffers `sg13g2_buf_8` (levels, roots, SRAM delay chains at the pins, 28 far spare groups' taps) | 1,156 | 6.103 |
+| Clock-tree buffers `sg13g2_buf_16` (port wires and one SRAM delay-chain stage, 11 far spare groups' taps) | 16 | 0.535 |
+| Clock-tree buffers `sg13g2_buf_2` (SRAM delay chains) | 32 | 0.109 |
+| Clock gates | 45 | 0.126 |
+| Spare flops on the free clock, the four that the ECO used among them | 162 | 0.799 |
+| Registers on the free clock: `u_warp` 991, `u_lbuf` 204, `u_meta` 166, `u_pkt` 102, reset synchronizers 4 | 1,467 | 6.781 |
+| Registers behind gates: `u_lbuf` 1,409, `u_corr` 1,093, `u_smooth` 486, `u_warp` 220, `u_meta` 206, `u_pkt` 187, `u_accum` 183 (0.739 mW), `u_profile` 140 | 3,924 | 2.025 |
+| Line banks, profile memories | 10 | 2.649 |
+| Delay cells (1,186 for hold, 81 spares) | 1,267 | 0.033 |
+| Other logic, spare gates and ties among it | 43,010 | 1.284 |
+| Total | 193,663 with fill | 23.060 |
 
 runs/ holds the run table and a record of each run that decided something;
 runs/r21_release.rst is release 1.3's closing run with its trials,
