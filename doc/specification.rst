@@ -967,7 +967,9 @@ added, removed, moved or resized.
 
 The figures in this section come from trial t24d, the ECO script of
 commit f2d3350 on run r20's final database, where no other trial is named.
-Every trial took the same spares and touched the same nets.
+Every trial took the same spares and touched the same nets, and the closing
+run r21 rebuilt t24d's database, GDS and views byte for byte from a fresh
+clone.
 
 The change
 ~~~~~~~~~~
@@ -1410,7 +1412,9 @@ and fast) and the strict antenna check pass as well. The extraction
 correlation, which can only hold the ECO's routed wires against release
 1.2.1's global-route estimate, gives 51.4% of long nets within 10% against
 90% and 200 of 200 endpoints within 5%, and stands in the pending list
-beside release 1.2.1's row.
+beside release 1.2.1's row. The ECO's sign-off gave SIGNOFF PASS with 32
+checks on trial t24d and again in run r21, with the frozen check and the
+goals passing.
 
 Sizes and margins
 -----------------

@@ -81,7 +81,7 @@ Sign-off's figures unless marked as an own check's.
 | Cells added, removed, moved, resized (ECO goals) | 0 each | | 0, 0, 0, 0 |
 | Nets with changed wires (ECO goal) | at most 89: 50 planned and 39 neighbours that the router moved in trial t24d | | 89 (no special net) |
 | Equivalence against the resynthesized RTL | every output, register, clock, reset, macro input | pass | pass (5,395 registers, the four new ones and the three reset values among them) |
-| Bench on the patched copy (ECO) | every run passes, at most 40 s | 7 runs pass | 9 runs pass (`eco_reset` and `eco_abort` new; both fail on 1.2.1's RTL) |
+| Bench on the patched copy (ECO) | every run passes, at most 40 s | 7 runs pass | 9 runs pass on the RTL, the resynthesized netlist and the ECO's final netlist (`eco_reset` and `eco_abort` new; both fail on 1.2.1's RTL) |
 | New paths, slow and fast (ECO, own report) | setup and hold met | | worst setup +3.375 ns (slow), worst hold +0.209 ns (fast); no delay cell needed |
 | `clk_px` setup, slow corner, 5% OCV, max RC | 8.47 ns, WNS >= 0 | +0.519 ns | +0.519 ns |
 | Hold, all corners, min RC at fast | >= 0 | +0.067 ns | +0.069 ns |
