@@ -102,6 +102,11 @@ and for each new register a flop and the mux of the same group.
        select; the load mux takes it at ``meta_load`` and the old D logic
        otherwise
 
+No existing cell loses its function, so none had to be left with its
+inputs tied: the three ``STAB_EN`` flops keep theirs with the true bit,
+their old D logic and loads stay connected through the new inverters, and
+the old D logic of ``meta_data[12]`` feeds the load mux.
+
 The ECO used 20 of the 810 gates and flops of the spare plan (4 of 162
 flops, 6 of 81 muxes, 10 of 162 inverters, no delay cell, nand, nor or
 xor) from 12 of the 81 groups. 50 nets changed pins: 16 new nets, the Q and
