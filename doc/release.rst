@@ -92,8 +92,11 @@ SIGNOFF_ARGS=--record`` built the ECO and gave::
   estimate since the ECO has none. Stage margins are not judged on the
   ECO, which has no placement, tree or global-route stage.
 
-The release is not signed off by the requirements' definition, since the
-extraction correlation fails on both layouts.
+The record was committed (e74744f), and ``signoff run --release`` on it
+gave ``SIGNOFF PASS stab: 32 passed; not applicable: frozen, levels`` and
+``SIGNOFF PASS stab_eco: 33 passed; not applicable: levels``. The release
+is not signed off by the requirements' definition, since the extraction
+correlation fails on both layouts.
 
 Cost against 1.2.1
 ~~~~~~~~~~~~~~~~~~

@@ -388,4 +388,12 @@ Own checks:
 ``make signoff`` ended ``make signoff: failed: rc_correlation eco_checks``,
 the second failing on ``eco_rc_correlation`` alone. Both correlation rows
 stand in signoff/pending. The record (runs/signoff.csv, the ECO
-configuration's rows added and 1.2.1's unchanged) was committed as e74744f.
+configuration's rows added and 1.2.1's unchanged) was committed as e74744f,
+and the release runs on it in r21's clone, side by side, gave::
+
+    SIGNOFF PASS stab: 32 passed; not applicable: frozen, levels
+    SIGNOFF PASS stab_eco: 33 passed; not applicable: levels
+
+in 30 and 20 minutes (the ECO's record item 18 of 18). CI (``.ci/run`` with
+an empty home folder on a fresh clone) passed at 056495d in 23 minutes,
+beside the release runs, and at b5e767f in 16 minutes.

@@ -280,7 +280,7 @@ standard-cell area without macros.
      - r21_release.rst
    * - r21
      - cdc5111 (base), b803f30 (ECO, sign-off)
-     - release 1.3 closing run: fresh clone of release 1.2.1 from an empty build, byte-identical to r20; ECO built beside 1.2.1's sign-off; both configurations SIGNOFF PASS in the record and release runs
+     - release 1.3 closing run: fresh clone of release 1.2.1 from an empty build, byte-identical to r20; ECO built beside 1.2.1's sign-off, byte-identical to t24d; SIGNOFF PASS stab (31 checks) and stab_eco (32 checks, frozen 10 of 10, no cell added, removed, moved or resized, 89 nets rerouted), release runs SIGNOFF PASS with 32 and 33 checks; own checks pass on both layouts but the correlation (51.6%, 51.4%)
      - +0.519 (1.2.1 and 1.3)
      - 0
      - +0.067 (1.2.1), +0.069 (1.3)

@@ -64,8 +64,13 @@ the ECO's sign-off and every own check on both layouts:
     SIGNOFF PASS stab: 31 passed; not applicable: frozen, levels, record
     SIGNOFF PASS stab_eco: 32 passed; not applicable: levels, record
 
-The record was committed, and the release runs on it gave SIGNOFF PASS for
-both configurations (runs/r21_release.rst). The ECO was judged first on
+The record was committed (e74744f), and the release runs on it in the same
+clone gave:
+
+    SIGNOFF PASS stab: 32 passed; not applicable: frozen, levels
+    SIGNOFF PASS stab_eco: 33 passed; not applicable: levels
+
+(30 and 20 minutes, side by side; runs/r21_release.rst). The ECO was judged first on
 trial t24d, the same script on run r20's final database, whose sign-off
 gave SIGNOFF PASS with 32 checks. Every figure below is from run r21 unless
 marked otherwise.
