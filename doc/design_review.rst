@@ -8,12 +8,12 @@ R1 to R13 come from that review and the rows S1 to S4 from a second reading of
 the revised plan. The rows T1 to T4 come from a reading of the sign-off runs
 r04 and r05 after RTL freeze, and T5 to T7 from runs r07 and r08. The rows
 P1 to P5 come from a review of the spare-cell plan of release 1.2 before it
-was built, and Q1 to Q5 from a review of the work order of release 1.2.1
+was built, and Q1 to Q5 from a review of the plan of release 1.2.1
 (routed clock skew and strict antennas) before it was carried out. The rows
-E1 to E5 come from a review of the work order of release 1.3 (the metal-only
-ECO) before it was filed, and F1 to F8 from our own reading of the change
-against release 1.2.1's netlist and layout before the patches and the ECO
-script were written. Bench runs are named by their ``+test`` argument.
+E1 to E5 come from a review of the change request of release 1.3 (the
+metal-only ECO) before it was accepted, and F1 to F8 from our own reading
+of the change against release 1.2.1's netlist and layout before the
+patches and the ECO script were written. Bench runs are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
