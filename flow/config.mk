@@ -96,6 +96,13 @@ export CTS_SLEW_LIMIT = 0.2
 export CTS_ARRIVAL_BAND = 0.40
 # A branch still late after the trim moves to an earlier free-tree net only within this reach (um)
 export CTS_BRANCH_REACH = 150
+# Early branches are padded up to the ceiling less CTS_ARRIVAL_BAND. The ceiling is the latest register or the
+# insertion aim at slow without OCV, the budget of 2.84 ns less 0.1 ns for routing (specification, Timing plan),
+# whichever is lower. A padding buffer's delay is taken as CTS_PAD_DELAY on the first pass (up to 0.295 ns seen in
+# trial t28) and as the most measured on the pass before after that.
+export CTS_INSERTION_AIM = 2.74
+export CTS_PAD_DELAY = 0.3
+export CTS_PAD_PASSES = 4
 # The wire from a clock port to its tree roots is buffered at this pitch after the tree is built. At 400 um the
 # root buffer's input reads 0.15 ns at slow on the placement estimate, under CTS_SLEW_LIMIT.
 export CTS_MAX_WIRE_LENGTH = 400

@@ -624,8 +624,9 @@ proc rejoin_sram_clocks {nets sram_clocks lead_min lead_max fanout buffers long 
   return [concat $kept [attach_sram_clocks $again $lead_min $lead_max $fanout $buffers $long $stage_delay $allowances]]
 }
 
-# Lead of each SRAM clock pin over its port registers' mean at slow, checked against the window
-proc report_sram_leads {nets lead_min lead_max} {
+# Lead of each SRAM clock pin over its port registers' mean at slow, checked against the window; the stage stops on
+# a pin outside
+proc check_sram_leads {nets lead_min lead_max} {
   set outside 0
   foreach net $nets {
     foreach offset [sram_offsets $net] {
@@ -639,6 +640,9 @@ proc report_sram_leads {nets lead_min lead_max} {
     }
   }
   puts "SRAM clock pins outside their window: $outside"
+  if {$outside} {
+    error "$outside SRAM clock pins lead their port registers by less than $lead_min or more than $lead_max ns"
+  }
 }
 
 # GATED BRANCHES
@@ -837,6 +841,278 @@ proc move_late_branches {port low top fanout reach} {
   estimate_parasitics -placement
 }
 
+# EARLY BRANCHES
+# The trim and the moves only take delay away, so a branch that arrives below the band keeps its registers there
+# (run r22: u_warp.u_weights.phase_y[1] at 1.865 ns routed at slow). Once every other step that changes a tree
+# delay has run, the early registers are padded up to the ceiling less the band. The ceiling is fixed before the
+# first pass at the latest register or the insertion aim, whichever is lower.
+#
+# For each early register the clock path is climbed from the register's own pin towards the root, and the pin
+# taken is the highest whose registers, every one of them, stay at or below the ceiling with one buffer's delay
+# added: the input of a tree driver, or the register's clock pin where its net also feeds late registers (trial
+# t29: 16 registers on clknet_6_24_0_clk_px_regs spread from 2.243 to 2.689 ns). Each driver taken gets a
+# CTS_SINK_BUF at its input, and the register pins taken on one net move behind one at their centre, so the fanout
+# of no net grows. The delay allowed for a buffer is
+# CTS_PAD_DELAY on the first pass and the most that the buffers of the pass before added after it. A buffer that
+# still takes a register over the ceiling is taken out again, and its pins are not padded, so that the registers
+# behind them are padded further down.
+#
+# The stage reads arrivals at slow with the SDC's OCV, and make clock_tree reads them without, so the aim (in the
+# check's measure) is scaled by the SDC's late derate.
+proc late_derate {} {
+  set file [open $::env(SDC_FILE)]
+  set text [read $file]
+  close $file
+  if {![regexp {set_timing_derate -late ([0-9.]+) -cell_delay} $text -> cells]
+      || ![regexp {set_timing_derate -late ([0-9.]+) -net_delay} $text -> nets] || $cells != $nets} {
+    error "$::env(SDC_FILE): no single late derate for cells and nets"
+  }
+  return $cells
+}
+
+proc insertion_ceiling {port aim} {
+  set arrivals [lmap {iterm entry} [register_arrivals $port] {lindex $entry 0}]
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  set derate [late_derate]
+  set scaled [expr {$aim * $derate}]
+  set ceiling [expr {min($latest, $scaled)}]
+  puts [format "%s: ceiling %.3f ns at slow with OCV, the lower of the latest register (%.3f ns) and the aim\
+    (%.2f ns without OCV, %.3f ns with the %.2f late derate)" $port $ceiling $latest $aim $scaled $derate]
+  return $ceiling
+}
+
+proc pad_input {inst} {
+  set input [$inst findITerm A]
+  if {$input eq "NULL"} {
+    set input [$inst findITerm CLK]
+  }
+  return $input
+}
+
+proc pad_early_branches {port ceiling band buffer passes allowance} {
+  set floor [expr {$ceiling - $band}]
+  puts [format "%s: early registers padded up to %.3f ns, ceiling %.3f ns, at slow with OCV" $port $floor $ceiling]
+  set block [ord::get_db_block]
+  set registers [register_arrivals $port]
+  set step $allowance
+  set refused {}
+  set added 0
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set behind {}
+    dict for {iterm entry} $registers {
+      foreach inst [lindex $entry 1] {
+        dict lappend behind $inst [lindex $entry 0]
+      }
+    }
+
+    # Pin taken for each early register, grouped by net
+    set chosen {}
+    set early 0
+    dict for {iterm entry} $registers {
+      lassign $entry arrival drivers
+      if {$arrival >= $floor} {
+        continue
+      }
+      incr early
+      set taken ""
+      set pin $iterm
+      set index 0
+      while {1} {
+        if {![dict exists $refused $pin]} {
+          set taken $pin
+        }
+        if {$index == [llength $drivers]} {
+          break
+        }
+        set inst [lindex $drivers $index]
+        if {[string match root_* [$inst getName]] || [tcl::mathfunc::max {*}[dict get $behind $inst]] + $step > $ceiling} {
+          break
+        }
+        set pin [pad_input $inst]
+        incr index
+      }
+      if {$taken eq ""} {
+        continue
+      }
+      # Register pins on one net share a buffer, and each tree driver gets its own at its input
+      set key [expr {$taken eq $iterm ? [$taken getNet] : $taken}]
+      dict set chosen $key $taken 1
+    }
+    if {![dict size $chosen]} {
+      puts [format "pass %d: %d registers below %.3f ns, no pin can take a buffer" $pass $early $floor]
+      break
+    }
+
+    # One buffer for each group of pins, at their centre
+    set pads {}
+    set index 0
+    dict for {key pins} $chosen {
+      set net [[lindex [dict keys $pins] 0] getNet]
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach pin [dict keys $pins] {
+        lassign [$pin getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set count [dict size $pins]
+      set name clkpad_${port}_${pass}_$index
+      set output [place_clock_buffer $buffer $name $net net_$name [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+      foreach pin [dict keys $pins] {
+        $pin disconnect
+        $pin connect $output
+      }
+      lappend pads $name [dict keys $pins]
+      incr index
+    }
+    estimate_parasitics -placement
+    set registers [register_arrivals $port]
+
+    # Buffers that take a register over the ceiling come out again
+    set over {}
+    dict for {iterm entry} $registers {
+      if {[lindex $entry 0] > $ceiling} {
+        foreach inst [lindex $entry 1] {
+          dict set over $inst 1
+        }
+      }
+    }
+    set delays {}
+    set kept 0
+    foreach {name pins} $pads {
+      set pad [$block findInst $name]
+      set input [latest_clock_arrival [$pad findITerm A]]
+      set delay [tcl::mathfunc::max {*}[lmap pin $pins {expr {[latest_clock_arrival $pin] - $input}}]]
+      if {[dict exists $over $pad]} {
+        puts [format "%s: %.3f ns in front of %d pins of %s takes a register over the ceiling, taken out" $name \
+          $delay [llength $pins] [[[$pad findITerm A] getNet] getName]]
+        bypass_buffer $pad
+        foreach pin $pins {
+          dict set refused $pin 1
+        }
+      } else {
+        lappend delays $delay
+        incr kept
+      }
+    }
+    if {$kept < [llength $pads] / 2} {
+      estimate_parasitics -placement
+      set registers [register_arrivals $port]
+    }
+    if {[llength $delays]} {
+      set step [tcl::mathfunc::max {*}$delays]
+    }
+    incr added $kept
+    puts [format "pass %d: %d registers below %.3f ns, %d buffers, %d kept, up to %.3f ns each" $pass $early \
+      $floor [dict size $chosen] $kept $step]
+  }
+  puts "early registers: $added padding buffers"
+}
+
+# Spare groups whose flops arrive outside the spread of the other registers of their clock at slow
+proc spare_groups_outside {spare_flops} {
+  sta::redirect_string_begin
+  report_worst_slack -max
+  sta::redirect_string_end
+  set spare_pins {}
+  dict for {inst port} $spare_flops {
+    dict set spare_pins [$inst findITerm CLK] 1
+  }
+  set outside {}
+  foreach port [lsort -unique [dict values $spare_flops]] {
+    set arrivals {}
+    foreach pin [all_registers -clock [get_clocks $port] -clock_pins] {
+      set iterm [sta::sta_to_db_pin $pin]
+      set master [[$iterm getInst] getMaster]
+      if {![$master isBlock] && ![string match *lgcp* [$master getName]] && ![dict exists $spare_pins $iterm]} {
+        lappend arrivals [latest_clock_arrival $iterm]
+      }
+    }
+    set earliest [tcl::mathfunc::min {*}$arrivals]
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    dict for {inst flop_port} $spare_flops {
+      set arrival [latest_clock_arrival [$inst findITerm CLK]]
+      if {$flop_port eq $port && ($arrival < $earliest || $arrival > $latest)} {
+        regexp {^(spare_[a-z]+_\d+)_} [$inst getName] -> group
+        dict set outside $group [list $arrival $earliest $latest]
+      }
+    }
+  }
+  return $outside
+}
+
+# A group outside the spread leaves its net and its own buffers and is joined again by the same rule
+proc rejoin_spare_groups {spare_flops args} {
+  set outside [spare_groups_outside $spare_flops]
+  if {![dict size $outside]} {
+    puts "spare groups outside the registers' spread: 0"
+    return
+  }
+  set block [ord::get_db_block]
+  dict for {group times} $outside {
+    lassign $times arrival earliest latest
+    puts [format "%s: a flop arrives at %.3f ns, outside the registers' %.3f to %.3f ns, joined again" $group \
+      $arrival $earliest $latest]
+    foreach stage {1 0} {
+      set buffer [$block findInst clkbuf_${group}_$stage]
+      if {$buffer ne "NULL"} {
+        set net [[$buffer findITerm X] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+  set again {}
+  dict for {inst port} $spare_flops {
+    regexp {^(spare_[a-z]+_\d+)_} [$inst getName] -> group
+    if {[dict exists $outside $group]} {
+      [$inst findITerm CLK] disconnect
+      dict set again $inst $port
+    }
+  }
+  attach_spare_flops $again {*}$args
+}
+
+# Stops on a spare group outside the spread
+proc check_spare_groups {spare_flops} {
+  set outside [spare_groups_outside $spare_flops]
+  dict for {group times} $outside {
+    puts [format "%s: a flop arrives at %.3f ns, outside the registers' %.3f to %.3f ns" $group {*}$times]
+  }
+  puts "spare groups outside the registers' spread: [dict size $outside]"
+  if {[dict size $outside]} {
+    error "[dict size $outside] spare groups arrive outside the registers' spread: [dict keys $outside]"
+  }
+}
+
+# Stops on any register or SRAM clock pin of the clock over the ceiling, naming the latest
+proc check_insertion_ceiling {port ceiling sram_nets} {
+  set sinks {}
+  dict for {iterm entry} [register_arrivals $port] {
+    lappend sinks [list [$iterm getName] [lindex $entry 0]]
+  }
+  foreach net $sram_nets {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend sinks [list [$iterm getName] [latest_clock_arrival $iterm]]
+      }
+    }
+  }
+  set sinks [lsort -real -decreasing -index 1 $sinks]
+  set over 0
+  foreach sink $sinks {
+    if {[lindex $sink 1] > $ceiling} {
+      incr over
+    }
+  }
+  lassign [lindex $sinks 0] name latest
+  puts [format "%s: %d sinks, latest %s at %.3f ns at slow with OCV, ceiling %.3f ns, %d over" $port \
+    [llength $sinks] $name $latest $ceiling $over]
+  if {$over} {
+    error [format "%s: %d sinks over the ceiling of %.3f ns, latest %s at %.3f ns" $port $over $ceiling $name $latest]
+  }
+}
+
 # CONSTRAINTS WITH THE TREE
 set ::clock_tree_built 1
 read_constraints
@@ -862,7 +1138,21 @@ upsize_slow_clock_drivers $::env(CTS_SLEW_LIMIT) $tree_sizes
 upsize_slow_clock_drivers $::env(CTS_SLEW_LIMIT) $tree_sizes
 detailed_placement
 estimate_parasitics -placement
-report_sram_leads $sram_nets $::env(CTS_SRAM_LEAD_MIN) $::env(CTS_SRAM_LEAD_MAX)
+report_register_band clk_px
+
+# The upsizes above leave their nets without parasitics until the next estimate, which hid 0.4 ns under
+# clkbuf_1_1_0_clk_px from the second padding round of trial t28, so every step from here estimates after each change
+set ceiling [insertion_ceiling clk_px $::env(CTS_INSERTION_AIM)]
+pad_early_branches clk_px $ceiling $::env(CTS_ARRIVAL_BAND) $::env(CTS_SINK_BUF) $::env(CTS_PAD_PASSES) \
+  $::env(CTS_PAD_DELAY)
+set sram_nets [rejoin_sram_clocks $sram_nets $sram_clocks $::env(CTS_SRAM_LEAD_MIN) $::env(CTS_SRAM_LEAD_MAX) 8 \
+  $::env(CTS_SRAM_BUF) $::env(CTS_SPARE_LONG) $::env(CTS_SRAM_BUF_DELAY)]
+rejoin_spare_groups $spare_flops $::env(CTS_SPARE_INSIDE) 8 [string map {: " "} $::env(CTS_SPARE_REACH)] \
+  $::env(CTS_SPARE_BUF) $::env(CTS_SPARE_LONG) $::env(CTS_SINK_BUF) $::env(CTS_SPARE_BUF_DELAY)
+detailed_placement
+estimate_parasitics -placement
+check_sram_leads $sram_nets $::env(CTS_SRAM_LEAD_MIN) $::env(CTS_SRAM_LEAD_MAX)
+check_spare_groups $spare_flops
 report_register_band clk_px
 report_clock_skew -setup
 report_clock_skew -hold
@@ -920,6 +1210,11 @@ check_placement -verbose
 global_connect
 estimate_parasitics -placement
 
+# Every sink against the ceiling and the windows once more, after the last legalisation
+check_insertion_ceiling clk_px $ceiling $sram_nets
+check_sram_leads $sram_nets $::env(CTS_SRAM_LEAD_MIN) $::env(CTS_SRAM_LEAD_MAX)
+check_spare_groups $spare_flops
+report_register_band clk_px
 report_clock_pin_slew
 report_stage cts_final
 report_checks -path_delay max -group_path_count 5 -format end

@@ -302,8 +302,13 @@ foreach index [lsort -integer [dict keys $served]] {
 
 # METADATA-CLOCK GROUPS
 # The bridge's registers are cut into equal strips along their longer side, as few as keep every register within
-# SPARE_META_RADIUS of its strip's centre, and a group goes at each centre
+# SPARE_META_RADIUS of its strip's centre, and a group goes at each centre. A strip holds the next ceil(N / strips)
+# registers, so with one outlying register the last strips can come out empty: an empty strip gets no group, and
+# at N strips every register is a strip of its own.
 set meta_points [dict get $registers clk_meta]
+if {![llength $meta_points]} {
+  error "no clk_meta register to place spare groups for"
+}
 set xs [lsort -integer [lmap point $meta_points {lindex $point 0}]]
 set ys [lsort -integer [lmap point $meta_points {lindex $point 1}]]
 set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
@@ -315,6 +320,9 @@ for {set strips 1} {1} {incr strips} {
   set size [expr {int(ceil([llength $meta_points] / double($strips)))}]
   for {set index 0} {$index < $strips} {incr index} {
     set strip [lrange $meta_points [expr {$index * $size}] [expr {($index + 1) * $size - 1}]]
+    if {![llength $strip]} {
+      continue
+    }
     set middle [centre $strip]
     foreach point $strip {
       set reach [expr {max($reach, abs([lindex $point 0] - [lindex $middle 0]) + abs([lindex $point 1] - [lindex $middle 1]))}]
