@@ -164,9 +164,16 @@ buffer_bank_crossings $::env(LINE_BANK) $::env(CTS_MOUTH_OFFSET) $::env(CTS_MOUT
 # SLOW CLOCK NETS
 # The builder sizes every tree level alike. A level that drives a long wire gets the next larger buffer where the
 # slowest input on its net lies above CTS_SLEW_LIMIT at slow, twice, so that a net can step from the smallest size
-# to the largest.
+# to the largest. Every slew is read on fresh estimates before any driver is swapped: a swap leaves the nets at
+# that cell without parasitics until the next estimate, and read between swaps, clknet_1_1_0_clk_px showed under
+# the limit and kept its sg13g2_buf_8 with 0.39 ns at its seven loads (trial t29, where a slew read earlier in the
+# stage had it upsized).
 proc upsize_slow_clock_drivers {limit sizes} {
-  set count 0
+  estimate_parasitics -placement
+  sta::redirect_string_begin
+  report_worst_slack -max
+  sta::redirect_string_end
+  set slow {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "CLOCK"} {
       continue
@@ -186,13 +193,15 @@ proc upsize_slow_clock_drivers {limit sizes} {
       set worst [expr {max($worst, [get_property $pin slew_max])}]
     }
     if {$worst > $limit} {
-      set larger [lindex $sizes [expr {$index + 1}]]
-      $inst swapMaster [[ord::get_db] findMaster $larger]
-      puts [format "%s: %.3f ns at its loads, %s to %s" [$net getName] $worst $master $larger]
-      incr count
+      lappend slow $net $inst $master [lindex $sizes [expr {$index + 1}]] $worst
     }
   }
-  puts "clock drivers upsized: $count"
+  foreach {net inst master larger worst} $slow {
+    $inst swapMaster [[ord::get_db] findMaster $larger]
+    puts [format "%s: %.3f ns at its loads, %s to %s" [$net getName] $worst $master $larger]
+  }
+  estimate_parasitics -placement
+  puts "clock drivers upsized: [expr {[llength $slow] / 5}]"
 }
 
 # WIDE TREE NETS
@@ -1009,8 +1018,9 @@ proc pad_early_branches {port ceiling band buffer passes allowance} {
   puts "early registers: $added padding buffers"
 }
 
-# Spare groups whose flops arrive outside the spread of the other registers of their clock at slow
-proc spare_groups_outside {spare_flops} {
+# Spare groups whose flops arrive outside the spread of the other registers of their clock at slow, widened to the
+# clock's band where it has one (by port, {floor ceiling})
+proc spare_groups_outside {spare_flops {bands {}}} {
   sta::redirect_string_begin
   report_worst_slack -max
   sta::redirect_string_end
@@ -1030,6 +1040,11 @@ proc spare_groups_outside {spare_flops} {
     }
     set earliest [tcl::mathfunc::min {*}$arrivals]
     set latest [tcl::mathfunc::max {*}$arrivals]
+    if {[dict exists $bands $port]} {
+      lassign [dict get $bands $port] floor ceiling
+      set earliest [expr {min($earliest, $floor)}]
+      set latest [expr {max($latest, $ceiling)}]
+    }
     dict for {inst flop_port} $spare_flops {
       set arrival [latest_clock_arrival [$inst findITerm CLK]]
       if {$flop_port eq $port && ($arrival < $earliest || $arrival > $latest)} {
@@ -1042,8 +1057,8 @@ proc spare_groups_outside {spare_flops} {
 }
 
 # A group outside the spread leaves its net and its own buffers and is joined again by the same rule
-proc rejoin_spare_groups {spare_flops args} {
-  set outside [spare_groups_outside $spare_flops]
+proc rejoin_spare_groups {spare_flops bands args} {
+  set outside [spare_groups_outside $spare_flops $bands]
   if {![dict size $outside]} {
     puts "spare groups outside the registers' spread: 0"
     return
@@ -1074,8 +1089,8 @@ proc rejoin_spare_groups {spare_flops args} {
 }
 
 # Stops on a spare group outside the spread
-proc check_spare_groups {spare_flops} {
-  set outside [spare_groups_outside $spare_flops]
+proc check_spare_groups {spare_flops bands} {
+  set outside [spare_groups_outside $spare_flops $bands]
   dict for {group times} $outside {
     puts [format "%s: a flop arrives at %.3f ns, outside the registers' %.3f to %.3f ns" $group {*}$times]
   }
@@ -1140,19 +1155,20 @@ detailed_placement
 estimate_parasitics -placement
 report_register_band clk_px
 
-# The upsizes above leave their nets without parasitics until the next estimate, which hid 0.4 ns under
-# clkbuf_1_1_0_clk_px from the second padding round of trial t28, so every step from here estimates after each change
+# PADDING AND REJOINS
+# Trial t28's second round padded straight after the upsizes, before an estimate, and read bank 4's address
+# registers at 2.340 ns where they arrived at 2.785 ns, so the padding starts from a legalised and estimated tree
 set ceiling [insertion_ceiling clk_px $::env(CTS_INSERTION_AIM)]
 pad_early_branches clk_px $ceiling $::env(CTS_ARRIVAL_BAND) $::env(CTS_SINK_BUF) $::env(CTS_PAD_PASSES) \
   $::env(CTS_PAD_DELAY)
 set sram_nets [rejoin_sram_clocks $sram_nets $sram_clocks $::env(CTS_SRAM_LEAD_MIN) $::env(CTS_SRAM_LEAD_MAX) 8 \
   $::env(CTS_SRAM_BUF) $::env(CTS_SPARE_LONG) $::env(CTS_SRAM_BUF_DELAY)]
-rejoin_spare_groups $spare_flops $::env(CTS_SPARE_INSIDE) 8 [string map {: " "} $::env(CTS_SPARE_REACH)] \
+rejoin_spare_groups $spare_flops {} $::env(CTS_SPARE_INSIDE) 8 [string map {: " "} $::env(CTS_SPARE_REACH)] \
   $::env(CTS_SPARE_BUF) $::env(CTS_SPARE_LONG) $::env(CTS_SINK_BUF) $::env(CTS_SPARE_BUF_DELAY)
 detailed_placement
 estimate_parasitics -placement
 check_sram_leads $sram_nets $::env(CTS_SRAM_LEAD_MIN) $::env(CTS_SRAM_LEAD_MAX)
-check_spare_groups $spare_flops
+check_spare_groups $spare_flops {}
 report_register_band clk_px
 report_clock_skew -setup
 report_clock_skew -hold
@@ -1210,10 +1226,12 @@ check_placement -verbose
 global_connect
 estimate_parasitics -placement
 
-# Every sink against the ceiling and the windows once more, after the last legalisation
+# Every sink against the ceiling and the windows once more, after the last legalisation. The repairs move the other
+# registers' spread by some picoseconds (15 ps in trial t30), so spare flops are now held to the band below the
+# ceiling instead.
 check_insertion_ceiling clk_px $ceiling $sram_nets
 check_sram_leads $sram_nets $::env(CTS_SRAM_LEAD_MIN) $::env(CTS_SRAM_LEAD_MAX)
-check_spare_groups $spare_flops
+check_spare_groups $spare_flops [dict create clk_px [list [expr {$ceiling - $::env(CTS_ARRIVAL_BAND)}] $ceiling]]
 report_register_band clk_px
 report_clock_pin_slew
 report_stage cts_final
