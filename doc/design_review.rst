@@ -16,7 +16,9 @@ of the change against release 1.2.1's netlist and layout before the
 patches and the ECO script were written. The rows G1 to G5 come from a
 review of the change request of release 1.4 (the 7.40 ns speed grade) before
 it was accepted, and H1 to H6 from our own reading of the trials of that
-change. Bench runs are named by their ``+test`` argument.
+change. The rows K1 to K5 come from a review of the work order of release
+1.4.1 (the grade's clock tree) before it was accepted. Bench runs are named
+by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -638,6 +640,72 @@ change. Bench runs are named by their ``+test`` argument.
        strips. A bridge register estimated far from the rest (seen with a
        per-lane copy of the correlator's load token) made an empty strip
        and stopped the stage with a division by zero.
-     - None yet. That RTL change was dropped, and the stage stops loudly
-       rather than placing a wrong pattern. Listed as a known weakness.
-     - None; the spare check in CI and the closing run
+     - Since release 1.4.1 a strip that the cut leaves empty gets no group,
+       and at as many strips as registers every register is a strip of its
+       own, so the cut always ends. A bridge without registers stops the
+       stage with its own message.
+     - The spare stage of run r24 places the same groups as r22's (the
+       spare and placed databases of trial t29 equal r22's byte for byte);
+       the spare check in CI and the closing run
+   * - K1
+     - high
+     - The closing run could start only after a trial met all 168 budgets on
+       the routed tree. If both attempts missed, no closing run could start,
+       and r22 itself might still be the best tree.
+     - The closing run is made from the commit whose routed trial met all
+       budgets, else from the one with the lowest routed skew if it beats
+       r22's 0.633 ns (row listed at that run's figure). If neither beats
+       r22, no 1.4.1 run is made and release 1.4 stands. A tree that misses
+       a budget by less than 0.03 ns on the global routes still goes on to
+       routing.
+     - Records t29 and t30; the verdict and ``make clock_tree`` of the
+       closing run r24
+   * - K2
+     - high
+     - A trial that stops at global route is judged on other wires than
+       sign-off's: the closing run adds four ECO passes and the strict
+       antenna stage, which reroute nets and put diodes on clock inputs (r22
+       moved 0.065 ns at slow between the global routes and the routed
+       tree).
+     - Each trial that passes at global route goes on through ``make route
+       eco antenna final views`` and is judged with the ``make clock_tree``
+       that ``make signoff`` runs. A fix that changes placement or the spare
+       stage starts from its own placement.
+     - The routed trials' ``make clock_tree`` lines in records t29 and t30
+   * - K3
+     - high
+     - Trial t28's ceiling was the latest register when the step ran, so it
+       rose between rounds (2.781 to 2.808 ns) and was tied to no budget,
+       and its second round took bank 4's address registers to 2.909 ns. A
+       stop shown on a lowered ceiling would not exercise that case, and the
+       stage (with OCV) and the check (without) read different figures.
+     - The ceiling is fixed once, before the first pass, at the lower of
+       the latest register and the insertion aim, and every sink is checked
+       against it after the stage's last legalisation. Every figure names
+       its measure.
+     - The replay of t28's second round with the check (record t29: the
+       stage stops naming ``u_lbuf.gen_bank[4].address[6]`` at 2.909 ns
+       against 2.781 ns); the tree stage's log of r24
+   * - K4
+     - medium
+     - With the padding after the SRAM joins and the upsizes, a padding
+       buffer above an SRAM tap but not above its port registers takes the
+       lead under the window, and spare flops joined earlier become the
+       earliest or latest registers once the rest move. The stage only
+       printed OUTSIDE.
+     - After the padding every SRAM lead and spare group is measured again
+       and rejoined if outside, and the stage stops if one is still outside,
+       after the padding and again after the last legalisation.
+     - The tree stage's log of r24 (spare groups rejoined, no pin or group
+       outside); ``make clock_tree`` SRAM lead items on r24
+   * - K5
+     - medium
+     - The stamp change to be shown is in 6f72d0e, while r22 was built from
+       c717eaa, so a rebuild of the latter shows nothing. A rebuild, two
+       routed trials and a closing run do not fit one session one after
+       another.
+     - A fresh clone of 6f72d0e is built from an empty build folder and its
+       checksums are compared with release notes 1.4. The trials start from
+       that rebuild's placement (equal to r22's byte for byte) and run
+       beside it, each judged on the global routes before it is routed.
+     - Record r23 (checksum comparison)

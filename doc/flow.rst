@@ -315,10 +315,19 @@ The settings are in ``flow/config.mk``, by stage.
        been built with seven sinks a leaf.
    * - ``CTS_BUF_DISTANCE``, ``CTS_BUF_LIST``, ``CTS_SINK_BUF``,
        ``CTS_TREE_BUF``, ``CTS_ROOT_BUF``, ``CTS_SLEW_LIMIT``
-     - 200, buf_4 and buf_8, buf_4, buf_8, buf_8, 0.2
+     - 300, buf_4 and buf_8, buf_4, buf_8, buf_8, 0.2
      - Each level's buffer sized to its load (section Clock power)
+   * - ``CTS_ARRIVAL_BAND``, ``CTS_BRANCH_REACH``
+     - 0.40, 150
+     - Width of the register band at slow with OCV, the skew budget less
+       0.1 ns for routing, and how far a late branch may move
+   * - ``CTS_INSERTION_AIM``, ``CTS_PAD_DELAY``, ``CTS_PAD_PASSES``
+     - 2.74, 0.3, 4
+     - The padding's aim at slow without OCV (insertion budget less 0.1 ns),
+       the delay allowed for a padding buffer on the first pass, and the
+       passes (section Tree padding)
    * - ``CTS_MAX_WIRE_LENGTH``, ``CTS_WIRE_BUF``
-     - 300, buf_16
+     - 400, buf_16
      - Pitch of the buffers on the wire from a clock port to its tree roots.
        At 400 um the root buffer's input still read 0.15 ns at slow on the
        placement estimate (run r06).
@@ -1603,6 +1612,41 @@ in the tree itself. The 0.070 ns left at slow is less than r19's gap of
 0.084 ns, so a later tree whose latest sink sits on a long coupled chain
 can miss again, and the routed check on a trial clone is the judge before
 a closing run.
+
+Tree padding
+~~~~~~~~~~~~
+
+The trim of the builder's delay buffers takes delay away and never adds it,
+so in run r22 a branch that arrived before the band kept its registers
+there (``u_warp.u_weights.phase_y[1]`` at 1.865 ns routed at slow). Since
+release 1.4.1 the tree stage pads the early registers once the spare flops
+and SRAM pins have joined and the upsizes have run (record t29):
+
+- The ceiling is fixed before the first pass, at the latest register or
+  ``CTS_INSERTION_AIM`` scaled by the SDC's late derate, whichever is lower.
+  The stage reads arrivals with OCV and ``make clock_tree`` without, and
+  every figure in its log says which.
+- A register below the ceiling less ``CTS_ARRIVAL_BAND`` climbs its clock
+  path to the highest pin whose registers all stay under the ceiling with
+  one buffer's delay added. A tree driver gets an ``sg13g2_buf_4`` at its
+  input. Register pins on a net that also feeds late registers share one
+  at their centre. A buffer that still takes a register over the ceiling
+  is taken out, and its pins are not padded again.
+- Every SRAM lead and spare group is then measured, a pin or group outside
+  its window is joined again, and the stage stops on one still outside.
+  After the repairs and the last legalisation every sink is held to the
+  ceiling and the stage stops with the latest sink's name if one is over.
+
+Two traps met on the way. ``swapMaster`` leaves the nets at the swapped
+cell without parasitics until the next ``estimate_parasitics``, and trial
+t28's second round, run straight after the upsizes, read bank 4's address
+registers at 2.340 ns where they arrived at 2.785 ns, padded above them and
+took them to 2.909 ns. The same effect made the upsizer pass over the
+slowest first-level net of the tree, ``clknet_1_1_0_clk_px`` (0.39 ns of
+slew at seven loads up to 785 um away), in r22, t28 and t29, because it
+swapped each driver as soon as it read its net. It now reads every net
+first and swaps afterwards (record t30). A stop of the ceiling check was
+shown by replaying t28's second round on r22's placement (record t29).
 
 ECO convergence
 ~~~~~~~~~~~~~~~
