@@ -77,8 +77,8 @@ ECO_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER DETAIL_ROUTE_ITERATIONS FILL
 ECO_STAMP := $(call stamp,eco,$(LOAD) $(SCRIPTS)/eco.tcl $(SDC_FILE),$(call settings,$(ECO_SETTINGS)))
 ANTENNA_SETTINGS := DESIGN_NAME MACRO_NAMES MIN_ROUTING_LAYER MAX_ROUTING_LAYER DETAIL_ROUTE_ITERATIONS FILL_CELLS \
   ECO_DIODE_CELL ANTENNA_PASSES ADDITIONAL_LEFS ADDITIONAL_GDS
-ANTENNA_STAMP := $(call stamp,antenna,$(LOAD) $(SCRIPTS)/antenna.tcl $(STAB_ROOT)/scripts/antenna_strict.py \
-  $(KIT_PLATFORM)/sg13g2.lyt $(KIT_PLATFORM)/sg13g2.map $(SDC_FILE),$(call settings,$(ANTENNA_SETTINGS)))
+ANTENNA_STAMP := $(call stamp,antenna,$(LOAD) $(SCRIPTS)/antenna.tcl $(SCRIPTS)/eco.tcl $(STAB_ROOT)/scripts/antenna_strict.py \
+  $(KIT_PLATFORM)/sg13g2.lyt $(KIT_PLATFORM)/sg13g2.map $(SDC_FILE),$(call settings,$(ANTENNA_SETTINGS) $(ECO_SETTINGS)))
 FINAL_STAMP := $(call stamp,final,$(LOAD) $(SCRIPTS)/final.tcl $(SDC_FILE),$(call settings,FILL_CELLS))
 GDS_STAMP := $(call stamp,gds,$(KIT_PLATFORM)/sg13g2.lyt $(KIT_PLATFORM)/sg13g2.map $(SCRIPTS)/gds_no_timestamps.py,$(call settings,$(GDS_SETTINGS)))
 CHECK_STAMP := $(call stamp,check,$(LOAD) $(SCRIPTS)/check.tcl $(STAB_ROOT)/scripts/check_floorplan.py \
@@ -196,6 +196,9 @@ $(ECO_DB): $(ECO_STAMP) $(DETAIL_ROUTE_DB).sha
 # since every ECO pass routes nets again by OpenROAD's reading. Each pass adds diodes at the gates it reports and
 # routes them; after ANTENNA_PASSES the deck runs once more. What it still reports is left in the log and in
 # $(ANTENNA_WORK)/left.csv, the stage goes on, and 'make antenna_strict' on the final GDS fails on it.
+# The router's repair of the new routes can move other nets too (run r24: u_lbuf.write_address[5] went from under
+# its 300 fF limit to 349.5 fF at slow), so each repair pass is followed by one ECO pass on its database, and the
+# deck reads the ECO pass's result.
 ANTENNA_WORK := $(STAB_DIR)/antenna
 klayout_stream = $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_PLATFORM)/sg13g2.lyt \
   --output $(1)/klayout.lyt --reference-dir $(1) --map-files $(KIT_PLATFORM)/sg13g2.map \
@@ -228,7 +231,11 @@ $(ANTENNA_DB): $(ANTENNA_STAMP) $(ECO_DB).sha
 	  output=5_5_antenna_$$((pass + 1)); \
 	  ANTENNA_INPUT=$$input ANTENNA_OUTPUT=$$output ANTENNA_PHASE=repair ANTENNA_WORK=$(ANTENNA_WORK) \
 	    ANTENNA_ITEMS=$(ANTENNA_WORK)/$$input.csv $(RUN_STAGE) $(SCRIPTS)/antenna.tcl 2>&1 | tee $(LOGS)/$$output.log; \
-	  input=$$output; \
+	  ECO_INPUT=$$output ECO_OUTPUT=$${output}_eco ECO_PHASE=extract $(RUN_STAGE) $(SCRIPTS)/eco.tcl 2>&1 \
+	    | tee $(LOGS)/$${output}_eco_extract.log; \
+	  ECO_INPUT=$$output ECO_OUTPUT=$${output}_eco ECO_PHASE=repair $(RUN_STAGE) $(SCRIPTS)/eco.tcl 2>&1 \
+	    | tee $(LOGS)/$${output}_eco.log; \
+	  input=$${output}_eco; \
 	done; \
 	cp $(STAB_DIR)/$$input.odb $@
 	$(call publish,$@)
