@@ -644,7 +644,7 @@ by their ``+test`` argument.
        and at as many strips as registers every register is a strip of its
        own, so the cut always ends. A bridge without registers stops the
        stage with its own message.
-     - The spare stage of run r24 places the same groups as r22's (the
+     - The spare stage of run r25 places the same groups as r22's (the
        spare and placed databases of trial t29 equal r22's byte for byte);
        the spare check in CI and the closing run
    * - K1
@@ -659,7 +659,7 @@ by their ``+test`` argument.
        a budget by less than 0.03 ns on the global routes still goes on to
        routing.
      - Records t29 and t30; the verdict and ``make clock_tree`` of the
-       closing run r24
+       closing run r25
    * - K2
      - high
      - A trial that stops at global route is judged on other wires than
@@ -685,7 +685,7 @@ by their ``+test`` argument.
        its measure.
      - The replay of t28's second round with the check (record t29: the
        stage stops naming ``u_lbuf.gen_bank[4].address[6]`` at 2.909 ns
-       against 2.781 ns); the tree stage's log of r24
+       against 2.781 ns); the tree stage's log of r25
    * - K4
      - medium
      - With the padding after the SRAM joins and the upsizes, a padding
@@ -696,8 +696,8 @@ by their ``+test`` argument.
      - After the padding every SRAM lead and spare group is measured again
        and rejoined if outside, and the stage stops if one is still outside,
        after the padding and again after the last legalisation.
-     - The tree stage's log of r24 (spare groups rejoined, no pin or group
-       outside); ``make clock_tree`` SRAM lead items on r24
+     - The tree stage's log of r25 (ten spare groups rejoined, no pin or
+       group outside); ``make clock_tree`` SRAM lead items on r25
    * - K5
      - medium
      - The stamp change to be shown is in 6f72d0e, while r22 was built from

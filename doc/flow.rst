@@ -1783,6 +1783,17 @@ database the stage found ``place15528/A`` at 200.1, put one diode on
 threads, 0 router violations after four iterations), and the deck found no
 item on the result (42 minutes in all).
 
+The router's repair of a pass's routes can move other nets as well. In run
+r24 one pass put five diodes at ``u_lbuf.channel_data[162]`` (200.2 on
+Metal4), and ``u_lbuf.write_address[5]``, under its limit after the last ECO
+pass, reached 349.5 fF against 300 at slow, which failed sign-off's
+electrical item. Since release 1.4.1 each repair pass is followed by one ECO
+pass on its database, and the deck reads that pass's result. On the same
+layout (trial t31, a rerun of the antenna stage onwards in trial t30's
+clone) the ECO pass buffered that net (0.36 pF with the ECO's margin) and
+routed eight nets again, the deck found no item, and sign-off's electrical
+items passed, 19 of 19. The stage then takes about 45 minutes.
+
 Smaller traps
 ~~~~~~~~~~~~~
 

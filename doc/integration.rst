@@ -406,7 +406,11 @@ Release 1.4 runs ``clk_px`` at 7.40 ns and is built from RTL that carries
 release 1.3's function. Its ports, pins, pin shapes, outline and port
 budgets in nanoseconds are release 1.3's, and every cycle count at the
 ports is unchanged, so a chip that integrated release 1.3 needs only the
-faster clock and the new views. ``make gds views`` writes them into
+faster clock and the new views. Release 1.4.1 changes only the block's
+clock tree and routing: its timing models give ``clk_px`` a smaller
+insertion delay (the latest sink at 2.348 ns at slow against 2.498 ns in
+release 1.4), so a chip that balanced its clocks against release 1.4's
+views takes the new ones. ``make gds views`` writes them into
 ``build/stab/views``, and the LEF, timing models and SDC of the closing run
 are committed under ``release/views``, where sign-off holds them equal to
 the rebuilt ones. Release 1.3 (a metal-only ECO on release 1.2.1) rebuilds
@@ -419,12 +423,16 @@ interface, section Registers). Bit 12 of a record's flags carries the
 frame's ``STAB_EN``.
 
 ``release/README.md`` and the release notes (Japura-STAB
-release notes, releases 1.2.1, 1.3 and 1.4) give the size and checksum of each
+release notes, releases 1.2.1, 1.3, 1.4 and 1.4.1) give the size and checksum of each
 release's GDS, netlists and SPEF. The GDS carries no time stamps, and each
 SPEF's checksum is taken without its ``*DATE`` line (``make
 view_checksums``), so a rebuild compares by checksum: run r14, a fresh
 clone, gave every one of r13's checksums, and runs r20 and r20a, two fresh
-clones of release 1.2.1, gave the same checksums as each other.
+clones of release 1.2.1, gave the same checksums as each other. Run r23, a
+fresh clone of release 1.4's last commit, gave r22's twelve checksums, and
+release 1.4.1's twelve views were written twice with equal checksums, by
+the closing run r25 and by trial t31, which rebuilt the same commit from the
+antenna stage on in another clone.
 
 .. list-table::
    :header-rows: 1

@@ -9,8 +9,9 @@ Each frame's vector record leaves on a valid/ready port on ``clk_meta``.
 Everything below is seen at the ports. Arithmetic and unit behaviour are in
 the Japura-STAB specification.
 
-This is the interface of release 1.4, a speed grade that runs ``clk_px`` at
-7.40 ns (135.1 MHz) with release 1.3's function. Nothing seen at the ports
+This is the interface of release 1.4 and of release 1.4.1, which changes
+only the clock tree: a speed grade that runs ``clk_px`` at 7.40 ns
+(135.1 MHz) with release 1.3's function. Nothing seen at the ports
 changes with the period: every count below is in cycles and holds at 8.47
 and 7.40 ns, and the metadata port keeps ``clk_meta`` at 20 ns. Release 1.3
 differs from release 1.2.1 in two places only, the reset value of ``CTRL``

@@ -1,6 +1,204 @@
 Japura-STAB release notes
 =========================
 
+Release 1.4.1
+-------------
+
+Release 1.4.1 closes the ``clk_px`` tree of the 7.40 ns grade in the flow.
+The RTL (frozen at 322b1ab), bench, cases, constraints, floorplan, pins,
+spare plan, limits and the grade's budgets are release 1.4's, and so is
+every cycle and every port budget.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+- The tree stage pads the early registers once every other step that
+  changes a tree delay has run, under a ceiling fixed before the first pass
+  at the latest register or the insertion aim, whichever is lower (2.74 ns
+  at slow without OCV, read by the stage with OCV as 2.877 ns). In release
+  1.4 the trim of the builder's padding never added delay, and branches that
+  arrived before the band stayed there (record t29).
+- The stage's upsizer reads every slew before it swaps a driver. Swapping
+  as it read, it passed over ``clknet_1_1_0_clk_px``, a first-level net
+  with 0.39 ns of slew at seven loads, which made bank 4's branches and a
+  bank-crossing branch the latest (record t30).
+- After the padding every SRAM lead and spare group is measured again and
+  joined again if outside its window, and the stage stops if one is still
+  outside or if any sink is over the ceiling after the last legalisation.
+- Each repair pass of the strict antenna stage is followed by one ECO pass
+  on its database, since the first closing run's repair routes took a
+  write-address net over its capacitance limit (run r24, SIGNOFF FAIL).
+- The spare stage's cut of the metadata bridge into strips gives an empty
+  strip no group, where it divided by zero.
+
+Status
+~~~~~~
+
+Run r25 is a fresh clone of commit 6418cf3, built from an empty build
+folder with ``make gds views NUM_CORES=8`` (133 minutes). Its views were
+committed (b97535f), and in the same clone at that commit, with no stage
+rerun, ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` gave::
+
+    SIGNOFF PASS stab: 31 passed; not applicable: frozen, levels, record
+
+- ``clk_px`` at 7.40 ns in the SDC, ``design.json`` and synthesis; the goal
+  ``period_clk_px_ns`` at most 7.40 is judged among the 8 goals.
+- Setup +0.309 ns at slow, hold +0.024 ns at fast, every mode and corner
+  met, 19 of 19 electrical items, clock-pin slew 126.9 ps at typical.
+- ``make clock_tree``: 168 of 168 budgets. ``clk_px`` register skew 0.304,
+  0.228 and 0.181 ns at slow, typical and fast (budgets 0.50, 0.31 and
+  0.21 ns), the latest sink at 2.348 ns at slow (budget 2.84 ns), every
+  SRAM clock pin leading its port registers by 0.513 to 0.726 ns at slow.
+  ``make clock_gap`` on the routed tree: the routed spread over every sink at slow lies 0.041 ns below the global-route stage's estimate (0.044 ns below the clock-tree check's), 0.001 ns below both at fast.
+- Power 25.13 mW and clock power 9.29 mW on the workload run at 7.40 ns
+  (goals 38.0 and 11.4 mW), IR drop 0.068%, DRC clean, LVS matched,
+  equivalence, crossings and the bench on RTL and netlists passing, all 9
+  planted faults caught.
+- Own checks passing: scan shift through all eight chains, spare check,
+  four-state, TopMetal2, pins equal to release 1.3's abstract (97 of 97),
+  strict antennas, clock tree, stage margins (+0.107 ns), timing models,
+  power report, view checksums.
+- Own check failing, listed in ``signoff/pending``: the extraction
+  correlation (50.2% of long nets within 10% against 90%; 200 of 200
+  endpoints within 5%), on a layout the occupancy model was not fitted on.
+  ``make rc_split`` on r25: fitted on the west half, the occupancy model gives 52.4% on the east half, and fitted on the east half 51.3% on the west (the committed model 52.8% and 50.9% on those halves).
+
+The record was committed (0d45912), and ``signoff run --release`` on it
+gave ``R25_RELEASE``. The release is not signed off by the requirements'
+definition, since one own check fails.
+
+The first closing run, r24 (a fresh clone of aeb1c03), gave SIGNOFF FAIL
+on one pin: the strict antenna stage's repair routes took
+``u_lbuf.write_address[5]`` to 349.5 fF against 300 at slow. Release
+1.4.1 therefore follows each antenna repair pass with an ECO pass (record
+r24).
+
+Figures against release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.4 (r22)
+     - 1.4.1 (r25)
+   * - Cells placed, hold delay cells, antenna diodes
+     - 52,980, 845, 149
+     - 52,905, 647, 203
+   * - Clock-tree buffers
+     - 1,678 (``buf_4`` 699, ``buf_8`` 975, ``buf_16`` 4)
+     - 1,738 (``buf_4`` 759, ``buf_8`` 974, ``buf_16`` 5), 60 of them
+       padding buffers
+   * - Tree levels, ``clk_px`` latest sink at slow (ns)
+     - 15, 2.498
+     - 15, 2.348
+   * - ``clk_px`` register skew at slow / typical / fast (ns)
+     - 0.633 / 0.400 / 0.266
+     - 0.304 / 0.228 / 0.181
+   * - Setup, hold (ns)
+     - +0.245, +0.019
+     - +0.309, +0.024
+   * - Port skew (ns)
+     - 0.279
+     - 0.126
+   * - Power, clock power (mW)
+     - 24.82, 8.96
+     - 25.13, 9.29
+   * - Wire length
+     - 2,697,725 um
+     - 2,697,299 um
+
+Setup gains 0.064 ns, because the band of register arrivals narrows from
+0.69 to 0.27 ns (stage measure) and repair after the tree has less skew to
+cover. Clock power rises by 0.33 mW: 60 padding buffers, the upsized
+first-level driver and the rejoined spare groups' buffers, against 198
+fewer hold delay cells.
+
+Views
+~~~~~
+
+The views of release 1.4.1 are written by ``make views`` from run r25's
+routed database. LEF, Liberty and SDC are committed under ``release/views``,
+where sign-off holds them equal to the ones that a clean build writes
+(``make view_checksums``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Bytes
+     - SHA-256
+   * - ``stab_top.gds``
+     - 62,653,146
+     - ``af0d2d4ad727ce80aa94397894b2e854d52139d5d2c7d058ef81972e4b2c3b8b``
+   * - ``stab_top.v``
+     - 6,810,616
+     - ``dae660f1ae8b816a1892f2ba3ce80538721586addc1f24afcadb2e83f67d6500``
+   * - ``stab_top_pg.v``
+     - 16,667,776
+     - ``df30be72d6e240e7f280909c0342d752f2d6bf99bf31fa707045d7babdc07d33``
+   * - ``stab_top_slow.spef`` (without ``*DATE``)
+     - 51,672,166
+     - ``32038b08ac0c80687d50bb0bac142a9859060b97f1102d470252384e308473b6``
+   * - ``stab_top_typ.spef`` (without ``*DATE``)
+     - 51,672,166
+     - ``72858eaae530697d6601264423cc2630fac07b738e7c7aa0516387ce3b0cc31a``
+   * - ``stab_top_fast.spef`` (without ``*DATE``)
+     - 51,672,166
+     - ``9fde860273718a5bce831ee57906cd50afe69a9e134ddd18c373255c8516c18f``
+   * - ``stab_top.lef``
+     - 32,100
+     - ``8b1886516d458924911ba5cb7eea2bea4024c82afedefb3d41817fc27b26fc61``
+   * - ``stab_top_slow.lib``
+     - 83,491
+     - ``574b8f4e4503add8ad52e8cde06a13262b78454a57243e28fc82355caf4b508f``
+   * - ``stab_top_typ.lib``
+     - 83,489
+     - ``a1bc673bc1fe9915283ac2aa0f93f10eb2b3041ac9b9ccf39a1dd37b156c7c42``
+   * - ``stab_top_fast.lib``
+     - 83,492
+     - ``951626dc23d08a4a276bbe5ac09989cf6173d28857b78d4c2741f64d8a4dcd16``
+   * - ``stab_top_func.sdc``
+     - 88,238
+     - ``76ca551324011ae502933a4c0384afacd89f9eaa62cb85dbc05579fa9d21dddc``
+   * - ``stab_top_shift.sdc``
+     - 88,258
+     - ``6902135de2bb84bfb73e02c1b420ba4f91f24787356ce9c4b173a4f0de678889``
+
+Trial t31, which rebuilt the same commit from the antenna stage on in
+trial t30's clone, wrote the same twelve views. The views of release 1.4
+(run r22) are those of commit 6f72d0e.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+- The fast corner has the least room: register skew 0.181 ns against
+  0.21 ns on the routed tree. The fast spread is 0.60 of the slow one,
+  where the fast budget scales the slow one by 0.42. Bank 4's address and
+  capture branch, still 593 um from its parent with 0.22 ns of slew at the
+  leaf's input, keeps more wire delay than the padded branches and sets the
+  latest register at every corner (record t30).
+- The padding's ceiling is fixed before the spare groups that arrive
+  outside the spread are joined again. In r25 it was set by such spare
+  flops (2.725 ns, stage measure), so the band below it lies above the
+  other registers' latest and the padding added more delay than a ceiling
+  at that latest would have.
+- After the repairs, spare flops are held to the band below the ceiling,
+  not to the other registers' spread, since the repairs move that spread by
+  some picoseconds.
+- The stop for an SRAM pin outside its window after the padding was shown
+  failing only on a bad window in a session on a tree-stage database, not
+  by a full run of the stage (record t30); the ceiling's stop was shown by
+  replaying t28's second round (record t29).
+- Hold at fast is +0.024 ns.
+- Inside ``u_corr``'s gated tree the builder's own skew is left as built.
+- The double-spacing rule's own share of the estimate-to-route gap is not
+  separated from the rest of the tree.
+- Pins are placed exactly at release 1.3's rectangles and nothing checks
+  that they sit on routing tracks.
+- Mutant survivors are the six of release 1.2.1 (mutants 90%, control
+  85%).
+
 Release 1.4
 -----------
 

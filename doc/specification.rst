@@ -1137,8 +1137,24 @@ Timing plan
   buffer is removed where the latest register behind it is above the band
   and the earliest stays inside the band without it. A branch still above
   the band then has its input moved to an earlier free-tree net within
-  150 um (``CTS_BRANCH_REACH``), never across a clock gate, and no delay is
-  added to an early branch.
+  150 um (``CTS_BRANCH_REACH``), never across a clock gate.
+- A tree net whose loads see more than 0.2 ns of slew at slow
+  (``CTS_SLEW_LIMIT``) gets the next larger driver, up to ``sg13g2_buf_16``,
+  once after the builder and once after the SRAM pins join. Every slew is
+  read before any driver is swapped.
+- Since release 1.4.1 the early registers are then padded, once every other
+  step that changes a tree delay has run. The ceiling is the latest
+  register at that point or the insertion aim, whichever is lower, fixed
+  before the first pass. The aim is the insertion budget less 0.1 ns
+  (2.74 ns at slow without OCV, below), which the stage reads with the SDC's
+  OCV as 2.74 x 1.05 = 2.877 ns. Registers below the ceiling less the band
+  get one ``sg13g2_buf_4`` in front of the highest branch whose registers
+  all stay under the ceiling with it, or in front of their own clock pins
+  where their net also feeds late registers. The stage then measures every
+  SRAM lead and spare group again, joins again a pin or group outside its
+  window, and stops if one is still outside, or if any sink is over the
+  ceiling after the last legalisation. Padding uses buffers only, since
+  delay cells are kept for hold repair.
 - The SRAM clock pins are taken off the clock net before the builder runs
   and join the built tree after it, each through a buffer of its own at the
   nearest free-tree net whose arrival gives the pin its lead (below). Each
@@ -1386,13 +1402,18 @@ slow, 2.96 ns at typical and 3.03 ns at fast with the hand-off models'
 t_out of 0.35, 0.23 and 0.16 ns. Release 1.2.1's tree had 23 levels and
 3.235 ns of insertion at slow, so the grade needs a shallower tree.
 
-The tree of section Timing plan meets the insertion and the SRAM window in
-run r22: 15 levels, the latest sink at 2.498 ns at slow, and every SRAM
-clock pin leading its port registers by 0.444 to 0.686 ns. Its register
-skew on the routed tree, 0.633 ns at slow, is over the 0.50 ns budget,
-because the trim of the builder's padding adds no delay to a branch that
-arrives before the band. Setup passes with 0.245 ns at sign-off, and the
-miss stands in the pending list. The stage repair targets follow from the
+The tree of section Timing plan met the insertion and the SRAM window in
+run r22 (release 1.4): 15 levels, the latest sink at 2.498 ns at slow, and
+every SRAM clock pin leading its port registers by 0.444 to 0.686 ns. Its
+register skew on the routed tree, 0.633 ns at slow, was over the 0.50 ns
+budget, because the trim of the builder's padding adds no delay to a branch
+that arrives before the band, and because the upsizer passed over the slow
+first-level net that fed bank 4's branches. Release 1.4.1 pads the early
+registers and reads every slew before it upsizes (records t29 and t30).
+On the routed tree of run r25 (release 1.4.1) the register skew is
+0.304, 0.228 and 0.181 ns at slow, typical and fast, the latest sink
+2.348 ns at slow, and every SRAM pin leads its port registers by 0.513 to 0.726 ns.
+The stage repair targets follow from the
 same budget: 0.25 ns after the tree (reserve and routing share) and
 0.10 ns at global route (routing share).
 

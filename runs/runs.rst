@@ -348,3 +348,63 @@ standard-cell area without macros.
      - not run
      - 0.90
      - t28_clock_tree.rst
+   * - r23
+     - 6f72d0e
+     - release 1.4 rebuilt in a fresh clone from an empty build, ``make gds views``; all twelve views equal release notes 1.4 (r22's layout)
+     - +0.245 (r22's layout)
+     - 0
+     - +0.019 (r22's layout)
+     - 0
+     - not run (views equal r22's)
+     - 0.90
+     - r23_rebuild.rst
+   * - t29
+     - 34ace39
+     - early registers padded in the tree stage under a ceiling fixed before the first pass, from r22's placement; register skew on the global routes 0.453 / 0.303 / 0.214 ns; routed trial through views: ``make clock_tree`` 168 of 168, 0.411 / 0.281 / 0.205 ns
+     - +0.327 at the final stage
+     - 0
+     - +0.024 at the final stage
+     - 0
+     - not run
+     - 0.90
+     - t29_clock_tree.rst
+   * - t30
+     - aeb1c03
+     - t29 with the upsizer reading every slew before it swaps and late spare groups rejoined, from r22's placement; register skew on the global routes 0.339 / 0.248 / 0.186 ns, 168 of 168
+     - +0.416 at global route
+     - 0 at global route
+     - +0.048 at global route
+     - 0
+     - not run
+     - 0.90
+     - t30_clock_tree.rst
+   * - r24
+     - aeb1c03 (layout), f73b5cc (sign-off)
+     - first closing run of release 1.4.1: fresh clone from an empty build; ``make clock_tree`` 168 of 168 (0.304 / 0.227 / 0.181 ns); SIGNOFF FAIL on the electrical item (``u_lbuf.write_address[5]`` 349.5 fF against 300 after an antenna repair pass)
+     - +0.309
+     - 0
+     - +0.024
+     - 0
+     - kit deck clean; LVS passed
+     - 0.89
+     - r24_closing.rst
+   * - t31
+     - 6418cf3
+     - t30's routed clone rerun from the antenna stage with an ECO pass after each antenna repair; one net buffered, deck clean; sign-off's electrical 19 of 19 and slack 39 of 39
+     - +0.309
+     - 0
+     - +0.024
+     - 0
+     - kit deck clean; LVS passed (a sign-off run without the record, in which every item but ``rebuilt`` and ``record`` passed)
+     - 0.89
+     - r24_closing.rst
+   * - r25
+     - 6418cf3 (layout), b97535f (sign-off)
+     - release 1.4.1 closing run: fresh clone from an empty build; ``make clock_tree`` 168 of 168 (0.304 / 0.228 / 0.181 ns); SIGNOFF PASS (31 checks), release run R25_RELEASE_SHORT; own checks pass but the correlation (50.2%)
+     - +0.309
+     - 0
+     - +0.024
+     - 0
+     - kit deck clean; LVS passed
+     - 0.89
+     - r25_release.rst

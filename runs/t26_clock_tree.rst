@@ -1,5 +1,5 @@
 Trial t26: gated branches trimmed to a band, and a spacing rule on the upper tree at 7.40 ns
-==========================================================================================
+============================================================================================
 
 Trial t26 reruns the clock-tree stage and global route of the 7.40 ns
 placement after trial t25 (``make cts``, ``make global_route``, eight
