@@ -16,7 +16,7 @@ of the change against release 1.2.1's netlist and layout before the
 patches and the ECO script were written. The rows G1 to G5 come from a
 review of the change request of release 1.4 (the 7.40 ns speed grade) before
 it was accepted, and H1 to H6 from our own reading of the trials of that
-change. The rows K1 to K5 come from a review of the work order of release
+change. The rows K1 to K5 come from a review of the change request of release
 1.4.1 (the grade's clock tree) before it was accepted. Bench runs are named
 by their ``+test`` argument.
 

@@ -64,7 +64,7 @@ rerun, ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` gave::
   ``make rc_split`` on r25: fitted on the west half, the occupancy model gives 52.4% on the east half, and fitted on the east half 51.3% on the west (the committed model 52.8% and 50.9% on those halves).
 
 The record was committed (0d45912), and ``signoff run --release`` on it
-gave ``R25_RELEASE``. The release is not signed off by the requirements'
+gave ``SIGNOFF PASS stab: 32 passed; not applicable: frozen, levels``. The release is not signed off by the requirements'
 definition, since one own check fails.
 
 The first closing run, r24 (a fresh clone of aeb1c03), gave SIGNOFF FAIL
@@ -108,9 +108,8 @@ Figures against release 1.4
      - 2,697,725 um
      - 2,697,299 um
 
-Setup gains 0.064 ns, because the band of register arrivals narrows from
-0.69 to 0.27 ns (stage measure) and repair after the tree has less skew to
-cover. Clock power rises by 0.33 mW: 60 padding buffers, the upsized
+Setup gains 0.064 ns with the narrower band of register arrivals after
+the tree (0.69 to 0.27 ns, stage measure). Clock power rises by 0.33 mW: 60 padding buffers, the upsized
 first-level driver and the rejoined spare groups' buffers, against 198
 fewer hold delay cells.
 

@@ -13,7 +13,7 @@ SIGNOFF_ARGS=--record`` gave::
 The record was committed (0d45912), and ``signoff run
 signoff/stab.toml --release`` on it, with its own ``--out``, gave::
 
-    R25_RELEASE
+    SIGNOFF PASS stab: 32 passed; not applicable: frozen, levels
 
 Stages
 ------

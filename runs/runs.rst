@@ -400,7 +400,7 @@ standard-cell area without macros.
      - r24_closing.rst
    * - r25
      - 6418cf3 (layout), b97535f (sign-off)
-     - release 1.4.1 closing run: fresh clone from an empty build; ``make clock_tree`` 168 of 168 (0.304 / 0.228 / 0.181 ns); SIGNOFF PASS (31 checks), release run R25_RELEASE_SHORT; own checks pass but the correlation (50.2%)
+     - release 1.4.1 closing run: fresh clone from an empty build; ``make clock_tree`` 168 of 168 (0.304 / 0.228 / 0.181 ns); SIGNOFF PASS (31 checks), release run SIGNOFF PASS (32 checks, record 18 of 18); own checks pass but the correlation (50.2%)
      - +0.309
      - 0
      - +0.024

@@ -51,7 +51,7 @@ rerun, `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` gave
     SIGNOFF PASS stab: 31 passed; not applicable: frozen, levels, record
 
 The record was committed (0d45912), and the release run on it gave
-`R25_RELEASE` (runs/r25_release.rst). Every figure in the 1.4.1 column
+`SIGNOFF PASS stab: 32 passed; not applicable: frozen, levels` (runs/r25_release.rst). Every figure in the 1.4.1 column
 below is from run r25, and the 1.4 column is run r22's.
 
 ## Targets and results
@@ -85,7 +85,7 @@ Sign-off's figures unless marked as an own check's.
 | Extraction correlation (own check) | 90% of long nets within 10%; 200 worst endpoints within 5% | the same | **50.2%**; 200 of 200 | **50.4%**; 200 of 200 |
 | Stage margins (own check) | global route within 0.25 ns of sign-off | the same | +0.107 ns, pass | -0.000 ns, pass |
 | Scan shift, four-state, TopMetal2, timing models, power report, view checksums (own checks) | pass | pass | pass | pass |
-| Sign-off run | SIGNOFF PASS | SIGNOFF PASS | **SIGNOFF PASS** (31 checks; release run R25_RCHECKS) | SIGNOFF PASS (31 checks; release run 32) |
+| Sign-off run | SIGNOFF PASS | SIGNOFF PASS | **SIGNOFF PASS** (31 checks; release run 32) | SIGNOFF PASS (31 checks; release run 32) |
 
 Power of release 1.4.1 by class at 7.40 ns (`make power_report` on run r25's sign-off table):
 
