@@ -12,10 +12,15 @@ module stab_accum #(parameter int LINE_SAMPLES = 2048, localparam int COLUMN_BIT
   input  logic [COLUMN_BITS-1:0]  cfg_h_x0,
   input  logic [COLUMN_BITS-1:0]  cfg_v_x0,
   input  logic [3:0]              cfg_v_wlog,
+  input  logic                    meas_busy,           // a measurement runs, so a sof defers the band
   input  logic [COLUMN_BITS+15:0] frame_read_data,
+  input  logic [1:0][COLUMN_BITS+15:0] spare_read_data, // by bit 2 of the entry
   output logic                    acc_read,
+  output logic                    spare_read,
   output logic [7:0]              acc_read_address,
   output logic                    acc_write,
+  output logic                    spare_write,
+  output logic                    frame_write,         // into the frame memory once it is known
   output logic [8:0]              acc_write_address,
   output logic [COLUMN_BITS+15:0] acc_write_data,
   output logic                    band_last,           // the last band sample was taken at the previous edge
@@ -50,6 +55,22 @@ module stab_accum #(parameter int LINE_SAMPLES = 2048, localparam int COLUMN_BIT
   assign v_hit    = in_band && !v_offset[COLUMN_BITS] && ((v_offset[COLUMN_BITS-1:0] >> cfg_v_wlog) == '0);
   assign line_end = in_band && (s_x == COLUMN_BITS'(LINE_SAMPLES - 1));
 
+  // DEFERRED BAND
+  // A sof that comes while the previous frame is still being measured finds both memories in use. The band then goes
+  // to the spare words of both memories, and its horizontal entries are copied into the frame memory once the
+  // measurement has loaded its correction and the band has ended. A vertical entry finished before that load waits
+  // in a register, which holds at most the first line's entry of a legal stream.
+  logic       deferred;
+  logic       copy_pending;
+  logic       copy_active;
+  logic [7:0] copy_index;
+  logic       copy_start;
+  logic       hold_valid;
+  logic [6:0] hold_line;
+  logic [COLUMN_BITS+15:0] hold_data;
+
+  assign copy_start = copy_pending && !meas_busy;
+
   // SAMPLE STAGE
   logic        h_hit_1;
   logic        v_hit_1;
@@ -59,9 +80,13 @@ module stab_accum #(parameter int LINE_SAMPLES = 2048, localparam int COLUMN_BIT
   logic [7:0]  index_1;
   logic [6:0]  line_1;
   logic [15:0] data_1;
+  logic        copy_1;
+  logic        copy_last_1;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
+      copy_1       <= 1'b0;
+      copy_last_1  <= 1'b0;
       h_hit_1      <= 1'b0;
       v_hit_1      <= 1'b0;
       v_first_1    <= 1'b0;
@@ -69,10 +94,12 @@ module stab_accum #(parameter int LINE_SAMPLES = 2048, localparam int COLUMN_BIT
       line_end_1   <= 1'b0;
       band_last    <= 1'b0;
     end else begin
-      h_hit_1      <= h_hit;
+      copy_1       <= copy_active;
+      copy_last_1  <= copy_active && (copy_index == 8'd255);
+      h_hit_1      <= h_hit || copy_active;
       v_hit_1      <= v_hit;
       v_first_1    <= v_offset == '0;
-      first_line_1 <= s_y == '0;
+      first_line_1 <= (s_y == '0) && !copy_active;
       line_end_1   <= line_end;
       band_last    <= line_end && (s_y[6:0] == 7'((8'd1 << cfg_band_log) - 8'd1));
     end
@@ -88,7 +115,7 @@ module stab_accum #(parameter int LINE_SAMPLES = 2048, localparam int COLUMN_BIT
 
   stab_clock_gate u_sample_gate (
     .clk         (clk),
-    .enable      ((band_window & (h_hit | v_hit | line_end)) | !rst_n),
+    .enable      ((band_window & (h_hit | v_hit | line_end | copy_active)) | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (sample_clk)
   );
@@ -99,14 +126,15 @@ module stab_accum #(parameter int LINE_SAMPLES = 2048, localparam int COLUMN_BIT
       line_1  <= '0;
       data_1  <= '0;
     end else begin
-      index_1 <= h_offset[7:0];
+      index_1 <= copy_active ? copy_index : h_offset[7:0];
       line_1  <= s_y[6:0];
-      data_1  <= s_data;
+      data_1  <= copy_active ? 16'd0 : s_data;
     end
   end
 
-  // Every band line after the first reads its entry back for the sum
-  assign acc_read         = h_hit_1 && !first_line_1;
+  // Every band line after the first reads its entry back for the sum, and so does the copy
+  assign acc_read         = h_hit_1 && !first_line_1 && !deferred;
+  assign spare_read       = h_hit_1 && !first_line_1 && deferred;
   assign acc_read_address = index_1;
 
   // READ WAIT
@@ -135,12 +163,19 @@ module stab_accum #(parameter int LINE_SAMPLES = 2048, localparam int COLUMN_BIT
   logic [15:0]             data_3;
   logic [15:0]             data_4;
   logic [COLUMN_BITS+15:0] entry_4;
+  logic                    copy_2;
+  logic                    copy_3;
+  logic                    copy_4;
+  logic                    copy_last_2;
+  logic                    copy_last_3;
+  logic                    copy_last_4;
+  logic                    copy_last_5;
 
   // PIPELINE GATE
   logic pipeline_hit;
   logic pipeline_clk;
 
-  assign pipeline_hit = h_hit_1 | h_hit_2 | h_hit_3 | h_hit_4 | v_hit_1 | line_end_1 | line_end_2 | line_end_3 | line_end_4 | line_end_5;
+  assign pipeline_hit = h_hit_1 | h_hit_2 | h_hit_3 | h_hit_4 | v_hit_1 | line_end_1 | line_end_2 | line_end_3 | line_end_4 | line_end_5 | hold_write;
 
   stab_clock_gate u_pipeline_gate (
     .clk         (clk),
@@ -165,6 +200,13 @@ module stab_accum #(parameter int LINE_SAMPLES = 2048, localparam int COLUMN_BIT
       band_end_4   <= 1'b0;
       band_end_5   <= 1'b0;
       band_end_6   <= 1'b0;
+      copy_2       <= 1'b0;
+      copy_3       <= 1'b0;
+      copy_4       <= 1'b0;
+      copy_last_2  <= 1'b0;
+      copy_last_3  <= 1'b0;
+      copy_last_4  <= 1'b0;
+      copy_last_5  <= 1'b0;
     end else begin
       h_hit_2      <= h_hit_1;
       h_hit_3      <= h_hit_2;
@@ -180,6 +222,13 @@ module stab_accum #(parameter int LINE_SAMPLES = 2048, localparam int COLUMN_BIT
       band_end_4   <= band_end_3;
       band_end_5   <= band_end_4;
       band_end_6   <= band_end_5;
+      copy_2       <= copy_1;
+      copy_3       <= copy_2;
+      copy_4       <= copy_3;
+      copy_last_2  <= copy_last_1;
+      copy_last_3  <= copy_last_2;
+      copy_last_4  <= copy_last_3;
+      copy_last_5  <= copy_last_4;
     end
   end
 
@@ -207,7 +256,7 @@ module stab_accum #(parameter int LINE_SAMPLES = 2048, localparam int COLUMN_BIT
       data_2  <= data_1;
       data_3  <= data_2;
       data_4  <= data_3;
-      entry_4 <= first_line_3 ? '0 : frame_read_data;
+      entry_4 <= first_line_3 ? '0 : (deferred ? spare_read_data[index_3[2]] : frame_read_data);
     end
   end
 
@@ -226,11 +275,25 @@ module stab_accum #(parameter int LINE_SAMPLES = 2048, localparam int COLUMN_BIT
   // The read entry is registered before the sum, and the write lands one cycle after the read-wait stages. An entry is
   // read again one line after its write, so the write needs no bypass.
   // The vertical entry takes port B in the cycle after the last horizontal write of the line
+  // A deferred band writes its horizontal entries to the spare words, and its vertical entries to the frame memory once
+  // the measurement has loaded. The copy and the held vertical entry go to the frame memory.
+  logic v_write;
+  logic v_hold;
+  logic hold_write;
+
+  assign v_write    = line_end_5 && !(deferred && meas_busy);
+  assign v_hold     = line_end_5 && deferred && meas_busy;
+  assign hold_write = copy_start && hold_valid;
+
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      acc_write <= 1'b0;
+      acc_write   <= 1'b0;
+      spare_write <= 1'b0;
+      frame_write <= 1'b0;
     end else begin
-      acc_write <= h_hit_4 || line_end_5;
+      acc_write   <= (h_hit_4 || v_write) && !deferred;
+      spare_write <= h_hit_4 && !copy_4 && deferred;
+      frame_write <= (h_hit_4 && copy_4) || (v_write && deferred) || hold_write;
     end
   end
 
@@ -245,7 +308,27 @@ module stab_accum #(parameter int LINE_SAMPLES = 2048, localparam int COLUMN_BIT
       end else if (line_end_5) begin
         acc_write_address <= {2'b10, line_5};
         acc_write_data    <= v_sum;
+      end else if (hold_write) begin
+        acc_write_address <= {2'b10, hold_line};
+        acc_write_data    <= hold_data;
       end
+    end
+  end
+
+  // HELD VERTICAL ENTRY
+  always_ff @(posedge pipeline_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_line <= '0;
+      hold_data <= '0;
+    end else if (v_hold) begin
+      hold_line <= line_5;
+      hold_data <= v_sum;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && v_hold) begin
+      assert (!hold_valid);
     end
   end
 
@@ -254,12 +337,46 @@ module stab_accum #(parameter int LINE_SAMPLES = 2048, localparam int COLUMN_BIT
     if (!rst_n) begin
       band_active <= 1'b0;
       band_done   <= 1'b0;
+      deferred    <= 1'b0;
     end else begin
-      band_done <= band_end_6;
+      band_done <= (band_end_6 && !deferred) || copy_last_5;
       if (s_sof) begin
         band_active <= 1'b1;
+        deferred    <= meas_busy;
       end else if (band_done) begin
         band_active <= 1'b0;
+      end
+    end
+  end
+
+  // COPY
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      copy_pending <= 1'b0;
+      copy_active  <= 1'b0;
+      copy_index   <= '0;
+      hold_valid   <= 1'b0;
+    end else if (s_sof) begin
+      copy_pending <= 1'b0;
+      copy_active  <= 1'b0;
+      hold_valid   <= 1'b0;
+    end else begin
+      if (band_end_6 && deferred) begin
+        copy_pending <= 1'b1;
+      end else if (copy_start) begin
+        copy_pending <= 1'b0;
+      end
+      if (copy_start) begin
+        copy_active <= 1'b1;
+        copy_index  <= '0;
+      end else if (copy_active) begin
+        copy_active <= copy_index != 8'd255;
+        copy_index  <= copy_index + 8'd1;
+      end
+      if (v_hold) begin
+        hold_valid <= 1'b1;
+      end else if (hold_write) begin
+        hold_valid <= 1'b0;
       end
     end
   end

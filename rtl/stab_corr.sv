@@ -8,7 +8,6 @@ module stab_corr #(
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  scan_en,
-  input  logic                  s_sof,
   input  logic                  band_done,
   input  logic [2:0]            cfg_band_log,
   input  logic [3:0]            cfg_v_wlog,
@@ -42,7 +41,7 @@ module stab_corr #(
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
-    end else if (s_sof || meas_done) begin
+    end else if (meas_done) begin
       busy <= 1'b0;
     end else if (band_done) begin
       busy <= 1'b1;
@@ -77,8 +76,6 @@ module stab_corr #(
       pass_base <= -10'sd25;
       cur_index <= -10'sd25;
       ref_index <= -10'(LANES);
-    end else if (s_sof) begin
-      issuing <= 1'b0;
     end else if (band_done) begin
       issuing   <= 1'b1;
       axis      <= 1'b0;
@@ -131,9 +128,6 @@ module stab_corr #(
       axis_pipe      <= '0;
       load_pipe      <= '0;
       end_pipe       <= '0;
-    end else if (s_sof) begin
-      load_pipe <= '0;
-      end_pipe  <= '0;
     end else begin
       cur_in_pipe    <= {cur_in_pipe[2:1], cur_read};
       cur_first_pipe <= {cur_first_pipe[2:1], cur_index == 10'sd0};
@@ -263,10 +257,6 @@ module stab_corr #(
       score_valid <= 1'b0;
       score_value <= '0;
       score_lag   <= '0;
-    end else if (s_sof) begin
-      reading     <= 1'b0;
-      lag         <= -7'sd24;
-      score_valid <= 1'b0;
     end else begin
       score_valid <= reading;
       score_value <= lane_score[read_lane];
@@ -308,7 +298,7 @@ module stab_corr #(
       take_plus <= 1'b0;
       axis_done <= 1'b0;
     end else begin
-      axis_done <= score_valid && (score_lag == 7'sd24) && !s_sof;
+      axis_done <= score_valid && (score_lag == 7'sd24);
       if (score_valid && (score_lag <= 7'sd24)) begin
         previous <= score_value;
         if ((score_lag == -7'sd24) || (score_value > best)) begin
@@ -332,7 +322,6 @@ module stab_corr #(
   stab_divider #(.LINE_SAMPLES (LINE_SAMPLES)) u_divider (
     .clk      (gated_clk),
     .rst_n    (rst_n),
-    .clear    (s_sof),
     .start    (axis_done),
     .best     (best),
     .minus    (minus),
@@ -361,9 +350,6 @@ module stab_corr #(
       limit_y   <= 1'b0;
       weak_x    <= 1'b0;
       weak_y    <= 1'b0;
-    end else if (s_sof) begin
-      divide_y  <= 1'b0;
-      meas_done <= 1'b0;
     end else begin
       meas_done <= divide_done && divide_y;
       if (divide_done) begin
@@ -444,11 +430,6 @@ module stab_corr #(
         score_valid <= 1'b0;
         score_value <= '0;
         score_lag   <= '0;
-      end else if (s_sof) begin
-        reading     <= 1'b0;
-        lag         <= -7'sd24;
-        next_valid  <= 1'b0;
-        score_valid <= 1'b0;
       end else begin
         next_valid  <= reading;
         next_score  <= lane_score[read_lane];
@@ -507,7 +488,7 @@ module stab_corr #(
         take_plus <= 1'b0;
         axis_done <= 1'b0;
       end else begin
-        axis_done <= score_valid && (score_lag == 7'sd24) && !s_sof;
+        axis_done <= score_valid && (score_lag == 7'sd24);
         if (score_valid && (score_lag <= 7'sd24)) begin
           previous <= score_value;
           if (take) begin
@@ -551,10 +532,6 @@ module stab_corr #(
         limit_y   <= 1'b0;
         weak_x    <= 1'b0;
         weak_y    <= 1'b0;
-      end else if (s_sof) begin
-        divide_y  <= 1'b0;
-        meas_done <= 1'b0;
-        done_pipe <= '0;
       end else begin
         done_pipe <= {done_pipe[1], divide_done && divide_y};
         meas_done <= done_pipe[2];

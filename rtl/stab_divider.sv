@@ -2,7 +2,6 @@
 module stab_divider #(parameter int LINE_SAMPLES = 2048) (
   input  logic               clk,
   input  logic               rst_n,
-  input  logic               clear,
   input  logic               start,
   input  logic signed [39:0] best,
   input  logic signed [39:0] minus,
@@ -65,9 +64,6 @@ module stab_divider #(parameter int LINE_SAMPLES = 2048) (
     if (!rst_n) begin
       phase <= '0;
       done  <= 1'b0;
-    end else if (clear) begin
-      phase <= '0;
-      done  <= 1'b0;
     end else begin
       phase <= {phase[9:1], start};
       done  <= phase[10];
@@ -126,10 +122,6 @@ module stab_divider #(parameter int LINE_SAMPLES = 2048) (
     // SEQUENCE
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        stage <= '0;
-        phase <= '0;
-        done  <= 1'b0;
-      end else if (clear) begin
         stage <= '0;
         phase <= '0;
         done  <= 1'b0;

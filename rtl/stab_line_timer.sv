@@ -14,6 +14,7 @@ module stab_line_timer #(parameter int LINE_SAMPLES = 2048, localparam int COLUM
   output logic                   read_start,
   output logic                   load_identity,
   output logic                   load_pending,
+  output logic                   picture_odd,     // low bit of the output frame's number
   output logic                   out_valid,
   output logic                   out_sol,
   output logic                   out_sof
@@ -123,12 +124,14 @@ module stab_line_timer #(parameter int LINE_SAMPLES = 2048, localparam int COLUM
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       line          <= '0;
+      picture_odd   <= 1'b1;
       out_stab_en   <= 1'b0;
       out_band_log  <= 3'd7;
       out_pic_lines <= COLUMN_BITS'(stab_pkg::pic_lines_reset(LINE_SAMPLES));
     end else if (phase == '0 && current_valid) begin
       if (current_sof) begin
         line          <= '0;
+        picture_odd   <= ~picture_odd;
         out_stab_en   <= cfg_stab_en;
         out_band_log  <= cfg_band_log;
         out_pic_lines <= cfg_pic_lines;

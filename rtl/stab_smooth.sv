@@ -10,6 +10,7 @@ module stab_smooth #(parameter int LINE_SAMPLES = 2048) (
   input  logic [2:0]  cfg_smooth_shift,
   input  logic [3:0]  cfg_fail_limit,
   input  logic        band_last,
+  input  logic        band_done,           // the measurement starts
   input  logic        reference_match,
   input  logic        meas_done,
   input  logic [15:0] meas_x,
@@ -19,6 +20,8 @@ module stab_smooth #(parameter int LINE_SAMPLES = 2048) (
   input  logic        weak_peak,
   output logic        reference_take,
   output logic        reference_clear,
+  output logic        meas_busy,
+  output logic        corr_odd,            // the frame number's low bit, which the warp keeps the correction by
   output logic        corr_load,
   output logic [15:0] corr_x,
   output logic [15:0] corr_y,
@@ -52,33 +55,65 @@ module stab_smooth #(parameter int LINE_SAMPLES = 2048) (
 
   stab_clock_gate u_gate (
     .clk         (clk),
-    .enable      (s_sof | band_last | counting | rec_write | reference_clear | !rst_n),
+    .enable      (s_sof | band_last | band_done | band_counting | counting | rec_write | reference_clear | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
 
   // FRAME STATE
-  // A frame is busy from its sof to its correction load, and a sof that finds it busy aborts it
+  // A band is open from its sof to its last sample, and a sof that finds it open aborts the frame. The measurement is
+  // busy from its start to the correction load and keeps its own copy of the frame's settings, because the next
+  // frame's sof can come first. That sof defers the next band and aborts nothing.
   logic        busy;
+  logic        band_open;
   logic        abort;
   logic [15:0] frame_number;
   logic        frame_stab_en;
   logic        frame_first_pass;
+  logic [15:0] meas_number;
+  logic        meas_stab_en;
+  logic        meas_first_pass;
+  logic [2:0]  meas_smooth_shift;
+  logic [3:0]  meas_fail_limit;
+  logic        band_counting;
+  logic [12:0] band_latency;
   logic [12:0] latency;
 
-  assign abort = s_sof && busy && !corr_load;
+  assign abort     = s_sof && band_open && !busy;
+  assign meas_busy = busy;
+  assign corr_odd  = meas_number[0];
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      busy             <= 1'b0;
+      band_open        <= 1'b0;
       frame_number     <= '0;
       frame_stab_en    <= 1'b0;
       frame_first_pass <= 1'b0;
     end else if (s_sof) begin
-      busy             <= 1'b1;
+      band_open        <= 1'b1;
       frame_number     <= frame_count;
       frame_stab_en    <= cfg_stab_en;
       frame_first_pass <= cfg_first_pass;
+    end else if (band_last) begin
+      band_open <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy              <= 1'b0;
+      meas_number       <= '0;
+      meas_stab_en      <= 1'b0;
+      meas_first_pass   <= 1'b0;
+      meas_smooth_shift <= '0;
+      meas_fail_limit   <= '0;
+    end else if (band_done) begin
+      busy              <= 1'b1;
+      meas_number       <= frame_number;
+      meas_stab_en      <= frame_stab_en;
+      meas_first_pass   <= frame_first_pass;
+      meas_smooth_shift <= cfg_smooth_shift;
+      meas_fail_limit   <= cfg_fail_limit;
     end else if (corr_load) begin
       busy <= 1'b0;
     end
@@ -87,16 +122,32 @@ module stab_smooth #(parameter int LINE_SAMPLES = 2048) (
   // LATENCY
   // The last band sample was taken at the input port two edges before band_last
   // rose, so the count starts at 4 and equals the correction load edge minus
-  // that port edge while corr_load is high.
+  // that port edge while corr_load is high. A deferred band ends while the
+  // previous measurement still counts, so the band has a count of its own that
+  // the measurement takes over when it starts.
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      band_counting <= 1'b0;
+      band_latency  <= '0;
+    end else if (s_sof || band_done) begin
+      band_counting <= 1'b0;
+    end else if (band_last) begin
+      band_counting <= 1'b1;
+      band_latency  <= 13'd4;
+    end else if (band_counting) begin
+      band_latency <= band_latency + 13'd1;
+    end
+  end
+
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       counting <= 1'b0;
       latency  <= '0;
-    end else if (abort || corr_load) begin
-      counting <= 1'b0;
-    end else if (band_last) begin
+    end else if (band_done) begin
       counting <= 1'b1;
-      latency  <= 13'd4;
+      latency  <= band_latency + 13'd1;
+    end else if (corr_load) begin
+      counting <= 1'b0;
     end else if (counting) begin
       latency <= latency + 13'd1;
     end
@@ -114,7 +165,7 @@ module stab_smooth #(parameter int LINE_SAMPLES = 2048) (
   assign failed       = limit_x || limit_y || weak_peak;
   assign valid        = !no_reference && !failed;
   assign fail_next    = fail_count + 4'd1;
-  assign restart      = !no_reference && failed && (fail_next >= cfg_fail_limit);
+  assign restart      = !no_reference && failed && (fail_next >= meas_fail_limit);
 
   // PATH
   logic signed [31:0] path_x;
@@ -133,8 +184,6 @@ module stab_smooth #(parameter int LINE_SAMPLES = 2048) (
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= '0;
-    end else if (abort) begin
-      phase <= '0;
     end else begin
       phase <= {phase[4:1], meas_done && busy};
     end
@@ -150,7 +199,7 @@ module stab_smooth #(parameter int LINE_SAMPLES = 2048) (
       reference_take   <= 1'b0;
     end else begin
       reference_take <= 1'b0;
-      if (meas_done && busy && !abort) begin
+      if (meas_done && busy) begin
         reference_take <= !failed || no_reference || restart;
         if (no_reference) begin
           reference_path_x <= path_x;
@@ -188,7 +237,7 @@ module stab_smooth #(parameter int LINE_SAMPLES = 2048) (
       step_x   <= '0;
       step_y   <= '0;
     end else begin
-      if (meas_done && busy && !abort && restart) begin
+      if (meas_done && busy && restart) begin
         filter_x <= '0;
         filter_y <= '0;
       end
@@ -197,10 +246,10 @@ module stab_smooth #(parameter int LINE_SAMPLES = 2048) (
         step_y <= 41'($signed({path_y, 8'd0})) - 41'(filter_y);
       end
       if (phase[2]) begin
-        step_x <= step_x >>> cfg_smooth_shift;
-        step_y <= step_y >>> cfg_smooth_shift;
+        step_x <= step_x >>> meas_smooth_shift;
+        step_y <= step_y >>> meas_smooth_shift;
       end
-      if (phase[3] && cfg_first_pass) begin
+      if (phase[3] && meas_first_pass) begin
         filter_x <= 40'(41'(filter_x) + step_x);
         filter_y <= 40'(41'(filter_y) + step_y);
       end
@@ -219,7 +268,7 @@ module stab_smooth #(parameter int LINE_SAMPLES = 2048) (
       corr_y    <= '0;
       corr_load <= 1'b0;
     end else begin
-      corr_load <= phase[5] && !abort;
+      corr_load <= phase[5];
       if (phase[4]) begin
         offset_x <= 33'($signed(filter_x[39:8])) - 33'(path_x);
         offset_y <= 33'($signed(filter_y[39:8])) - 33'(path_y);
@@ -277,15 +326,15 @@ module stab_smooth #(parameter int LINE_SAMPLES = 2048) (
         rec_flags[LIMIT_Y]      <= !no_reference && limit_y;
         rec_flags[WEAK]         <= !no_reference && weak_peak;
         rec_flags[RESTART]      <= restart;
-        rec_flags[FIRST_PASS]   <= frame_first_pass;
-        rec_flags[STAB_EN]      <= frame_stab_en;
+        rec_flags[FIRST_PASS]   <= meas_first_pass;
+        rec_flags[STAB_EN]      <= meas_stab_en;
         rec_meas_x <= valid ? meas_x : 16'd0;
         rec_meas_y <= valid ? meas_y : 16'd0;
       end else if (phase[5]) begin
         rec_flags[CLAMP_X] <= (offset_x > 33'sd1536) || (offset_x < -33'sd1536);
         rec_flags[CLAMP_Y] <= (offset_y > 33'sd96) || (offset_y < -33'sd96);
       end else if (corr_load) begin
-        rec_frame   <= frame_number;
+        rec_frame   <= meas_number;
         rec_latency <= {3'd0, latency};
       end
     end
@@ -328,8 +377,6 @@ module stab_smooth #(parameter int LINE_SAMPLES = 2048) (
     always_ff @(posedge gated_clk or negedge rst_n) begin
       if (!rst_n) begin
         split_phase <= '0;
-      end else if (abort) begin
-        split_phase <= '0;
       end else begin
         split_phase <= {split_phase[7:1], meas_done && busy};
       end
@@ -355,7 +402,7 @@ module stab_smooth #(parameter int LINE_SAMPLES = 2048) (
         filter_carry_y <= 1'b0;
         filter_update  <= 1'b0;
       end else begin
-        if (meas_done && busy && !abort && restart) begin
+        if (meas_done && busy && restart) begin
           filter_x <= '0;
           filter_y <= '0;
         end
@@ -368,12 +415,12 @@ module stab_smooth #(parameter int LINE_SAMPLES = 2048) (
           step_y[40:21] <= step_minuend_y[40:21] + ~step_subtrahend_y[40:21] + 20'(step_carry_y);
         end
         if (split_phase[3]) begin
-          step_x <= step_x >>> cfg_smooth_shift;
-          step_y <= step_y >>> cfg_smooth_shift;
+          step_x <= step_x >>> meas_smooth_shift;
+          step_y <= step_y >>> meas_smooth_shift;
         end
         if (split_phase[4]) begin
-          filter_update <= cfg_first_pass;
-          if (cfg_first_pass) begin
+          filter_update <= meas_first_pass;
+          if (meas_first_pass) begin
             {filter_carry_x, filter_x[19:0]} <= {1'b0, filter_x[19:0]} + {1'b0, step_x[19:0]};
             {filter_carry_y, filter_y[19:0]} <= {1'b0, filter_y[19:0]} + {1'b0, step_y[19:0]};
           end
@@ -401,7 +448,7 @@ module stab_smooth #(parameter int LINE_SAMPLES = 2048) (
         corr_y         <= '0;
         corr_load      <= 1'b0;
       end else begin
-        corr_load <= split_phase[8] && !abort;
+        corr_load <= split_phase[8];
         if (split_phase[6]) begin
           {offset_carry_x, offset_x[16:0]} <= {1'b0, offset_minuend_x[16:0]} + {1'b0, ~offset_subtrahend_x[16:0]} + 18'd1;
           {offset_carry_y, offset_y[16:0]} <= {1'b0, offset_minuend_y[16:0]} + {1'b0, ~offset_subtrahend_y[16:0]} + 18'd1;

@@ -74,13 +74,18 @@
   // PROJECTION ACCUMULATOR
   logic [ENTRY_BITS-1:0] frame_read_data;
   logic [ENTRY_BITS-1:0] reference_read_data;
+  logic [1:0][ENTRY_BITS-1:0] spare_read_data;
   logic                  acc_read;
+  logic                  spare_read;
   logic [7:0]            acc_read_address;
   logic                  acc_write;
+  logic                  spare_write;
+  logic                  frame_write;
   logic [8:0]            acc_write_address;
   logic [ENTRY_BITS-1:0] acc_write_data;
   logic                  band_last;
   logic                  band_done;
+  logic                  meas_busy;
 
   stab_accum #(
     .LINE_SAMPLES (LINE_SAMPLES)
@@ -97,10 +102,15 @@
     .cfg_h_x0          (cfg_h_x0),
     .cfg_v_x0          (cfg_v_x0),
     .cfg_v_wlog        (cfg_v_wlog),
+    .meas_busy         (meas_busy),
     .frame_read_data   (frame_read_data),
+    .spare_read_data   (spare_read_data),
     .acc_read          (acc_read),
+    .spare_read        (spare_read),
     .acc_read_address  (acc_read_address),
     .acc_write         (acc_write),
+    .spare_write       (spare_write),
+    .frame_write       (frame_write),
     .acc_write_address (acc_write_address),
     .acc_write_data    (acc_write_data),
     .band_last         (band_last),
@@ -115,6 +125,8 @@
   logic       reference_take;
   logic       reference_clear;
   logic       reference_match;
+  logic [2:0] meas_band_log;
+  logic [3:0] meas_v_wlog;
 
   stab_profile_store #(
     .LINE_SAMPLES (LINE_SAMPLES)
@@ -122,13 +134,19 @@
     .clk                 (clk_px),
     .rst_n               (px_rst_n),
     .scan_en             (scan_en),
+    .s_sof               (s_sof),
+    .meas_busy           (meas_busy),
+    .band_done           (band_done),
     .cfg_band_log        (cfg_band_log),
     .cfg_h_x0            (cfg_h_x0),
     .cfg_v_x0            (cfg_v_x0),
     .cfg_v_wlog          (cfg_v_wlog),
     .acc_read            (acc_read),
+    .spare_read          (spare_read),
     .acc_read_address    (acc_read_address),
     .acc_write           (acc_write),
+    .spare_write         (spare_write),
+    .frame_write         (frame_write),
     .acc_write_address   (acc_write_address),
     .acc_write_data      (acc_write_data),
     .cur_read            (cur_read),
@@ -139,6 +157,9 @@
     .reference_clear     (reference_clear),
     .frame_read_data     (frame_read_data),
     .reference_read_data (reference_read_data),
+    .spare_read_data     (spare_read_data),
+    .meas_band_log       (meas_band_log),
+    .meas_v_wlog         (meas_v_wlog),
     .reference_match     (reference_match)
   );
 
@@ -157,10 +178,9 @@
     .clk                 (clk_px),
     .rst_n               (px_rst_n),
     .scan_en             (scan_en),
-    .s_sof               (s_sof),
     .band_done           (band_done),
-    .cfg_band_log        (cfg_band_log),
-    .cfg_v_wlog          (cfg_v_wlog),
+    .cfg_band_log        (meas_band_log),
+    .cfg_v_wlog          (meas_v_wlog),
     .reference_match     (reference_match),
     .frame_read_data     (frame_read_data),
     .reference_read_data (reference_read_data),
@@ -178,6 +198,7 @@
 
   // PATH SMOOTHER
   logic        corr_load;
+  logic        corr_odd;
   logic [15:0] corr_x;
   logic [15:0] corr_y;
   logic        rec_write;
@@ -200,6 +221,7 @@
     .cfg_smooth_shift (cfg_smooth_shift),
     .cfg_fail_limit   (cfg_fail_limit),
     .band_last        (band_last),
+    .band_done        (band_done),
     .reference_match  (reference_match),
     .meas_done        (meas_done),
     .meas_x           (meas_x),
@@ -209,6 +231,8 @@
     .weak_peak        (weak_peak),
     .reference_take   (reference_take),
     .reference_clear  (reference_clear),
+    .meas_busy        (meas_busy),
+    .corr_odd         (corr_odd),
     .corr_load        (corr_load),
     .corr_x           (corr_x),
     .corr_y           (corr_y),
@@ -225,6 +249,7 @@
   // LINE BUFFER
   logic              load_identity;
   logic              load_pending;
+  logic              picture_odd;
   logic [255:0]      tap_data;
   logic [7:0]        tap_lane;
   logic              out_valid;
@@ -251,6 +276,7 @@
     .line_offset   (line_offset),
     .load_identity (load_identity),
     .load_pending  (load_pending),
+    .picture_odd   (picture_odd),
     .tap_data      (tap_data),
     .tap_lane      (tap_lane),
     .out_valid     (out_valid),
@@ -266,6 +292,8 @@
     .corr_load     (corr_load),
     .corr_x        (corr_x),
     .corr_y        (corr_y),
+    .corr_odd      (corr_odd),
+    .picture_odd   (picture_odd),
     .load_identity (load_identity),
     .load_pending  (load_pending),
     .tap_data      (tap_data),
