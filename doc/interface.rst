@@ -78,7 +78,7 @@ their clock. All outputs are driven from registers.
      - in
      - 16
      - ``clk_px``
-     - Sample, or packet word in the blanking
+     - Sample, or packet word outside a line
    * - ``px_out_valid``
      - out
      - 1
@@ -185,17 +185,17 @@ A frame is one color pass. Line 0 of a frame starts with ``px_in_sof`` and
 ``px_in_sol`` high together on its first sample. Every line carries exactly
 2,048 samples on 2,048 consecutive cycles with ``px_in_valid`` high, starting
 with ``px_in_sol``, and the next line starts exactly 2,200 cycles after it.
-The 152 cycles in between are the blanking. A word with ``px_in_valid`` high
-in the blanking is a packet word. ``px_in_sol`` and ``px_in_sof`` are ignored
-unless ``px_in_valid`` is high.
+The 152 cycles in between are the blanking. ``px_in_sol`` and ``px_in_sof``
+are ignored unless ``px_in_valid`` is high.
 
 The first ``2^BAND_LOG`` lines of a frame are the measurement band and the
 next ``PIC_LINES`` lines the picture. A frame carries exactly that many lines.
 The next ``px_in_sof`` comes either exactly 2,200 cycles after the start of
 the frame's last line (frames back to back) or at least 5 x 2,200 cycles after
 it (the output has drained). Lines that arrive after reset and before the
-first ``px_in_sof`` are ignored and produce no output. Streams that break these
-rules give undefined output until the next ``px_in_sof`` that follows them.
+first ``px_in_sof`` are ignored and produce no output, but packets in their
+blanking are accepted. Streams that break these rules give undefined output
+until the next ``px_in_sof`` that follows them.
 
 Output stream
 -------------
@@ -219,10 +219,11 @@ clamps every tap to samples 0 to 2,047 and to the frame's own picture lines.
 Packets
 -------
 
-A packet is a run of packet words in the blanking of one line, with any number
-of idle cycles between its words. Until the first line after reset, the
-decoder treats the stream as blanking, so a packet may precede the first
-frame.
+Every word with ``px_in_valid`` high outside a line, in a blanking or in a gap
+between frames, is a packet word. A packet is a run of packet words with no
+line inside it, and any number of idle cycles may lie between its words.
+Until the first line after reset, the decoder treats the stream as blanking,
+so a packet may precede the first frame.
 
 .. list-table::
    :header-rows: 1
@@ -249,8 +250,7 @@ once.
 - a data word with bits set outside its field, or a field outside its legal
   range, judged on the register set as the packet would leave it
 - a ``px_in_sol`` before the check word (the packet is cut)
-- a packet word in the blanking that is not the sync word and does not belong
-  to a packet
+- a packet word that is not the sync word and does not belong to a packet
 
 The error counter is 16 bits, saturates, and is cleared by ``rst_px_n`` alone.
 
@@ -324,17 +324,18 @@ Every register has a shadow and a live copy. Packets write the shadow set.
 The live set is loaded from the shadow set at each ``px_in_sof`` and is
 constant for the whole frame. A packet whose check word is sampled at any
 edge before the ``px_in_sof`` edge applies to that frame. Because the check
-word always lies in a blanking, every complete packet applies to the next
+word always lies outside a line, every complete packet applies to the next
 frame. ``STAB_EN``, ``BAND_LOG`` and ``PIC_LINES`` have a second, output-side
 copy, loaded from the live set when the frame's output line 0 starts, so the
 last four lines of a frame leave with their own frame's settings.
 
 ``CTRL`` resets to 2, so after ``rst_px_n`` ``STAB_EN`` is clear and
-``FIRST_PASS`` is set in the shadow, live and output-side copies. Every frame
-that starts before a packet has set ``STAB_EN`` leaves with a zero
-correction. A scanner must not warp pictures before its controller has
-written the measurement windows for the film gauge in use. Such frames are
-still measured and produce their records as usual. In release 1.2.1
+``FIRST_PASS`` is set in the shadow, live and output-side copies. A scanner
+must not warp pictures before its controller has written the measurement
+windows for the film gauge in use. Frames that start before a packet has set
+``STAB_EN`` are still measured, advance the path and the filter, and produce
+their records as usual, with the computed correction in beat 2. Only their
+picture lines take a zero correction. In release 1.2.1
 ``CTRL`` resets to 3, and frames are warped from the first frame after
 reset.
 
@@ -374,7 +375,7 @@ two's complement.
      - Correction y (clamped to +-96)
    * - 3
      - 31:16
-     - Packet error counter
+     - Packet error counter as the record enters the bridge
    * - 3
      - 15:0
      - Latency in ``clk_px`` cycles from the last band sample to the
@@ -391,7 +392,8 @@ two's complement.
      - The frame gave no measurement (any of bits 1 to 4 or 7)
    * - 1
      - ``NO_REFERENCE``
-     - No complete reference with the same measurement settings existed
+     - No complete reference with the same measurement settings existed at
+       the end of the band
    * - 2
      - ``LIMIT_X``
      - The x peak lay at lag -24 or +24
@@ -409,13 +411,15 @@ two's complement.
      - The y correction was clamped
    * - 7
      - ``ABORTED``
-     - A ``px_in_sof`` arrived during the band or the scoring
+     - A ``px_in_sof`` cut the frame's band short
    * - 8
      - ``RESTART``
      - ``FAIL_LIMIT`` consecutive failures restarted the path
    * - 9
      - ``PACKET_ERROR``
-     - The error counter moved since the previous record entered the bridge
+     - The error counter moved since the previous record entered the bridge,
+       judged for the first record after ``rst_px_n`` against the count of 0
+       that the reset leaves
    * - 10
      - ``DROPPED``
      - A record was dropped since the previous record entered the bridge
@@ -429,6 +433,10 @@ two's complement.
 Bits 15:13 are 0. Bits 11 and 12 are the live settings that the frame
 started with, taken at its ``px_in_sof``, and an aborted frame's record
 carries them as well. In release 1.2.1 bit 12 is always 0.
+
+An aborted frame's record has ``ABORTED`` and ``INVALID`` and none of bits 1
+to 6 and 8, whether or not it had a reference. Its correction fields hold
+the pending correction, which the abort leaves as it was.
 
 The record of a frame enters the bridge in the cycle after its correction is
 loaded, or at the aborting ``px_in_sof``. ``meta_valid``
@@ -446,14 +454,24 @@ Requests that meet
    * - Packet end against ``px_in_sof``
      - A check word sampled before the ``px_in_sof`` edge applies to that
        frame. All fields of a packet switch together.
-   * - ``px_in_sof`` during the band or the scoring
-     - The measurement is aborted. The record has ``ABORTED`` and
-       ``INVALID``, the correction is not reloaded, and the reference is
-       cleared.
+   * - ``px_in_sof`` during the band (a frame cut short, outside the stream
+       rules)
+     - The measurement is aborted, and the record is that of an aborted
+       frame (section Vector record). The reference is cleared, so the next
+       frame has no reference. The raw path ``P``, the filter state ``F``,
+       the failure count and the pending correction are kept.
+   * - ``px_in_sof`` during the scoring (frames back to back)
+     - No abort. Both frames are measured, each with its own settings, their
+       records leave in frame order, and every picture line takes its own
+       frame's correction. The new frame's band is held in the spare words of
+       the profile memories until the scoring ends and frees that frame's
+       own memory.
    * - Profile memory ports
      - The accumulator uses port A for its read and port B for its write.
        The correlator reads the current profile on port A and the reference
-       on port B, only after the band. No port takes two accesses in a cycle.
+       on port B, only after the frame's band. While a band is held in the
+       spare words, the accumulator uses only the port of each memory that
+       the scoring leaves free. No port takes two accesses in a cycle.
    * - Line bank slots
      - Each bank takes at most one access a cycle. The bank being written is
        never among the four tap banks of the line being read.
@@ -470,11 +488,14 @@ Requests that meet
        falls is still sent. A record that has started on the port, or was
        loaded in that window, finishes whole with ``meta_last``. No other
        record from before the reset is sent, and no record is ever sent in
-       part or mixed with another.
+       part or mixed with another. Records that the bridge held when the
+       reset emptied it are not counted by ``DROPPED``.
    * - ``rst_meta_n`` alone
      - ``meta_valid`` is low from the assertion. The bridge is emptied on both
        sides, and records made while it is blocked are dropped and counted by
-       ``DROPPED``. The pixel stream continues unaffected.
+       ``DROPPED``. Records that the bridge held when the reset emptied it
+       are not counted by ``DROPPED``. The pixel stream continues
+       unaffected.
 
 Resets
 ------
@@ -489,9 +510,11 @@ periods (134 ns). Both pointers are cleared within 4 ``clk_meta`` plus
 
 After ``rst_px_n`` rises, the pixel input accepts words from the third rising
 edge of ``clk_px``. Earlier edges are ignored. After ``rst_meta_n`` rises,
-``meta_valid`` can rise on the third rising edge of ``clk_meta``. While a
-reset is low, no port accepts a transfer. ``px_out_valid`` is low while
-``rst_px_n`` is low and ``meta_valid`` is low while ``rst_meta_n`` is low.
+``meta_valid`` can rise on the third rising edge of ``clk_meta``. While its
+own domain's reset is low, no port accepts a transfer. The metadata port
+still finishes a started record while ``rst_px_n`` is low (section Requests
+that meet). ``px_out_valid`` is low while ``rst_px_n`` is low and
+``meta_valid`` is low while ``rst_meta_n`` is low.
 
 After ``rst_px_n`` the registers hold their reset values, there is no
 reference, the path and the smoothing filter are 0, the pending correction is

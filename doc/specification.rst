@@ -35,7 +35,7 @@ One color pass of the scan is one frame. Every line carries 2,048 samples of
 so 152 cycles of blanking follow each line. The first ``B`` lines of a frame
 are the measurement band and the next ``P`` lines are the picture.
 
-Configuration packets travel as words in the blanking. A packet is checked
+Configuration packets travel as words between lines. A packet is checked
 whole and writes all of its shadow registers in one cycle. The live set is
 loaded from the shadow set at each ``px_in_sof`` and holds for the whole
 frame, so a frame is always processed with one configuration. ``STAB_EN``,
@@ -100,7 +100,7 @@ Units
 Packet decoder
 ~~~~~~~~~~~~~~
 
-The decoder looks only at words with ``px_in_valid`` high in the blanking. It
+The decoder looks only at words with ``px_in_valid`` high outside a line. It
 collects the header and data words into a staging set while it forms the
 check word, and the field checks are made on the shadow set as the packet
 would leave it. On a matching check word every addressed shadow register is
@@ -298,9 +298,12 @@ a value has an axis. After the band of each frame, in order:
 
 1. If there is no reference, or it is not complete, or its settings differ
    from the frame's, the frame has ``NO_REFERENCE`` and ``INVALID``. The
-   frame's memory becomes the reference and ``Pr = P``. The frame is not
-   scored, so it reports neither a limit nor a weak peak, and the failure
-   count is unchanged.
+   frame's memory becomes the reference and ``Pr = P``. In time the frame is
+   handled like a scored one. The passes run and the correction loads after
+   the same number of cycles, the latency field counts from the last band
+   sample to that load, and a ``px_in_sof`` between the band and the load
+   does not abort the frame. The scores are not used, so the frame reports
+   neither a limit nor a weak peak, and the failure count is unchanged.
 2. Otherwise, if either axis is at its limit or weak, the measurement failed.
    Both ``LIMIT`` and ``WEAK`` flags are set where both apply. The failure
    count increments. When it reaches ``FAIL_LIMIT`` or more, the record
@@ -330,10 +333,17 @@ The correction is loaded into the warp's pending register, which takes effect
 at the frame's first output picture line. ``P`` and ``Pr`` are 32 bits and
 wrap.
 
-A ``px_in_sof`` during the band or the scoring aborts the measurement. The
-record has ``ABORTED`` and ``INVALID``, zero measured fields and the kept
-pending correction in its correction fields. The reference is cleared, so
-the next frame has no reference.
+Only a ``px_in_sof`` that cuts a frame's band short aborts the measurement,
+and such a stream is outside the rules of the Japura-STAB interface (section
+Input stream). The record has ``ABORTED`` and ``INVALID``, zero measured
+fields and the pending correction in its correction fields. ``P``, ``F``,
+the failure count and the pending correction are kept. The reference is
+cleared, so the next frame has no reference.
+
+A ``px_in_sof`` during the scoring, which back-to-back frames with a short
+picture bring, does not abort the frame, and both frames are measured. The
+new frame's band is held in the spare words of the profile memories until
+the scoring frees its own memory (section Projection accumulator).
 
 Warp
 ----
