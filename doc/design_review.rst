@@ -19,7 +19,10 @@ it was accepted, and H1 to H6 from our own reading of the trials of that
 change. The rows K1 to K5 come from a review of the change request of release
 1.4.1 (the grade's clock tree) before it was accepted, and L1 to L5 from a
 review of the change request of release 1.5 (the 4K derivative ``stab4k``)
-and the plan's section on it before the request was accepted. Where the run
+and the plan's section on it before the request was accepted. The rows N1
+to N6 come from our own reading of two faults found after release 1.4.1,
+frames that lost their vector on back-to-back streams and the derivative's
+hand-off SDC, before they were mended. Where the run
 that covers an L row has not been made yet, the row names the check that
 will cover it. Bench runs are named by their ``+test`` argument.
 
@@ -82,11 +85,13 @@ will cover it. Bench runs are named by their ``+test`` argument.
      - A ``px_in_sof`` at band line 60 makes a half-written profile the
        reference. A ``px_in_sof`` during the scoring puts three accesses on
        one two-port macro.
-     - Complete flag per profile. A ``px_in_sof`` during the band or the
-       scoring aborts the measurement with ``ABORTED`` and ``INVALID``,
-       keeps the pending correction and clears the reference. Note that a
-       failed measurement keeps the reference (S4), while an abort clears
-       it, so the frame after an abort has ``NO_REFERENCE``.
+     - Complete flag per profile. A ``px_in_sof`` during the band aborts the
+       measurement with ``ABORTED`` and ``INVALID``, keeps the pending
+       correction and clears the reference. Note that a failed measurement
+       keeps the reference (S4), while an abort clears it, so the frame
+       after an abort has ``NO_REFERENCE``. Until release 1.5 a
+       ``px_in_sof`` during the scoring aborted too, which lost every vector
+       of some legal streams (N1); it now defers the next band.
      - Bench run ``abort``, at band line 60 and one line after the band
    * - R6
      - medium
@@ -212,12 +217,15 @@ will cover it. Bench runs are named by their ``+test`` argument.
      - Found while building the smoother. A ``px_in_sof`` in the last four
        cycles before the correction load would leave the path half
        updated.
-     - None needed at four lanes. A legal stream puts ``px_in_sof`` 2,353,
-       4,553 or 6,753 cycles after the band end, and the load comes 3,675,
-       3,883, 4,299 or 5,131 cycles after it for the four band heights
-       (three cycles later since release 1.4).
-     - Latency figures in the bench's records. A change of ``LANES`` must
-       repeat this check.
+     - A legal stream puts ``px_in_sof`` 2,353, 4,553 or 6,753 cycles after
+       the band end, and the load comes 3,675, 3,883, 4,299 or 5,131 cycles
+       after it for the four band heights (three cycles later since release
+       1.4), so a ``px_in_sof`` can fall in the scoring. Until release 1.5
+       that aborted the frame. Since release 1.5 the start of frame never
+       touches a running measurement, which keeps its own copy of the
+       settings and finishes (N1, N4).
+     - Latency figures in the bench's records, and the back-to-back bench
+       runs (N1)
    * - T1
      - medium
      - The vector-latency goal of the sign-off configuration named a figure
@@ -786,3 +794,71 @@ will cover it. Bench runs are named by their ``+test`` argument.
      - CI's measured time and items in the README (both levels passed in
        24 minutes at 84c54c3); the record of the 2K rebuild (run r26 so
        far, through the tree stage)
+   * - N1
+     - high
+     - Back-to-back frames with one picture line bring the next
+       ``px_in_sof`` 2,353 cycles after the last band sample, inside the
+       scoring. The abort there cleared the reference, a frame without a
+       reference was scored for the same time and aborted in turn, so on
+       such a stream no frame was ever measured. The same held with two
+       picture lines at ``B = 128`` and, at 4K, with one.
+     - The start of frame no longer aborts a measurement. The next band is
+       accumulated in the spare words of both profile memories, on the port
+       of each that the scoring leaves free, and copied into its memory once
+       the previous correction has loaded (specification, section Projection
+       accumulator).
+     - Bench runs with back-to-back frames at ``BAND_LOG`` 4 with one
+       picture line and at ``BAND_LOG`` 7 with two, on both levels, where
+       every record after the first carries a measurement; the regenerated
+       runs ``abort`` and ``eco_abort``
+   * - N2
+     - high
+     - While a band is deferred, both memories are read every cycle by the
+       scoring, and the band's read-modify-write needs a read and a write in
+       every cycle of the horizontal window.
+     - Entries are spread over the two memories by bit 2 of the entry, and
+       the read and the write of one entry lie four cycles apart, so they
+       always fall in different memories. Each memory then has one access a
+       cycle on its free port.
+     - The profile store's assertion that no port takes two requests in a
+       cycle, in every bench run
+   * - N3
+     - medium
+     - A vertical entry finished while the scoring still runs has no free
+       word: at ``B = 128`` the spare words hold the horizontal entries and
+       the vertical words are in use.
+     - One holding register. In a legal stream only band line 0's entry
+       comes before the previous correction loads (4,405 cycles after the
+       band end at the earliest, against loads at up to about 5,400).
+     - An assertion that the register is never written while full, in the
+       back-to-back runs at ``B = 128``
+   * - N4
+     - medium
+     - With the abort gone, the next frame's start switches the live
+       settings and the frame counter while a measurement runs, so the
+       shift, the failure limit, the reference's settings and the record's
+       frame number and bits 11 and 12 would be the next frame's.
+     - The measurement copies them when it starts and uses only the copy.
+     - Back-to-back bench runs whose frames change settings, and the
+       ``config`` run
+   * - N5
+     - medium
+     - A frame of two lines loads its correction before the previous
+       frame's first output picture line (at 4K with 4,400-cycle lines also
+       with longer pictures), so one pending register would give the
+       previous picture the next frame's correction.
+     - Two pending sets, each kept with the low bit of its frame's number,
+       and the output line timer counts output frames alike, so a picture
+       takes its own frame's set.
+     - The back-to-back runs, where every picture line is compared with the
+       model's warp by its own frame's correction
+   * - N6
+     - medium
+     - The views script read the 2K constraint file for every level, so
+       the derivative's hand-off SDC lacked the line banks' two-cycle path,
+       and a chip timing it flat would see every bank read as a
+       single-cycle path.
+     - Every level's views and estimates read that level's constraint
+       files, and a check compares each written view SDC with the level's
+       exceptions.
+     - The view SDC check, seen to fail on the old script's output

@@ -133,6 +133,36 @@ across the vertical window and written once after the window. When the last
 band entry is written, the memory's settings are stored and its complete
 flag is set. The unit is clock gated outside the band.
 
+A ``px_in_sof`` can come while the previous frame is still being measured,
+from its band end to its correction load. Back-to-back frames with one or two
+picture lines bring it 2,353 or 4,553 cycles after the last band sample at
+2K, inside the scoring. Both memories are then in use, one scored as the
+current profile and one as the reference, and the memory that takes the new
+band is known only once the measurement has decided. The new band is
+therefore deferred:
+
+- Horizontal entry ``i`` goes to word ``384 + 4 * (i >> 3) + (i mod 4)`` of
+  the memory chosen by bit 2 of ``i``, the spare words above the vertical
+  entries. The memory that the scoring reads on port A (the current profile)
+  takes the entries with bit 2 clear on port B, and the other memory takes
+  the rest on port A. The read of an entry and the write of its sum lie four
+  cycles apart, so in every cycle the read and the write fall in different
+  memories, and each memory has one access on the port that the scoring
+  leaves free.
+- A vertical entry that is finished before the previous correction has
+  loaded waits in a register. In a legal stream only band line 0's entry can
+  be that early (its write comes at least 4,405 cycles after the previous
+  band's end, band line 1's at least 6,605), so one register serves, and an
+  assertion checks it. Later vertical entries go straight to the frame's
+  memory.
+- When the band has ended and the previous correction has loaded, the
+  accumulator copies the 256 horizontal entries from the spare words into
+  the frame's memory, and writes the held vertical entry, in 262 cycles.
+  The frame is then measured like any other.
+
+A deferred band that a further ``px_in_sof`` cuts short is dropped without a
+record, since such a stream is outside the interface's rules.
+
 A frame with a tall band is mostly band (the workload's first two frames have
 128 band lines and 3 picture lines), so the band gate alone is open for 93% of
 the workload (gated clock activity in run r11's power analysis). Inside the
@@ -176,11 +206,21 @@ correction and loads the warp's pending register. It is sequential, takes
 about 40 cycles (estimate) and is clock gated outside that window.
 
 At each start of frame the smoother keeps the live ``STAB_EN`` and
-``FIRST_PASS`` of the frame (``frame_stab_en`` and ``frame_first_pass``).
-The record takes both when it is written, at an abort or when the
-measurement ends, as flag bits 12 and 11. An aborted frame's record
-therefore carries its own frame's settings, although the aborting start of
-frame loads the next frame's. Bit 12 is ``rec_flags[12]``, loaded with the other flags (section Reset
+``FIRST_PASS`` of the frame (``frame_stab_en`` and ``frame_first_pass``)
+and its number. An aborted frame's record takes them, so it carries its own
+frame's settings, although the aborting start of frame loads the next
+frame's. When a measurement starts, at the end of the band or of a deferred
+band's copy, the smoother copies them, ``SMOOTH_SHIFT`` and ``FAIL_LIMIT``
+into a set of its own, and the profile store does the same with
+``BAND_LOG``, ``H_X0``, ``V_X0`` and ``V_WLOG``. The measurement and its
+record use only these copies, because the next frame's start can switch the
+live set before the correction loads. The record's flag bits 12 and 11 are
+the copies of ``STAB_EN`` and ``FIRST_PASS``.
+
+The latency field counts from the last band sample to the correction load.
+A deferred band can end while the previous measurement still runs, so the
+band's count runs on its own from that sample, and the measurement takes it
+over when it starts. Bit 12 is ``rec_flags[12]``, loaded with the other flags (section Reset
 value of STAB_EN and record bit 12). In release 1.2.1 bit 12 is 0.
 
 Warp engine
@@ -188,7 +228,11 @@ Warp engine
 
 The weight unit computes ``wx`` and ``wy`` from the phases of the pending
 correction once a frame, in about 30 cycles (estimate), behind its own clock
-gate. The active correction (offsets and both weight sets) is clocked only
+gate. A frame of two or three lines can load its correction before the
+previous frame's first output picture line, so at each load the weight
+unit's previous set moves into a second register. Each set is kept with the
+low bit of its frame's number, and the output line timer counts output
+frames the same way, so a picture takes the set of its own frame. The active correction (offsets and both weight sets) is clocked only
 when it loads the identity or the pending correction. The vertical filter
 receives one 64-bit word a cycle, one from each of the four tap banks in turn,
 and after aligning the four words it produces one ``vert`` value a cycle. The
@@ -429,6 +473,14 @@ The budget below is for ``B = 128``, the longest vertical profile, and
      - 4,240
      - 3,850
 
+A deferred band (section Projection accumulator) adds its copy of 262
+cycles, so a frame that follows a frame with one picture line back to back
+is loaded about 5,400 cycles after its last band sample at ``B = 128`` and
+four lanes, still inside the limit. A deferred frame with a small band after
+a frame with a tall one may also wait for the earlier correction: at
+``B = 1`` after ``B = 128`` it waits at most about 750 cycles, and its own
+passes are about 1,400 cycles shorter.
+
 The first difference is formed inside the pass pipeline and adds no cycles,
 and there are no profile totals to write after the band. Three lanes need 17 passes a
 profile and 7,028 cycles, which misses the limit. The table keeps release
@@ -559,7 +611,12 @@ Profile memories
   is not visible at the ports.
 - The accumulator uses port A to read and port B to write. The correlator
   reads the current profile on port A and the reference on port B, only after
-  the band. No port takes two accesses in a cycle.
+  the band. No port takes two accesses in a cycle, which an assertion in the
+  profile store checks.
+- Words 384 to 511 of both memories are the spare words of a deferred band
+  (section Projection accumulator). It uses port B of the memory that holds
+  the current profile and port A of the reference, and its copy writes the
+  frame's memory on the port that its spare-word reads leave free.
 
 Read capture
 ~~~~~~~~~~~~
