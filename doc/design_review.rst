@@ -20,7 +20,7 @@ change. The rows K1 to K5 come from a review of the change request of release
 1.4.1 (the grade's clock tree) before it was accepted, and L1 to L5 from a
 review of the change request of release 1.5 (the 4K derivative ``stab4k``)
 and the plan's section on it before the request was accepted. The rows N1
-to N6 come from our own reading of two faults found after release 1.4.1,
+to N7 come from our own reading of two faults found after release 1.4.1,
 frames that lost their vector on back-to-back streams and the derivative's
 hand-off SDC, before they were mended. Where the run
 that covers an L row has not been made yet, the row names the check that
@@ -862,3 +862,16 @@ will cover it. Bench runs are named by their ``+test`` argument.
        files, and a check compares each written view SDC with the level's
        exceptions.
      - The view SDC check, seen to fail on the old script's output
+   * - N7
+     - medium
+     - Found while mending N5. The output line timer took ``STAB_EN``,
+       ``BAND_LOG`` and ``PIC_LINES`` from the live set when a frame's
+       output started, four line periods after its input. Back-to-back
+       frames of two to four lines have switched the set by then, so a
+       settings change between such frames would clamp and warp a frame's
+       output with the next frame's settings.
+     - Each frame's output settings are kept from its own start of frame,
+       in two sets by the low bit of its number, and taken when its output
+       starts.
+     - A back-to-back bench run whose short frames change ``STAB_EN`` and
+       ``PIC_LINES`` from frame to frame

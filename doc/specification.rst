@@ -250,7 +250,10 @@ Line-buffer controller
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The controller runs the input line timer, the output line timer and the ring
-index. It packs four input samples into a word and writes it to the bank of
+index. The output line timer takes each frame's ``STAB_EN``,
+``BAND_LOG`` and ``PIC_LINES`` as they were at the frame's own start,
+kept in two sets by the low bit of the frame's number, because frames of two
+to four lines start again before their output does. It packs four input samples into a word and writes it to the bank of
 the line's ring index, schedules the four tap reads of the output line, and
 starts each output line ``4 x 2,200 + C`` cycles after its input line. The
 read path and the slots are described in section Memories.
