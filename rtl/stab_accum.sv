@@ -262,7 +262,7 @@ module stab_accum #(parameter int LINE_SAMPLES = 2048, localparam int COLUMN_BIT
 
   // VERTICAL SUM
   logic [COLUMN_BITS+15:0] v_sum;
-
+  if (LINE_SAMPLES <= 2048) begin : g_vertical_sum
   always_ff @(posedge pipeline_clk or negedge rst_n) begin
     if (!rst_n) begin
       v_sum <= '0;
@@ -270,7 +270,7 @@ module stab_accum #(parameter int LINE_SAMPLES = 2048, localparam int COLUMN_BIT
       v_sum <= (v_first_1 ? '0 : v_sum) + (COLUMN_BITS + 16)'(data_1);
     end
   end
-
+  end
   // WRITE STAGE
   // The read entry is registered before the sum, and the write lands one cycle after the read-wait stages. An entry is
   // read again one line after its write, so the write needs no bypass.
@@ -379,6 +379,45 @@ module stab_accum #(parameter int LINE_SAMPLES = 2048, localparam int COLUMN_BIT
         hold_valid <= 1'b0;
       end
     end
+  end
+
+  // SPLIT VERTICAL SUM AT 4K
+  // The 28-bit sum left too little slack on the wider die, so its upper 14 bits follow one cycle behind the lower
+  // ones with their carry. The sum is read four cycles after the window's last sample at the earliest. The 2K sum
+  // stays unindented above, because the 2K netlist carries its source positions.
+  if (LINE_SAMPLES > 2048) begin : g_split_vertical_sum
+    logic [14:0]            low_sum;       // with the carry of the last addition
+    logic [COLUMN_BITS+1:0] high_sum;
+    logic                   high_hit;
+    logic                   high_first;
+    logic [1:0]             high_data;
+
+    always_ff @(posedge pipeline_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        low_sum <= '0;
+      end else if (v_hit_1) begin
+        low_sum <= {1'b0, v_first_1 ? 14'd0 : low_sum[13:0]} + {1'b0, data_1[13:0]};
+      end
+    end
+
+    // The upper half runs on the band clock, because the pipeline gate may close in the cycle after the last hit
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        high_hit   <= 1'b0;
+        high_first <= 1'b0;
+        high_data  <= '0;
+        high_sum   <= '0;
+      end else begin
+        high_hit   <= v_hit_1;
+        high_first <= v_first_1;
+        high_data  <= data_1[15:14];
+        if (high_hit) begin
+          high_sum <= (high_first ? '0 : high_sum) + (COLUMN_BITS + 2)'(high_data) + (COLUMN_BITS + 2)'(low_sum[14]);
+        end
+      end
+    end
+
+    assign v_sum = {high_sum, low_sum[13:0]};
   end
 
 endmodule

@@ -48,7 +48,7 @@ module stab_warp #(parameter int LINE_SAMPLES = 2048) (
     .gated_clk   (weight_clk)
   );
 
-  stab_weights u_weights (
+  stab_weights #(.LINE_SAMPLES (LINE_SAMPLES)) u_weights (
     .clk         (weight_clk),
     .rst_n       (rst_n),
     .start       (corr_load),

@@ -1,5 +1,5 @@
 // Pending correction and its bicubic weights, computed once per load.
-module stab_weights (
+module stab_weights #(parameter int LINE_SAMPLES = 2048) (
   input  logic              clk,             // gated, runs from start until done
   input  logic              rst_n,
   input  logic              start,
@@ -44,14 +44,14 @@ module stab_weights (
   assign product = square * phase;
 
   // OUTER WEIGHTS
-  // Catmull-Rom weights scaled by 2 x 64^3, rounded to 1/256
+  if (LINE_SAMPLES <= 2048) begin : g_outer_weights
   assign cube_wide   = 22'(cube);
   assign square_wide = 22'(square);
   assign phase_wide  = 22'(phase);
   assign outer_0     = -cube_wide + (square_wide <<< 7) - (phase_wide <<< 12) + 22'sd1024;
   assign outer_2     = -cube_wide - (cube_wide <<< 1) + (square_wide <<< 8) + (phase_wide <<< 12) + 22'sd1024;
   assign outer_3     = cube_wide - (square_wide <<< 6) + 22'sd1024;
-
+  end
   // INNER WEIGHT
   assign weights = step[2] ? weights_y : weights_x;
   assign inner   = 10'd256 - weights[9:0] - weights[29:20] - weights[39:30];
@@ -118,6 +118,33 @@ module stab_weights (
     end else if (busy && step == 3'd7) begin
       weights_y[19:10] <= inner;
     end
+  end
+
+  // OUTER WEIGHTS AT 4K
+  // Catmull-Rom weights scaled by 2 x 64^3, rounded to 1/256. At 4K the terms without the cube are summed in the
+  // step that forms the cube (steps 1 and 5, when the square register holds the phase squared), so the weights'
+  // step adds only the cube, because the three-term sum left too little slack on the wider die. The 2K sums stay
+  // unindented above, because the 2K netlist carries its source positions.
+  if (LINE_SAMPLES > 2048) begin : g_split_outer_weights
+    logic signed [21:0] partial_0;
+    logic signed [21:0] partial_2;
+    logic signed [21:0] partial_3;
+
+    assign cube_wide   = 22'(cube);
+    assign square_wide = 22'(square);
+    assign phase_wide  = 22'(phase);
+
+    always_ff @(posedge clk) begin
+      if (busy && step[1:0] == 2'd1) begin
+        partial_0 <= (square_wide <<< 7) - (phase_wide <<< 12) + 22'sd1024;
+        partial_2 <= (square_wide <<< 8) + (phase_wide <<< 12) + 22'sd1024;
+        partial_3 <= 22'sd1024 - (square_wide <<< 6);
+      end
+    end
+
+    assign outer_0 = partial_0 - cube_wide;
+    assign outer_2 = partial_2 - cube_wide - (cube_wide <<< 1);
+    assign outer_3 = partial_3 + cube_wide;
   end
 
 endmodule
