@@ -6,7 +6,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from stab_model import (  # noqa: E402
     BAND_FLAT, BAND_GRAIN, BAND_GRAIN_HALF, BAND_PATTERN, BAND_SATURATED, FLAG_INVALID, FLAG_STAB_EN, PICTURE_RAMP,
     PICTURE_TEXTURE, RASTER_2K, RASTER_4K, Arm, Block, Check, Idle, Line, ModelError, Ready, Reset, Scene, Segment,
-    abort_certain, len_lines, packet)
+    len_lines, packet)
 
 CASES = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
 
@@ -50,6 +50,10 @@ def place_before(words, length, cycles_before_end, spacing=1):
     return place(words, start, spacing)
 
 
+def case_shortened(raster):
+    return raster.samples > RASTER_2K.samples
+
+
 class Case:
     def __init__(self, name, raster):
         self.name = name
@@ -65,11 +69,10 @@ class Case:
         self.expect_correction = []
         self.blocks = []
 
-        # whether one picture line after the smallest band still puts the next sof in the scoring
-        self.one_line_aborts = raster.period - raster.samples + 1 + raster.period <= abort_certain(16)
-
-        # 4K frames take two picture lines where 2K frames take three, which keeps the runs within the bench's time
-        self.pictures = 3 if self.one_line_aborts else 2
+        # 4K runs are shorter than the 2K ones to keep within the bench's time, and their frames take two picture
+        # lines where 2K frames take three
+        self.shortened = case_shortened(raster)
+        self.pictures = 2 if self.shortened else 3
 
     def registers(self, **fields):
         values = list(self.raster.reset_registers)
@@ -258,9 +261,9 @@ def case_config(raster):
 def case_abort(raster):
     case = Case("abort", raster)
 
-    # every packet sets STAB_EN, which resets clear, to keep the kept corrections visible at the output
+    # every packet sets STAB_EN, which resets clear, so that the corrections show at the output
     # A 4K run cuts a band of 16 lines instead of 64 to keep within the bench's time.
-    band_log = 6 if case.one_line_aborts else 4
+    band_log = 4 if case.shortened else 6
     base = case.registers(ctrl=3, band_log=band_log, pic_lines=1, smooth_shift=3)
     case.idle(200, place(full(base), 10))
     case.write(base)
@@ -277,8 +280,8 @@ def case_abort(raster):
     case.items.append(Check(True))
     last = case.frame(case.pattern(3, 1, 4, seed=44))
 
-    # next sof one line after the band, during the scoring, so the pending correction is kept
-    if case.one_line_aborts:
+    # next sof one line after the band, during the scoring, which must not abort the frame
+    if not case.shortened:
         single = case.registers(ctrl=3, band_log=4, pic_lines=1, smooth_shift=3)
         case.tail(last, full(single), 5)
         case.write(single)
@@ -286,13 +289,14 @@ def case_abort(raster):
         case.tail(last, full(short), 7)
         case.write(short)
     else:
-        # A 4K picture line outlasts the scoring of a 16-line band, so the frame is cut after its band instead.
+        # A 4K picture line outlasts the scoring of a 16-line band, so the frame is cut after its band instead
+        # and only its record is judged.
         case.items.append(Check(False))
         case.frame(case.pattern(5, 1, 4, seed=45), lines=16)
         case.items.append(Check(True))
     case.frame(case.pattern(5, 1, 4, seed=46))
     case.frame(case.pattern(7, 2, 4, seed=47))
-    case.expect_shift += [(3, 3, 1), (6, 2, 1)]
+    case.expect_shift += [(3, 3, 1), (4, 2, 0), (5, 0, 0), (6, 2, 1)]
     return case
 
 
@@ -362,7 +366,7 @@ def case_resets(raster):
     case = Case("resets", raster)
 
     # the packet of every segment sets STAB_EN, which resets clear, for warped lines around the resets
-    base = case.registers(ctrl=3, band_log=4, pic_lines=case.pictures + 1 if case.one_line_aborts else 2,
+    base = case.registers(ctrl=3, band_log=4, pic_lines=2 if case.shortened else case.pictures + 1,
                           smooth_shift=2)
     plan = []
     for cycle in range(4):
@@ -377,7 +381,7 @@ def case_resets(raster):
     # A 4K run resets clk_meta alone once, to keep within the bench's time. rst_meta_n reaches only the bridge's
     # clk_meta side, which is the 2K block's logic, and the 2K run resets it alone in every cycle of the transfer
     # and the crossing. Every reset that reaches the pixel side stays.
-    if not case.one_line_aborts:
+    if case.shortened:
         plan = plan[:1] + [entry for entry in plan if entry[0] & RESET_PX]
     position = 0
     case.idle(40, place(full(base), 0))
@@ -386,7 +390,7 @@ def case_resets(raster):
 
     # two undisturbed frames give the latency of a frame without and with a reference, which 4K runs take from the
     # records of the first arms instead, to keep within the bench's time
-    if case.one_line_aborts:
+    if not case.shortened:
         case.frame(case.pattern(0, 0, seed=68))
         case.frame(case.pattern(2, 1, seed=69))
     for kind, cycle, toggling in plan:
@@ -440,40 +444,25 @@ def case_eco_abort(raster):
     case.frame(case.pattern(0, 0, seed=100))
     last = case.frame(case.pattern(4, 1, seed=101))
 
-    # one picture line puts the next sof in the scoring, so frame 2 is aborted with STAB_EN clear
-    if case.one_line_aborts:
-        case.tail(last, packet(2, [1]), 3)
-        case.write(case.registers(band_log=4, pic_lines=1))
-        last = case.frame(case.pattern(6, 2, seed=102))
-    else:
-        # A 4K picture line outlasts the scoring of a 16-line band, so the frame is cut after its band and only
-        # its record is judged.
-        case.items.append(Check(False))
-        last = case.frame(case.pattern(6, 2, seed=102), lines=16)
-        case.items.append(Check(True))
+    # A sof at band line 12 aborts frame 2 with STAB_EN clear. It loads STAB_EN set, which the record must not
+    # take. Only the records of cut frames are judged.
+    case.items.append(Check(False))
+    last = case.frame(case.pattern(6, 2, seed=102), lines=12)
+    case.items.append(Check(True))
     case.tail(last, packet(0, [3, 4, case.pictures]), 4)
     case.write(case.registers(ctrl=3, band_log=4, pic_lines=case.pictures))
     case.frame(case.pattern(6, 2, seed=103))
     last = case.frame(case.pattern(9, 1, seed=104))
 
-    # frame 5 is aborted with STAB_EN set and FIRST_PASS clear, and its picture line takes the kept correction
-    if case.one_line_aborts:
-        case.tail(last, packet(0, [1, 4, 1]), 5)
-        case.write(case.registers(ctrl=1, band_log=4, pic_lines=1))
-        last = case.frame(case.pattern(11, 0, seed=105))
-        case.tail(last, packet(2, [3]), 6)
-    else:
-        # At 4K only the scoring of a 128-line band outlasts a picture line, which the long-frame check carries
-        case.tail(last, packet(0, [1]), 5)
-        case.items.append(Check(False))
-        case.frame(case.pattern(11, 0, seed=105), lines=16)
-        case.items.append(Check(True))
+    # frame 5 is aborted the same way with STAB_EN set and FIRST_PASS clear
+    case.tail(last, packet(0, [1]), 5)
+    case.items.append(Check(False))
+    case.frame(case.pattern(11, 0, seed=105), lines=12)
+    case.items.append(Check(True))
     case.write(case.registers(ctrl=1, band_log=4, pic_lines=case.pictures))
     case.frame(case.pattern(11, 0, seed=106))
     case.expect_shift += [(1, 4, 1), (4, 3, -1)]
     case.expect_warp += [(1, False), (3, True), (4, True), (6, True)]
-    if case.one_line_aborts:
-        case.expect_warp += [(2, False), (5, True)]
     return case
 
 
@@ -511,8 +500,8 @@ def case_long_frame(raster):
     case.frame(case.pattern(0, 0, 7, seed=130))
     last = case.frame(case.pattern(6, 1, 7, seed=131))
 
-    # one picture line after a 128-line band puts the next sof in the scoring, so frame 2 is aborted with STAB_EN
-    # set and FIRST_PASS clear, and its picture line takes the kept correction
+    # One picture line after a 128-line band puts the next sof in the scoring. Frame 2, with STAB_EN set and
+    # FIRST_PASS clear, is still measured, and its picture line takes its own correction.
     case.tail(last, packet(0, [1, 7, 1]), 3)
     case.write(case.registers(ctrl=1, band_log=7, pic_lines=1, smooth_shift=2))
     last = case.frame(case.pattern(6, 1, 7, seed=132))

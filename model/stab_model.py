@@ -29,20 +29,9 @@ RASTER_2K = Raster("stab", 2048, 2200, [2, 3, 11, 11, 11, 4, 3, 4], [2, 7, 1556,
 # Fields that count columns or lines take 12 bits, and the resets give the 4K full aperture
 RASTER_4K = Raster("stab4k", 4096, 4400, [2, 3, 12, 12, 12, 4, 3, 4], [2, 7, 3112, 1920, 0, 12, 3, 4], 3800)
 
-# A sof this close to the last band sample is taken to fall in the scoring, which lasts about
-# 3,700 cycles for the smallest band at four lanes. The cases keep every other sof clear of the
-# latency limit, so no record depends on the exact scoring time.
-ABORT_CERTAIN_CYCLES = 2400
+# A record enters at most this many cycles after its frame's last band sample. The model places no record
+# more exactly, so no record depends on the scoring time.
 LATENCY_LIMIT = 6600
-
-# At B = 128 the vertical passes add some 1,450 cycles (5,134 cycles of latency in the 2K workload run), so a sof
-# one 4K picture line after the band, 4,705 cycles after its last sample, still falls in the scoring.
-ABORT_CERTAIN_FULL_BAND = 4800
-
-
-def abort_certain(band):
-    return ABORT_CERTAIN_FULL_BAND if band == 128 else ABORT_CERTAIN_CYCLES
-
 
 # With meta_ready held low, one record waits on the port and two more wait in the bridge behind it.
 BRIDGE_RECORDS = 3
@@ -491,12 +480,11 @@ class Block:
 
     def start_frame(self, edge):
         previous = self.frames[-1] if self.frames else None
+        # Only a sof that cuts the band short aborts. A sof after the band end lets that frame's measurement
+        # finish, and the new frame is measured after it.
         if previous is not None and previous.record is None:
-            certain = abort_certain(1 << previous.registers[1])
-            if previous.band_end_edge is None or edge - previous.band_end_edge <= certain:
+            if previous.band_end_edge is None:
                 self.abort(previous, edge)
-            elif edge - previous.band_end_edge <= LATENCY_LIMIT + 2:
-                raise ModelError("sof inside the scoring window of frame %d" % previous.index)
             else:
                 self.commit(previous)
         self.commit_due()
