@@ -3,10 +3,11 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+import numpy as np  # noqa: E402
 from stab_model import (  # noqa: E402
-    BAND_FLAT, BAND_GRAIN, BAND_GRAIN_HALF, BAND_PATTERN, BAND_SATURATED, FLAG_INVALID, FLAG_STAB_EN, PICTURE_RAMP,
-    PICTURE_TEXTURE, RASTER_2K, RASTER_4K, Arm, Block, Check, Idle, Line, ModelError, Ready, Reset, Scene, Segment,
-    len_lines, packet)
+    BAND_FLAT, BAND_GRAIN, BAND_GRAIN_HALF, BAND_PATTERN, BAND_SATURATED, FLAG_ABORTED, FLAG_INVALID, FLAG_STAB_EN,
+    LATENCY_LIMIT, PICTURE_RAMP, PICTURE_TEXTURE, RASTER_2K, RASTER_4K, Arm, Block, Check, Idle, Line, ModelError,
+    Ready, Reset, Scene, Segment, len_lines, packet, warp_line)
 
 CASES = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
 
@@ -67,6 +68,7 @@ class Case:
         self.expect_near = []
         self.expect_warp = []
         self.expect_correction = []
+        self.back_to_back = False
         self.blocks = []
 
         # 4K runs are shorter than the 2K ones to keep within the bench's time, and their frames take two picture
@@ -491,6 +493,37 @@ def case_ranges(raster):
     return case
 
 
+# Band positions of consecutive frames, at most 3 samples and 2 lines apart
+BACK_TO_BACK_STEPS = [(0, 0), (2, 1), (-1, 0), (1, -1), (3, 1), (0, 0)]
+
+
+def back_to_back(raster, name, band_log, pic_lines, frames):
+    """Frames without a gap, each next sof one line period after the last picture line starts."""
+    case = Case(name, raster)
+    case.back_to_back = True
+
+    # one packet before the first frame, the other registers at their reset values
+    settings = case.registers(ctrl=3, band_log=band_log, pic_lines=pic_lines)
+    case.idle(200, place(packet(0, settings[:3]), 10))
+    case.write(settings)
+    for index, (dx, dy) in enumerate(BACK_TO_BACK_STEPS[:frames]):
+        case.frame(case.pattern(dx, dy, band_log, seed=140 + index, band=BAND_GRAIN))
+        if index > 0:
+            previous = BACK_TO_BACK_STEPS[index - 1]
+            case.expect_near.append((index, 64 * (dx - previous[0]), 64 * (dy - previous[1])))
+    return case
+
+
+def case_back_to_back(raster):
+    return back_to_back(raster, "back_to_back", 4, 1, 6)
+
+
+def case_back_to_back_long_band(raster):
+    # A 4K frame needs only one picture line after a 128-line band to put the next sof in the scoring. Three frames
+    # give two deferred bands and keep the run within the bench's time.
+    return back_to_back(raster, "back_to_back_long_band", 7, 1 if case_shortened(raster) else 2, 3)
+
+
 def case_long_frame(raster):
     """The longest frame of the level, too long for the bench, warped after two measured frames."""
     case = Case("long_frame", raster)
@@ -680,12 +713,51 @@ def verify_corrections(case, records):
                              (case.name, index, by_index[index].frame.correction, correction))
 
 
+def verify_back_to_back(case, records):
+    """Each next sof comes before the latency limit, every frame after the first is measured, and its picture lines
+    would show any other frame's correction."""
+    if not case.back_to_back:
+        return
+    frames = [record.frame for record in records]
+    if [frame.index for frame in frames] != list(range(len(frames))) or any(record.dropped for record in records):
+        raise ModelError("%s: records %s, expected one for every frame" % (case.name, [f.index for f in frames]))
+    samples = case.raster.samples
+    for index, record in enumerate(records):
+        flags = record.beats[0] & 0xFFFF
+        if index > 0 and (record.aborted or flags & (FLAG_INVALID | FLAG_ABORTED)):
+            raise ModelError("%s: frame %d flags %04x, expected a measurement" % (case.name, index, flags))
+        frame = frames[index]
+        if index + 1 < len(frames) and frames[index + 1].sof_edge - frame.band_end_edge >= LATENCY_LIMIT:
+            raise ModelError("%s: frame %d's next sof comes after the latency limit" % (case.name, index))
+        band = 1 << frame.registers[1]
+        last = band + frame.registers[2] - 1
+        pictures = [line for line in frame.lines if line.y >= band]
+        if index == 0 or not pictures:
+            continue
+        by_index = {line.y: line for line in frame.lines}
+
+        def source(row):
+            return by_index[row].scene.line(row)
+
+        others = [frames[index - 1].correction, (0, 0)]
+        if index + 1 < len(frames):
+            others.append(frames[index + 1].correction)
+        for line in pictures:
+            if line.mode != 2:
+                raise ModelError("%s: picture line %d of frame %d is not warped" % (case.name, line.y, index))
+            for other in others:
+                if np.array_equal(warp_line(source, line.y, band, last, other[0], other[1], samples), line.pixels):
+                    raise ModelError("%s: picture line %d of frame %d looks the same with correction %s" %
+                                     (case.name, line.y, index, other))
+
+
 def write_case(case, folder=None, pixel_lines=PIXEL_LINES):
     records = simulate(case)
     verify_shifts(case, records)
     verify_corrections(case, records)
     verify_near(case, records)
     verify_warp(case, records)
+    verify_back_to_back(case, records)
     encoder = Encoder(case.raster, pixel_lines)
     frame_index = {}
     for block in case.blocks:
@@ -729,7 +801,8 @@ def describe(case, records, encoder):
 
 RUNS = [case_workload, case_resets, case_config, case_warp, case_abort, case_passes, case_grain, case_eco_reset,
         case_eco_abort]
-LEVELS = {RASTER_2K.name: (RASTER_2K, RUNS), RASTER_4K.name: (RASTER_4K, RUNS + [case_ranges])}
+LEVELS = {RASTER_2K.name: (RASTER_2K, RUNS + [case_back_to_back, case_back_to_back_long_band]),
+          RASTER_4K.name: (RASTER_4K, RUNS + [case_ranges, case_back_to_back_long_band])}
 
 
 def main():
