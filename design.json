@@ -62,6 +62,10 @@
     "data": [
       "tests/cases/abort.hex",
       "tests/cases/abort_pixels.hex",
+      "tests/cases/back_to_back.hex",
+      "tests/cases/back_to_back_long_band.hex",
+      "tests/cases/back_to_back_long_band_pixels.hex",
+      "tests/cases/back_to_back_pixels.hex",
       "tests/cases/config.hex",
       "tests/cases/config_pixels.hex",
       "tests/cases/eco_abort.hex",
@@ -88,7 +92,9 @@
       "+test=passes",
       "+test=grain",
       "+test=eco_reset",
-      "+test=eco_abort"
+      "+test=eco_abort",
+      "+test=back_to_back",
+      "+test=back_to_back_long_band"
     ]
   },
   "spec": "doc/specification.rst",

@@ -65,6 +65,8 @@
     "data": [
       "tests/cases/stab4k/abort.hex",
       "tests/cases/stab4k/abort_pixels.hex",
+      "tests/cases/stab4k/back_to_back_long_band.hex",
+      "tests/cases/stab4k/back_to_back_long_band_pixels.hex",
       "tests/cases/stab4k/config.hex",
       "tests/cases/stab4k/config_pixels.hex",
       "tests/cases/stab4k/eco_abort.hex",
@@ -94,7 +96,8 @@
       "+test=grain",
       "+test=eco_reset",
       "+test=eco_abort",
-      "+test=ranges"
+      "+test=ranges",
+      "+test=back_to_back_long_band"
     ]
   },
   "spec": "doc/specification.rst",
