@@ -11,7 +11,7 @@ include flow/power.mk
 
 PYTHON ?= python3
 
-.PHONY: help cases bench mutants coverage ci ci_level long_frame_sim tm2_check signoff power_sources rc_correlation rc_split stage_margins view_checksums
+.PHONY: help cases bench mutants coverage ci ci_level long_frame_sim lanes_sim tm2_check signoff power_sources rc_correlation rc_split stage_margins view_checksums
 
 help:
 	@echo "make cases      regenerate tests/cases from the reference model"
@@ -19,6 +19,7 @@ help:
 	@echo "make place      flow through detailed placement"
 	@echo "make scan_shift_sim xprop_sim   the project's scan and four-state checks"
 	@echo "make long_frame_sim  one 3,800-line frame through stab4k_top against the model"
+	@echo "make lanes_sim  back-to-back frames through stab_top at 5 and 6 lanes (LANES_SIM_LANES) against the model"
 	@echo "make clock_tree the clock trees' skew and insertion delay against their budgets"
 	@echo "make clock_gap  the clock paths of the latest and earliest sinks, global-route estimate against routed SPEF"
 	@echo "make pin_check  the abstract's pins (or PIN_CHECK_INPUT's) against release 1.3's abstract"
@@ -52,6 +53,14 @@ mutants:
 # the bench, which also runs in CI, in every mutant and at gate level.
 long_frame_sim:
 	$(PYTHON) scripts/long_frame_sim.py --jobs $(NUM_CORES) --work build/checks/long_frame
+
+# LANE COUNTS
+# The back-to-back cases through stab_top at the lane counts that the bench does not build. The bench may not override
+# a parameter, so the check sets LANES on its own copy of the bench.
+LANES_SIM_LANES ?= 5 6
+
+lanes_sim:
+	$(PYTHON) scripts/lanes_sim.py --lanes $(LANES_SIM_LANES) --jobs $(NUM_CORES) --work build/checks/lanes
 
 # CI
 # Both levels side by side at seven threads each; each level's output is printed once both have ended
@@ -131,6 +140,7 @@ signoff:
 	$(MAKE) spare_check SPARE_CHECK_INPUT=$(STAB_DIR)/6_final.odb || failed="$$failed spare_check"; \
 	$(MAKE) xprop_sim || failed="$$failed xprop_sim"; \
 	if [ $(LEVEL) = stab4k ]; then $(MAKE) long_frame_sim || failed="$$failed long_frame_sim"; fi; \
+	if [ $(LEVEL) = stab ]; then $(MAKE) lanes_sim || failed="$$failed lanes_sim"; fi; \
 	$(MAKE) tm2_check || failed="$$failed tm2_check"; \
 	$(MAKE) pin_check || failed="$$failed pin_check"; \
 	$(MAKE) antenna_strict || failed="$$failed antenna_strict"; \
