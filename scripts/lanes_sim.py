@@ -69,8 +69,9 @@ def lanes(args):
         shutil.rmtree(work)
     work.mkdir(parents=True)
 
-    # Cases from the model, which holds every record and sample whatever the lane count
-    folder = work / "cases"
+    # Cases from the model, which holds every record and sample whatever the lane count. The bench reads them from
+    # tests/cases/ under the folder that it runs in.
+    folder = work / "tests" / "cases"
     expected = {}
     for name, band_log, pic_lines, frames in CASES:
         case = make_cases.back_to_back(RASTER_2K, name, band_log, pic_lines, frames)
@@ -113,10 +114,9 @@ def simulate(args, design, bench, rtl, include, bench_files, work, folder, lane_
     failed = []
     for name, records in expected.items():
         log_path = build / f"{name}.log"
-        command = [str(build / "obj" / "bench"), "+verilator+quiet", f"+test={name}", f"+cases={folder}/",
-                   f"+period_ns={PERIOD_NS:.2f}"]
+        command = [str(build / "obj" / "bench"), "+verilator+quiet", f"+test={name}", f"+period_ns={PERIOD_NS:.2f}"]
         try:
-            seconds = run(command, log_path, args.timeout)
+            seconds = run(command, log_path, args.timeout, cwd=work)
         except CheckError as error:
             print(f"LANES {lane_count} {name}: {error}")
             failed.append(f"{name} at {lane_count} lanes")

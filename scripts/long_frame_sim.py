@@ -31,11 +31,11 @@ class CheckError(Exception):
     pass
 
 
-def run(command, log, timeout):
+def run(command, log, timeout, cwd=None):
     started = time.monotonic()
     with open(log, "w") as out:
         try:
-            result = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, timeout=timeout)
+            result = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, timeout=timeout, cwd=cwd)
         except FileNotFoundError:
             raise CheckError(f"{command[0]} is not installed")
         except subprocess.TimeoutExpired:
