@@ -2285,12 +2285,16 @@ as here, the 2K block gives 12.2.
 Floorplan of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The floorplan is designed anew for the taller banks. The die is 3,046.08 x
-2,041.20 um (6.218 mm2, inside the specified band of 6.10 to 6.35 mm2)
-around a core of 3,015.36 x 2,010.96 um (1.4995:1), with the 2K block's
-margins. At the first synthesis's cells (794,257 um2 after scan
-replacement, ties and buffer removal) and the macros' 2.413 mm2 the
-starting utilization is 52.89%, and 53.4% with the spare groups.
+The floorplan is designed anew for the taller banks. The die is 3,068.16 x
+2,056.32 um (6.309 mm2, inside the specified band of 6.10 to 6.35 mm2)
+around a core of 3,037.44 x 2,026.08 um (1.4992:1, 536 rows), with the 2K
+block's margins. The first outline, 3,015.36 x 2,010.96 um of core, was
+sized at the first synthesis's cells (794,257 um2 after scan replacement,
+ties and buffer removal) and the macros' 2.413 mm2 to start at 52.89%. The
+RTL changes at 4K and the deferred band (section Projection accumulator)
+brought the cells to 946,398 um2, which would start that outline at 55.40%,
+over the speed grade's 55.0%. The core therefore grew by 22.08 um in width
+and four rows in height, and starts at 54.59%.
 
 - The eight banks stand in two columns of four, flush with the south core
   edge, in facing pairs as in the 2K block: bank 0 (R0, pins down) and
@@ -2299,18 +2303,18 @@ starting utilization is 52.89%, and 53.4% with the spare groups.
   Channels are 80 um from pin edge to pin edge, the two pairs of a column
   stand 20 um apart with their closed sides facing, and a column is
   1,525.84 um tall.
-- The columns stand 357 um in from the west and east core edges
+- The columns stand 368 um in from the west and east core edges
   (``BANK_COLUMN_INSET``), not against them as in the 2K block. The spine
-  between them is then 731.84 um wide, and strips of rows 317 um wide open
+  between them is then 731.84 um wide, and strips of rows 328 um wide open
   along both edges. With the columns against the edges the spine would be
   1,446 um wide and the hop from a channel mouth to the vertical filter
   1,110 um.
 - The profile memories stand as a pair against the north edge, centred over
   the spine (``PROFILE_ALIGN``), 20 um apart, with their pins facing south.
-  The 215 um of rows between the columns' top halos and the memories' pin
+  The 230 um of rows between the columns' top halos and the memories' pin
   keep-out take their capture flops, the accumulator and the correlator.
 - The vertical filter belongs at the spine's centre at the columns'
-  mid-height (1,522.9, 778.0 um), where the four channel mouths' words meet
+  mid-height (1,533.9, 778.0 um), where the four channel mouths' words meet
   at equal distance.
 - Halos, channels, the pin-side keep-out, cut rows and the macro grid follow
   the 2K block's rules. The 1024x64's supply pins are the 512x64's, so the
@@ -2327,15 +2331,15 @@ starting utilization is 52.89%, and 53.4% with the spare groups.
    * - ``u_lbuf.gen_bank[0]`` to ``[3]``
      - 1024x64
      - R0, MX, R0, MX
-     - x 372.48, y 1,204.50, 788.04, 431.58, 15.12
+     - x 383.52, y 1,204.50, 788.04, 431.58, 15.12
    * - ``u_lbuf.gen_bank[4]`` to ``[7]``
      - 1024x64
      - R0, MX, R0, MX
-     - x 1,888.80, y 1,204.50, 788.04, 431.58, 15.12
+     - x 1,899.84, y 1,204.50, 788.04, 431.58, 15.12
    * - ``u_profile.g_memory[0]``, ``[1]``
      - 512x32 two-port
      - R0
-     - x 827.52 and 1,532.64, y 1,806.31
+     - x 838.56 and 1,543.68, y 1,821.43
 
 At 4K every bank's read word passes four registers: the capture flop, the
 channel mouth, a relay register per channel and the filter input. From the
@@ -2423,10 +2427,11 @@ At 4K the tap reads start at phase 31 of the line against 34 at 2K (one
 cycle each for the two-cycle read, the filter's third stage and the relay),
 so ``C`` stays 64. The vector is loaded 24 cycles later than at 2K, 5,158
 cycles after the band in the bench, against the limit of 6,600. The 4K
-netlist grows to 7,516 flops and 88,614 cells at synthesis (5,946 and
-82,733 before the changes), and the starting utilization on the fixed
-outline to 54.92%, under the speed grade's 55.0% that the floorplan check
-holds. A placement of this RTL (trial k06) read ``S`` = 0.626 ns on the
+netlist grew to 7,516 flops and 88,614 cells at synthesis (5,946 and
+82,733 before the changes), and 54.92% of starting utilization on the first
+outline. With the deferred band and the split vertical sum and weights it
+has 91,328 cells at synthesis, on the grown outline of section Floorplan of
+the derivative. A placement of this RTL (trial k06) read ``S`` = 0.626 ns on the
 accumulator's vertical sum (``u_accum.v_sum``, 28 bits at 4K), then the
 weight unit at 0.69 ns, with no correlator, divider, smoother or filter
 path among the worst, so those two are the next paths to take.

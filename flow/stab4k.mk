@@ -13,14 +13,15 @@ export LINE_BANK = RM_IHPSG13_1P_1024x64_c2_bm_bist
 export VERILOG_DEFINES = -D STAB_LINE_BANK_1024
 
 # FLOORPLAN
-# Eight 1024x64 banks and two 512x32 profile memories take 2.413 mm2. With the first synthesis's cells the outline
-# at 53% starting utilization and 1.5:1 is 3,015.36 x 2,010.96 um of core, 6.22 mm2 of die.
-export CORE_WIDTH = 3015.36
-export CORE_HEIGHT = 2010.96
+# Eight 1024x64 banks and two 512x32 profile memories take 2.413 mm2. The outline is sized for the cells of the
+# deferred band and the 4K registers (946,398 um2 at synthesis): 3,037.44 x 2,026.08 um of core (1.4992:1, 536 rows)
+# start at 54.58%, under the grade's 55.0%, on 6.309 mm2 of die.
+export CORE_WIDTH = 3037.44
+export CORE_HEIGHT = 2026.08
 # Each bank column stands this far in from its core edge. The spine between the columns is then 732 um wide, so a
 # read word crosses at most 800 um from the farthest bank pin to its channel mouth and from the mouth to the
 # vertical filter at the spine's centre.
-export BANK_COLUMN_INSET = 357.12
+export BANK_COLUMN_INSET = 368.16
 # The profile memories stand as a pair centred on the north edge, over the spine
 export PROFILE_ALIGN = centre
 # Pins keep release 1.3's edges, order and spacing, each edge moved along itself to fit the outline
