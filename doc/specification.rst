@@ -1067,8 +1067,9 @@ checks bit 12 of every record and whether each picture line is warped,
 across a reset of ``rst_px_n`` alone in mid-frame. The first frame after a
 reset has no reference, so its correction is zero either way, and "not
 warped" is judged on the second frame, whose band has moved. Bench run
-``eco_abort`` aborts one frame with ``STAB_EN`` clear and one with
-``STAB_EN`` set and ``FIRST_PASS`` clear. With no packet, every frame has
+``eco_abort`` cuts two bands short at band line 12 and so aborts one frame
+with ``STAB_EN`` clear and one with ``STAB_EN`` set and ``FIRST_PASS``
+clear. With no packet, every frame has
 the reset size of 1,684 lines, so each run after a reset starts with a
 packet on the first accepted cycle that writes only ``BAND_LOG`` and
 ``PIC_LINES`` and leaves ``CTRL`` at its reset value. The runs that relied
@@ -2508,7 +2509,8 @@ Verification of the derivative
   ones, which it writes as before.
 - The derivative's bench runs every test of the 2K bench at 4K
   (``abort``, ``config``, ``eco_abort``, ``eco_reset``, ``grain``,
-  ``passes``, ``resets``, ``warp`` and ``workload``) and prints
+  ``passes``, ``resets``, ``warp`` and ``workload``) and the back-to-back
+  run at ``BAND_LOG`` 7 with one picture line, and prints
   ``FIGURE line_cycles`` and ``FIGURE vector_latency_cycles``, which are
   held to the specified 4,400 cycles and 6,600 cycles at most.
 - It adds the new ranges with short frames: ``H_X0`` at 3,840, ``V_WLOG``
@@ -2522,16 +2524,16 @@ Verification of the derivative
   quotient 28), so an error of one in the divider's numerator or
   denominator changes the record. It caught the mutant that inverts the
   4K divider's setup carry, which every other 4K fit left unchanged.
-- The ten 4K runs take 33 to 35 s on an idle machine against sign-off's
-  bench budget of 40 s, and up to 47 s when the machine is loaded, when
-  sign-off notes the overrun. The 2K bench's nine runs take about 26 s.
+- The eleven 4K runs take about 32 s of processor time, of which the
+  back-to-back run takes 6.5 s, against sign-off's bench budget of 40 s.
+  The ten runs before it took 33 to 35 s on an idle machine and up to 47 s
+  on a loaded one, when sign-off notes the overrun. The 2K bench's eleven
+  runs take about 18 s of processor time.
 - To stay within the budget the 4K runs are shorter than the 2K ones:
   frames of two picture lines where the 2K runs take three (seven in place
   of eight for the long pictures), a 16-line band for the abort inside the
-  band, aborts cut right after the band and judged on the record alone,
-  and one reset of ``clk_meta`` alone in place of one in every cycle of a
-  transfer. The aborted 128-line frame whose picture takes the kept
-  correction moved into the long-frame check.
+  band, three frames for the back-to-back run, and one reset of
+  ``clk_meta`` alone in place of one in every cycle of a transfer.
 - A frame of 3,800 picture lines after a band of 128 lines is 3,928 lines,
   17.3 million cycles (128 ms at 7.40 ns). That is too long for the bench,
   which also runs in CI, in every surviving mutant and in the gate-level
