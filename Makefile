@@ -25,6 +25,7 @@ help:
 	@echo "make spare_check the spare groups against their plan: mix, ties, chains, free clock tree, distance"
 	@echo "make rc_split   the occupancy model fitted on each half of the layout and judged on the other"
 	@echo "make model_check the hand-off timing models against the routed block"
+	@echo "make view_sdc_check the views' SDC against the level's constraints, exception by exception"
 	@echo "make power_report sign-off's instance power summed by class (build/checks/power_report)"
 	@echo "make antenna_strict the kit's antenna deck, protection judged layer by layer, on the views' GDS"
 	@echo "make workload_saif   the workload's activity on the RTL (build/activity/workload.saif)"

@@ -23,6 +23,20 @@ PIN_CHECK_INPUT ?= $(VIEWS_DIR)/$(DESIGN_NAME).lef
 pin_check:
 	$(PYTHON_EXE) $(CHECKS_ROOT)/scripts/check_pins.py $(PIN_CHECK_INPUT) --reference $(PIN_REFERENCE)
 
+# VIEW CONSTRAINTS
+# Each mode's written SDC against the level's constraints for that mode, exception by exception. make views runs
+# the same check on every SDC that it writes. VIEW_SDC_CHECK_DIR=release/views checks the committed 2K views.
+VIEW_SDC_CHECK_DIR ?= $(VIEWS_DIR)
+
+.PHONY: view_sdc_check
+
+view_sdc_check:
+	failed=""; \
+	$(foreach mode,$(VIEW_MODES),$(PYTHON_EXE) $(CHECKS_ROOT)/scripts/check_view_sdc.py \
+	  $(VIEW_SDC_CHECK_DIR)/$(DESIGN_NAME)_$(mode).sdc --constraints $(call mode_constraints,$(mode)) \
+	  || failed="$$failed $(mode)";) \
+	if [ -n "$$failed" ]; then echo "view_sdc_check: failed in$$failed"; exit 1; fi
+
 # FOUR-STATE RESET CHECK
 # XPROP_LINE (SAMPLES:PERIOD) gives another level's line to the bench, which drives 2K lines
 xprop_sim:
