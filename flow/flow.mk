@@ -27,8 +27,12 @@ SCRIPTS := $(STAB_ROOT)/flow/scripts
 # Every stage loads its database through load.tcl, which reads the layer RC
 LOAD := $(SCRIPTS)/load.tcl $(STAB_ROOT)/flow/rc/layer_rc.tcl
 CONSTRAINTS ?= $(wildcard $(STAB_ROOT)/flow/constraints/$(LEVEL)_*.sdc)
-# A mode's constraints at this level: SDC_FILE for func, LEVEL_MODE.sdc for the others
+# A mode's constraints at this level: SDC_FILE for func, LEVEL_MODE.sdc for the others. A level's settings that
+# leave SDC_FILE at another level's file would time every stage and view with that level's exceptions.
 mode_constraints = $(if $(filter func,$(1)),$(SDC_FILE),$(STAB_ROOT)/flow/constraints/$(LEVEL)_$(1).sdc)
+ifeq ($(filter $(SDC_FILE),$(CONSTRAINTS)),)
+$(error SDC_FILE $(SDC_FILE) is none of level $(LEVEL)'s constraints $(CONSTRAINTS))
+endif
 KIT_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 RUN_OPENROAD = $(OPENROAD) -no_init -threads $(NUM_CORES) -exit
 RUN_STAGE = STAB_SCAN_FREE=1 $(RUN_OPENROAD)
@@ -290,7 +294,8 @@ $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(VIEW_INPUTS)
 # A written SDC that lacks an exception of the level's constraints, or has one they do not set, is deleted, so that
 # the next make writes it again
 $(VIEWS_DIR)/$(DESIGN_NAME)_%.sdc: $(VIEWS_DIR)/$(DESIGN_NAME)_slow.lib $(STAB_ROOT)/scripts/check_view_sdc.py
-	VIEW_CORNER=slow VIEW_MODE=$* $(RUN_VIEW) > $(LOGS)/views_$*_sdc.log 2>&1 || { tail -20 $(LOGS)/views_$*_sdc.log; exit 1; }
+	VIEW_CORNER=slow VIEW_MODE=$* VIEW_SDC=$(call mode_constraints,$*) $(RUN_VIEW) > $(LOGS)/views_$*_sdc.log 2>&1 \
+	  || { tail -20 $(LOGS)/views_$*_sdc.log; exit 1; }
 	! grep -E '^\[ERROR' $(LOGS)/views_$*_sdc.log
 	$(PYTHON_EXE) $(STAB_ROOT)/scripts/check_view_sdc.py $@ --constraints $(call mode_constraints,$*) \
 	  > $(LOGS)/views_$*_sdc_check.log || { cat $(LOGS)/views_$*_sdc_check.log; rm -f $@; exit 1; }

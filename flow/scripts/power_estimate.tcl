@@ -13,7 +13,7 @@ foreach macro $::env(MACRO_NAMES) {
 read_db $database
 
 set ::clock_tree_built 1
-read_sdc $::env(STAB_ROOT)/flow/constraints/stab_func.sdc
+read_sdc $::env(SDC_FILE)
 
 # LAYER RC
 # The committed layer RC holds the slow and fast corners only. Their capacitance is the nominal extraction times 1.12

@@ -65,8 +65,9 @@ proc rewrite_view {path from to} {
 set ::clock_tree_built 1
 if {[info exists ::env(VIEW_MODE)]} {
   # CONSTRAINTS
-  # The mode's constraints as the timer holds them, with the port budgets that follow the tree resolved to numbers
-  read_sdc $::env(STAB_ROOT)/flow/constraints/stab_$::env(VIEW_MODE).sdc
+  # The level's constraints for the mode as the timer holds them, with the port budgets that follow the tree resolved
+  # to numbers
+  read_sdc $::env(VIEW_SDC)
   write_sdc -no_timestamp $views/${design}_$::env(VIEW_MODE).sdc
   rewrite_view $views/${design}_$::env(VIEW_MODE).sdc "# Created by write_sdc\n" "# Created by write_sdc\n# $generated\n"
   exit
@@ -75,7 +76,7 @@ if {[info exists ::env(VIEW_MODE)]} {
 # TIMING MODEL
 # The functional constraints without the input driving cell, which the model would otherwise count into every arc
 set ::stab_views 1
-read_sdc $::env(STAB_ROOT)/flow/constraints/stab_func.sdc
+read_sdc $::env(SDC_FILE)
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
 rewrite_view $views/${design}_$corner.lib {comment                        : "";} "comment : \"$generated\";"
 
