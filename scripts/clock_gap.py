@@ -455,7 +455,7 @@ def main():
     parser.add_argument("--platform", type=Path, default=os.environ.get("PLATFORM_DIR"))
     parser.add_argument("--macros", default=os.environ.get("MACRO_NAMES"))
     parser.add_argument("--clock", default="clk_px")
-    parser.add_argument("--sdc", type=Path, default=ROOT / "flow/constraints/stab_func.sdc")
+    parser.add_argument("--sdc", type=Path, default=flow_settings.functional_constraints())
     parser.add_argument("--corners", default=",".join(CORNERS))
     parser.add_argument("--short-length", type=float, help="Steiner length in um under which the stage's SPEF "
                                                            "takes the Steiner estimate (flow/config.mk)")

@@ -41,3 +41,11 @@ def read_settings(path=None):
         return REFERENCE.sub(replace, value)
 
     return {name: expand(value, {name}) for name, value in values.items()}
+
+
+def functional_constraints(settings=None):
+    """The level's functional SDC, as its settings name it in SDC_FILE."""
+    value = (read_settings() if settings is None else settings).get("SDC_FILE")
+    if not value:
+        raise SystemExit(f"{settings_file()} sets no SDC_FILE")
+    return Path(value.replace("$(STAB_ROOT)", str(ROOT)))

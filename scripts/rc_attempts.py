@@ -7,6 +7,7 @@ from pathlib import Path
 import numpy
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
+import flow_settings
 import rc_correlation as rc
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -205,10 +206,11 @@ def main():
             numpy.array([row["estimated_ff"] * long_factors.get(row["net"], 1.0) for row in long]), extracted)
     scale_spef(arguments.session / "estimate_slow.spef", out / "estimate_control.spef", {})
 
+    settings = flow_settings.read_settings()
     slow, fast = rc.libraries(arguments.platform, Path("/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/lib"),
-                              rc.read_settings(ROOT / "flow/config.mk")["MACRO_NAMES"].split())
+                              settings["MACRO_NAMES"].split())
     common = {"slow_libraries": rc.tcl_list(slow), "fast_libraries": rc.tcl_list(fast),
-              "database": arguments.global_db.resolve(), "sdc": ROOT / "flow/constraints/stab_func.sdc",
+              "database": arguments.global_db.resolve(), "sdc": flow_settings.functional_constraints(settings),
               "reference_endpoints": arguments.session / "reference_endpoints.txt"}
     processes = []
     for name in ("control", "congestion", "congestion_long", "congestion_clock"):

@@ -471,7 +471,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("global_db", type=Path, help="global-routed database with its guides")
     parser.add_argument("routed_db", type=Path, help="detail-routed database of the same run")
-    parser.add_argument("--sdc", type=Path, default=ROOT / "flow/constraints/stab_func.sdc")
+    parser.add_argument("--sdc", type=Path, default=flow_settings.functional_constraints())
     parser.add_argument("--platform", type=Path, default=ROOT / "build/platform/ihp-sg13g2")
     parser.add_argument("--sram-lib", type=Path,
                         default=Path(os.environ.get("PDK_ROOT", "/nonexistent")) / "ihp-sg13g2/libs.ref/sg13g2_sram/lib")

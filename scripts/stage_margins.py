@@ -124,7 +124,7 @@ def main():
     parser.add_argument("--signoff-endpoints", type=Path,
                         help="every endpoint's slack on the signed-off layout, where the reports show too few paths "
                         "(default: timed here on sign-off's layout and parasitics)")
-    parser.add_argument("--sdc", type=Path, default=ROOT / "flow/constraints/stab_func.sdc", help=f"the {MODE} mode's")
+    parser.add_argument("--sdc", type=Path, default=flow_settings.functional_constraints(), help=f"the {MODE} mode's")
     parser.add_argument("--platform", type=Path, default=ROOT / "build/platform/ihp-sg13g2")
     parser.add_argument("--sram-lib", type=Path,
                         default=Path(os.environ.get("PDK_ROOT", "/nonexistent")) / "ihp-sg13g2/libs.ref/sg13g2_sram/lib")

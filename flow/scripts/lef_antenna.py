@@ -7,7 +7,7 @@
 #   ANTENNAGATEAREA          the gate area of the cell inputs on the net (um2), under ANTENNAMODEL OXIDE1
 # and marks the pins that the functional constraints clock (create_clock on a port) USE CLOCK.
 # Environment: STAB_DIR (6_final.odb), VIEWS_DIR and DESIGN_NAME (the LEF, rewritten in place), PLATFORM_DIR
-# (technology LEF, to read the result back), STAB_ROOT (the functional SDC).
+# (technology LEF, to read the result back), SDC_FILE (the level's functional SDC).
 # Any pin that cannot be matched between the LEF and the database stops the script with an error.
 import os
 import re
@@ -21,14 +21,24 @@ def fail(message):
     sys.exit(1)
 
 
+def constraint_lines(sdc_path):
+    """The file's lines, with those of each constraint file beside it that it sources."""
+    with open(sdc_path) as file:
+        lines = file.read().splitlines()
+    for line in list(lines):
+        sibling = re.match(r"\s*source \[file join \[file dirname \[info script\]\] (\S+)\]", line)
+        if sibling:
+            lines += constraint_lines(os.path.join(os.path.dirname(sdc_path), sibling[1]))
+    return lines
+
+
 def clock_ports(sdc_path):
     ports = set()
-    with open(sdc_path) as file:
-        for line in file:
-            if line.lstrip().startswith("create_clock"):
-                ports.update(re.findall(r"get_ports\s+\{?([A-Za-z_]\w*(?:\[\d+\])?)", line))
+    for line in constraint_lines(sdc_path):
+        if line.lstrip().startswith("create_clock"):
+            ports.update(re.findall(r"get_ports\s+\{?([A-Za-z_]\w*(?:\[\d+\])?)", line))
     if not ports:
-        fail(f"no create_clock on a port in {sdc_path}")
+        fail(f"no create_clock on a port in {sdc_path} or the files it sources")
     return ports
 
 
@@ -64,7 +74,7 @@ def main():
     design = os.environ["DESIGN_NAME"]
     lef_path = os.path.join(os.environ["VIEWS_DIR"], f"{design}.lef")
     tech_lef = os.path.join(os.environ["PLATFORM_DIR"], "lef", "sg13g2_tech.lef")
-    clocks = clock_ports(os.path.join(os.environ["STAB_ROOT"], "flow", "constraints", "stab_func.sdc"))
+    clocks = clock_ports(os.environ["SDC_FILE"])
 
     db = odb.dbDatabase.create()
     odb.read_db(db, os.path.join(stage_dir, "6_final.odb"))
