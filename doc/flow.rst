@@ -110,9 +110,11 @@ prints a ``STAGE`` block (setup and hold WNS and TNS, area) into its log in
      - Stream-out with the cell and SRAM layouts
      - ``6_final.gds``
    * - ``views``
-     - ``views.tcl``, ``lef_antenna.py``
+     - ``views.tcl``, ``lef_antenna.py``, ``scripts/check_view_sdc.py``
      - One session per corner (slow, typical, fast); antenna data and
-       clock use added to the abstract's pins from the routed database
+       clock use added to the abstract's pins from the routed database;
+       each mode's SDC checked against the level's constraints (section
+       Views)
      - ``views/``: GDS, abstract LEF, netlist, Liberty and SPEF per corner,
        SDC per mode
 
@@ -166,6 +168,41 @@ a reference with that pin off its track. On a build through detailed
 placement (``make place``, then ``make flow_ci``) the floorplan check found
 the floorplan's 95 signal pins and all 97 pins of the placed database equal
 to the reference, each pin FIRM.
+
+Views
+~~~~~
+
+``make views`` writes the timing model and the SPEF of each corner in a
+session of its own, then each mode's SDC from the slow corner's session.
+The timing models are written from ``SDC_FILE`` and each mode's SDC from
+the level's constraint file for that mode (section Levels), which make
+passes to ``views.tcl`` as ``VIEW_SDC``. The SDC is the timer's own
+``write_sdc``, so it holds no comments and gives the port budgets as
+numbers.
+
+Make runs ``scripts/check_view_sdc.py`` on every SDC that it writes. The
+check lists the timing exceptions (``set_false_path``,
+``set_multicycle_path``, ``set_max_delay``, ``set_min_delay``) of the
+level's file for the mode, with the files beside it that it sources, and
+pairs them one to one with those of the written SDC by command, setup or
+hold flag, value and the objects of each ``-from``, ``-through`` and
+``-to``. An exception that the view lacks or that the level does not set
+fails the check, and the view is deleted so that the next ``make views``
+writes it again. A missing file, a line that does not split into Tcl
+words, an unknown option, an unset variable and an exception inside a
+condition fail it as well. ``make view_sdc_check`` runs the same check on
+a views folder, and ``VIEW_SDC_CHECK_DIR=release/views`` checks the
+committed 2K views.
+
+- Objects named by a pattern (``u_meta.entry_*``) must match the written
+  names both ways. Objects that a query selects with ``-filter`` or
+  ``-of_objects``, such as the line banks' ``A_DOUT`` pins, are matched by
+  kind only, so a multicycle path written through the wrong pins would
+  pass.
+- The check was seen failing on a stab4k ``func`` SDC written from the 2K
+  constraints, which lacked the ``set_multicycle_path -setup 2`` and
+  ``-hold 1`` of ``stab4k_func.sdc``. It passes on release 1.4.1's
+  committed views. No routed stab4k views have been checked yet.
 
 Running and restarting
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -237,6 +274,11 @@ default.
      - ``build/checks``, ``build/signoff``
      - ``build/checks/stab4k``, ``build/signoff/stab4k``
 
+- Every stage, the views and the power estimate read the level's own
+  constraints: ``SDC_FILE`` for ``func`` and
+  ``flow/constraints/LEVEL_shift.sdc`` for ``shift``. Make stops when
+  ``SDC_FILE`` is not one of the level's files, so a derivative whose
+  settings leave it at the 2K file cannot be built.
 - Make exports ``LEVEL`` and ``STAB_CONFIG`` (the level's settings file)
   to every script. The Python checks read the settings through
   ``scripts/flow_settings.py``, which follows the include and expands
@@ -1003,9 +1045,9 @@ takes about 17 s and the run 8.0 s, and the SAIF
 
 ``make power_estimate POWER_STAGE=4_1_cts`` runs
 ``flow/scripts/power_estimate.tcl`` on ``build/stab/4_1_cts.odb``. It reads
-the typical Liberty of the cells and macros, the functional constraints
-with propagated clocks, and the layer RC as the mean of the slow and fast
-values (the nominal extraction). The tree and earlier stages, and the
+the typical Liberty of the cells and macros, the level's functional
+constraints (``SDC_FILE``) with propagated clocks, and the layer RC as the
+mean of the slow and fast values (the nominal extraction). The tree and earlier stages, and the
 final database, take placement parasitics. The routing stages (``5_*``)
 take the global routes, which the database keeps as route guides, and a
 database without guides is refused.

@@ -571,6 +571,9 @@ not: a two-cycle path from the line banks' ``A_DOUT`` to their capture
 flops, inside the block (Japura-STAB specification, section Two-cycle read
 of the line banks). It does not reach a port, so the timing models do not
 depend on it. A chip that times the block flat reads
-``stab4k_top_func.sdc``, which carries it with its reason. The release notes of release 1.5
+``stab4k_top_func.sdc``, which carries it as
+``set_multicycle_path -setup 2`` and ``-hold 1`` through the banks'
+``A_DOUT`` pins. The file is written by the timer and holds no comments,
+so the reason is the specification's. The release notes of release 1.5
 give the sizes and checksums of the derivative's views.
 
