@@ -30,6 +30,10 @@ CONSTRAINTS ?= $(wildcard $(STAB_ROOT)/flow/constraints/$(LEVEL)_*.sdc)
 # A mode's constraints at this level: SDC_FILE for func, LEVEL_MODE.sdc for the others. A level's settings that
 # leave SDC_FILE at another level's file would time every stage and view with that level's exceptions.
 mode_constraints = $(if $(filter func,$(1)),$(SDC_FILE),$(STAB_ROOT)/flow/constraints/$(LEVEL)_$(1).sdc)
+# Files that a level's constraints source from beside them (the derivative's the 2K block's), so that a change to one
+# reruns the stages and views that read it
+SDC_SOURCED := $(sort $(foreach file,$(CONSTRAINTS),$(addprefix $(dir $(file)),\
+  $(shell sed -n 's/^source \[file join \[file dirname \[info script\]\] \([^]]*\)\]$$/\1/p' $(file)))))
 ifeq ($(filter $(SDC_FILE),$(CONSTRAINTS)),)
 $(error SDC_FILE $(SDC_FILE) is none of level $(LEVEL)'s constraints $(CONSTRAINTS))
 endif
@@ -66,12 +70,12 @@ PLATFORM_STAMP := $(call stamp,platform,$(STAB_ROOT)/flow/tech/setup_platform.py
   $(KIT_PLATFORM)/config.mk $(KIT_PLATFORM)/pdn.tcl,$(STAB_PLATFORM))
 SYNTH_STAMP := $(call stamp,synth,$(STAB_RTL) $(wildcard $(STAB_ROOT)/rtl/*.svh) $(DESIGN_JSON),$(STAB_RTL) $(call settings,$(SYNTH_SETTINGS)))
 FLOORPLAN_STAMP := $(call stamp,floorplan,$(LOAD) $(SCRIPTS)/floorplan.tcl $(SCRIPTS)/pins.tcl $(PIN_REFERENCE) \
-  $(SDC_FILE),$(call settings,$(FLOORPLAN_SETTINGS)))
+  $(SDC_FILE) $(SDC_SOURCED),$(call settings,$(FLOORPLAN_SETTINGS)))
 PDN_STAMP := $(call stamp,pdn,$(LOAD) $(SCRIPTS)/pdn.tcl,$(call settings,$(PDN_SETTINGS)))
-SPARE_STAMP := $(call stamp,spares,$(LOAD) $(SCRIPTS)/spares.tcl $(SCRIPTS)/scan.tcl $(SDC_FILE),\
+SPARE_STAMP := $(call stamp,spares,$(LOAD) $(SCRIPTS)/spares.tcl $(SCRIPTS)/scan.tcl $(SDC_FILE) $(SDC_SOURCED),\
   $(call settings,$(SPARE_SETTINGS)))
-GLOBAL_PLACE_STAMP := $(call stamp,global_place,$(LOAD) $(SCRIPTS)/global_place.tcl $(SCRIPTS)/scan.tcl $(SDC_FILE),$(call settings,$(PLACE_SETTINGS)))
-DETAIL_PLACE_STAMP := $(call stamp,detail_place,$(LOAD) $(SCRIPTS)/detail_place.tcl $(SDC_FILE),$(call settings,$(PLACE_SETTINGS)))
+GLOBAL_PLACE_STAMP := $(call stamp,global_place,$(LOAD) $(SCRIPTS)/global_place.tcl $(SCRIPTS)/scan.tcl $(SDC_FILE) $(SDC_SOURCED),$(call settings,$(PLACE_SETTINGS)))
+DETAIL_PLACE_STAMP := $(call stamp,detail_place,$(LOAD) $(SCRIPTS)/detail_place.tcl $(SDC_FILE) $(SDC_SOURCED),$(call settings,$(PLACE_SETTINGS)))
 CTS_SETTINGS := CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_BUF_LIST CTS_SINK_BUF CTS_TREE_BUF CTS_ROOT_BUF CTS_SLEW_LIMIT \
   CTS_MAX_WIRE_LENGTH CTS_WIRE_BUF CTS_MOUTH_OFFSET CTS_MOUTH_BUF CTS_SRAM_LEAD_MIN CTS_SRAM_LEAD_MAX CTS_SRAM_BUF CTS_SRAM_BUF_DELAY CTS_SPARE_INSIDE \
   CTS_SPARE_REACH CTS_SPARE_BUF CTS_SPARE_LONG CTS_SPARE_BUF_DELAY CTS_ARRIVAL_BAND CTS_BRANCH_REACH \
@@ -81,26 +85,26 @@ ROUTE_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER METAL2_ADJUSTMENT METAL3_A
   GRT_SETUP_MARGIN GRT_HOLD_MARGIN SHORT_NET_LENGTH SLEW_MARGIN CAP_MARGIN
 DETAIL_ROUTE_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER DETAIL_ROUTE_ITERATIONS FILL_CELLS
 GDS_SETTINGS := DESIGN_NAME MACRO_NAMES GDS_ALLOW_EMPTY
-CTS_STAMP := $(call stamp,cts,$(LOAD) $(SCRIPTS)/cts.tcl $(STAB_ROOT)/scripts/endpoint_slacks.tcl $(SDC_FILE),$(call settings,$(CTS_SETTINGS)))
+CTS_STAMP := $(call stamp,cts,$(LOAD) $(SCRIPTS)/cts.tcl $(STAB_ROOT)/scripts/endpoint_slacks.tcl $(SDC_FILE) $(SDC_SOURCED),$(call settings,$(CTS_SETTINGS)))
 GLOBAL_ROUTE_STAMP := $(call stamp,global_route,$(LOAD) $(SCRIPTS)/global_route.tcl $(SCRIPTS)/route_parasitics.tcl \
-  $(SCRIPTS)/merge_parasitics.py $(STAB_ROOT)/flow/rc/guide_occupancy.txt $(SDC_FILE),\
+  $(SCRIPTS)/merge_parasitics.py $(STAB_ROOT)/flow/rc/guide_occupancy.txt $(SDC_FILE) $(SDC_SOURCED),\
   $(call settings,$(ROUTE_SETTINGS)))
 DETAIL_ROUTE_STAMP := $(call stamp,detail_route,$(LOAD) $(SCRIPTS)/detail_route.tcl,\
   $(call settings,$(DETAIL_ROUTE_SETTINGS)))
 ECO_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER DETAIL_ROUTE_ITERATIONS FILL_CELLS ECO_PIN_BUFFER ECO_DRIVER_BUFFER \
   ECO_PASSES ECO_SRAM_SLEW ECO_CAP_MARGIN ECO_SRAM_ANTENNA_MARGIN ECO_DIODE_CELL ECO_SETUP_MARGIN ECO_HOLD_MARGIN \
   ADDITIONAL_LEFS
-ECO_STAMP := $(call stamp,eco,$(LOAD) $(SCRIPTS)/eco.tcl $(SDC_FILE),$(call settings,$(ECO_SETTINGS)))
+ECO_STAMP := $(call stamp,eco,$(LOAD) $(SCRIPTS)/eco.tcl $(SDC_FILE) $(SDC_SOURCED),$(call settings,$(ECO_SETTINGS)))
 ANTENNA_SETTINGS := DESIGN_NAME MACRO_NAMES MIN_ROUTING_LAYER MAX_ROUTING_LAYER DETAIL_ROUTE_ITERATIONS FILL_CELLS \
   ECO_DIODE_CELL ANTENNA_PASSES ADDITIONAL_LEFS ADDITIONAL_GDS
 ANTENNA_STAMP := $(call stamp,antenna,$(LOAD) $(SCRIPTS)/antenna.tcl $(SCRIPTS)/eco.tcl $(STAB_ROOT)/scripts/antenna_strict.py \
-  $(KIT_PLATFORM)/sg13g2.lyt $(KIT_PLATFORM)/sg13g2.map $(SDC_FILE),$(call settings,$(ANTENNA_SETTINGS) $(ECO_SETTINGS)))
-FINAL_STAMP := $(call stamp,final,$(LOAD) $(SCRIPTS)/final.tcl $(SDC_FILE),$(call settings,FILL_CELLS))
+  $(KIT_PLATFORM)/sg13g2.lyt $(KIT_PLATFORM)/sg13g2.map $(SDC_FILE) $(SDC_SOURCED),$(call settings,$(ANTENNA_SETTINGS) $(ECO_SETTINGS)))
+FINAL_STAMP := $(call stamp,final,$(LOAD) $(SCRIPTS)/final.tcl $(SDC_FILE) $(SDC_SOURCED),$(call settings,FILL_CELLS))
 GDS_STAMP := $(call stamp,gds,$(KIT_PLATFORM)/sg13g2.lyt $(KIT_PLATFORM)/sg13g2.map $(SCRIPTS)/gds_no_timestamps.py,$(call settings,$(GDS_SETTINGS)))
 CHECK_STAMP := $(call stamp,check,$(LOAD) $(SCRIPTS)/check.tcl $(STAB_ROOT)/scripts/check_floorplan.py \
   $(STAB_ROOT)/scripts/check_spares.py $(STAB_ROOT)/scripts/check_pins.py $(STAB_ROOT)/scripts/flow_settings.py \
   $(STAB_ROOT)/flow/config.mk $(STAB_CONFIG) $(PIN_REFERENCE) \
-  $(CONSTRAINTS),$(CONSTRAINTS))
+  $(CONSTRAINTS) $(SDC_SOURCED),$(CONSTRAINTS))
 
 PLATFORM_CONFIG := $(STAB_PLATFORM)/ihp-sg13g2/config.mk
 SYNTH_NETLIST := $(STAB_DIR)/1_synth.v
@@ -275,7 +279,7 @@ $(FINAL_GDS): $(GDS_STAMP) $(FINAL_DB).sha
 VIEWS_DIR := $(STAB_DIR)/views
 VIEW_CORNERS := slow typ fast
 VIEW_MODES := func shift
-VIEW_INPUTS := $(FINAL_DB).sha $(SCRIPTS)/views.tcl $(SCRIPTS)/lef_antenna.py $(CONSTRAINTS)
+VIEW_INPUTS := $(FINAL_DB).sha $(SCRIPTS)/views.tcl $(SCRIPTS)/lef_antenna.py $(CONSTRAINTS) $(SDC_SOURCED)
 RUN_VIEW = VIEWS_DIR=$(VIEWS_DIR) $(RUN_OPENROAD) $(SCRIPTS)/views.tcl
 VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib) \
   $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN_NAME)_$(mode).sdc) $(VIEWS_DIR)/$(DESIGN_NAME).gds
@@ -322,7 +326,7 @@ $(STAB_DIR)/checks.pass: $(CHECK_STAMP) $(DETAIL_PLACE_DB).sha
 	  --config $(STAB_CONFIG)
 	touch $@
 
-$(STAB_DIR)/early.pass: $(DETAIL_PLACE_DB).sha $(STAB_ROOT)/$(SIGNOFF_CONFIG) $(CONSTRAINTS)
+$(STAB_DIR)/early.pass: $(DETAIL_PLACE_DB).sha $(STAB_ROOT)/$(SIGNOFF_CONFIG) $(CONSTRAINTS) $(SDC_SOURCED)
 	rm -f $@
 	cd $(STAB_ROOT) && $(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(DETAIL_PLACE_DB) --out $(STAB_DIR)/early \
 	  2>&1 | tee $(LOGS)/early.log
