@@ -392,8 +392,10 @@ Latencies
      - 4 x 2,200 + C cycles of ``clk_px``, with the pipeline constant
        C = 64, so 8,864 cycles (75.08 us)
    * - Last band sample to the vector loaded into the warp
-     - at most 6,600 cycles (the specification's limit), 3,678 to 5,134 (3,675 to 5,131 before release 1.4)
-       cycles over the four band heights
+     - at most 6,600 cycles (the specification's limit), 3,678 to 5,134
+       cycles over the four band heights, up to 5,396 cycles for a frame
+       whose band started while the previous frame was still being measured
+       (frames back to back with one or two picture lines)
    * - Record into the bridge to ``meta_valid``
      - within 12 ``clk_meta`` periods when the bridge is empty
 
