@@ -422,7 +422,7 @@ proc place_clock_buffer {master name input output x y} {
   return $net
 }
 
-proc attach_spare_flops {spare_flops inside fanout reaches first_buffer long second_buffer stage_delay} {
+proc attach_spare_flops {spare_flops inside fanout reaches first_buffer long second_buffer stage_delay {squeeze 0.0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   sta::redirect_string_begin
@@ -450,6 +450,9 @@ proc attach_spare_flops {spare_flops inside fanout reaches first_buffer long sec
     set margin [expr {min($inside, ($latest - $earliest) / 4)}]
     set low [expr {$earliest + $margin}]
     set high [expr {$latest - $margin}]
+    set trim [expr {$squeeze * ($high - $low) / 2}]
+    set low [expr {$low + $trim}]
+    set high [expr {$high - $trim}]
     set reach [expr {[dict exists $reaches $port] ? [dict get $reaches $port] * $dbu : -1}]
     # Nets whose arrival lands in the window with no, one or two buffer stages
     set windows {0 {} 1 {} 2 {}}
@@ -1176,6 +1179,19 @@ rejoin_spare_groups $spare_flops {} $::env(CTS_SPARE_INSIDE) 8 [string map {: " 
   $::env(CTS_SPARE_BUF) $::env(CTS_SPARE_LONG) $::env(CTS_SINK_BUF) $::env(CTS_SPARE_BUF_DELAY)
 detailed_placement
 estimate_parasitics -placement
+
+# A group that the legalisation leaves just outside the spread joins again on nets nearer the window's centre, which
+# narrows by half and then by three quarters. Runs r27 and k08 stopped here on groups up to 9 ps before the earliest
+# register and 36 ps after the latest.
+foreach squeeze {0.5 0.75} {
+  if {![dict size [spare_groups_outside $spare_flops {}]]} {
+    break
+  }
+  rejoin_spare_groups $spare_flops {} $::env(CTS_SPARE_INSIDE) 8 [string map {: " "} $::env(CTS_SPARE_REACH)] \
+    $::env(CTS_SPARE_BUF) $::env(CTS_SPARE_LONG) $::env(CTS_SINK_BUF) $::env(CTS_SPARE_BUF_DELAY) $squeeze
+  detailed_placement
+  estimate_parasitics -placement
+}
 check_sram_leads $sram_nets $::env(CTS_SRAM_LEAD_MIN) $::env(CTS_SRAM_LEAD_MAX)
 check_spare_groups $spare_flops {}
 report_register_band clk_px
