@@ -78,6 +78,8 @@
       "tests/cases/passes_pixels.hex",
       "tests/cases/resets.hex",
       "tests/cases/resets_pixels.hex",
+      "tests/cases/settings_in_scoring.hex",
+      "tests/cases/settings_in_scoring_pixels.hex",
       "tests/cases/warp.hex",
       "tests/cases/warp_pixels.hex",
       "tests/cases/workload.hex",
@@ -94,7 +96,8 @@
       "+test=eco_reset",
       "+test=eco_abort",
       "+test=back_to_back",
-      "+test=back_to_back_long_band"
+      "+test=back_to_back_long_band",
+      "+test=settings_in_scoring"
     ]
   },
   "spec": "doc/specification.rst",

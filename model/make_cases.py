@@ -1,3 +1,4 @@
+import copy
 import os
 import sys
 
@@ -5,9 +6,10 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import numpy as np  # noqa: E402
 from stab_model import (  # noqa: E402
-    BAND_FLAT, BAND_GRAIN, BAND_GRAIN_HALF, BAND_PATTERN, BAND_SATURATED, FLAG_ABORTED, FLAG_INVALID, FLAG_STAB_EN,
-    LATENCY_LIMIT, PICTURE_RAMP, PICTURE_TEXTURE, RASTER_2K, RASTER_4K, Arm, Block, Check, Idle, Line, ModelError,
-    Ready, Reset, Scene, Segment, len_lines, packet, warp_line)
+    BAND_FLAT, BAND_GRAIN, BAND_GRAIN_HALF, BAND_PATTERN, BAND_SATURATED, FLAG_ABORTED, FLAG_INVALID,
+    FLAG_NO_REFERENCE, FLAG_RESTART, FLAG_STAB_EN, LATENCY_LIMIT, PICTURE_RAMP, PICTURE_TEXTURE, RASTER_2K, RASTER_4K,
+    Arm, Block, Check, Idle, Line, ModelError, Profile, Ready, Reset, Scene, Segment, conditioned, len_lines,
+    measure_settings, packet, warp_line)
 
 CASES = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
 
@@ -69,6 +71,10 @@ class Case:
         self.expect_warp = []
         self.expect_correction = []
         self.back_to_back = False
+        self.expect_invalid = {0}
+        self.held_entry = False
+        self.settings_copy = []
+        self.output_settings = False
         self.blocks = []
 
         # 4K runs are shorter than the 2K ones to keep within the bench's time, and their frames take two picture
@@ -524,6 +530,50 @@ def case_back_to_back_long_band(raster):
     return back_to_back(raster, "back_to_back_long_band", 7, 1 if case_shortened(raster) else 2, 3)
 
 
+# Frames of the settings run: scene, band height and the register fields that differ from the first frame's
+SETTINGS_STEPS = [
+    # 128-line bands with one picture line, whose line 0 vertical entries wait in the holding register. Half-grain
+    # bands put the vertical fits between whole lines, where an entry off by a little moves them.
+    (BAND_GRAIN_HALF, -1, 0, 7, {}),
+    (BAND_GRAIN, 1, 2, 7, {}),
+    (BAND_GRAIN_HALF, 0, 1, 7, dict(smooth_shift=1)),
+    (BAND_GRAIN, 3, 2, 7, dict(ctrl=1, smooth_shift=1)),
+
+    # 16-line bands with one or two picture lines, STAB_EN and PIC_LINES changing from frame to frame
+    (BAND_GRAIN, 2, 1, 4, dict(smooth_shift=1)),
+    (BAND_GRAIN, 0, 0, 4, dict(ctrl=2, smooth_shift=1)),
+    (BAND_FLAT, 0, 0, 4, dict(smooth_shift=1)),
+    (BAND_GRAIN, 3, 1, 4, dict(pic_lines=2, smooth_shift=1, fail_limit=1)),
+    (BAND_GRAIN, 1, -1, 4, dict(ctrl=2, pic_lines=2, smooth_shift=1, fail_limit=1)),
+    (BAND_GRAIN, 0, 0, 4, dict(v_wlog=8, smooth_shift=1, fail_limit=1)),
+    (BAND_GRAIN, 2, 1, 4, dict(pic_lines=2, v_wlog=8, smooth_shift=2, fail_limit=1)),
+]
+
+
+def case_settings_in_scoring(raster):
+    """Back-to-back frames whose packets change the settings while the previous frame is still measured."""
+    case = Case("settings_in_scoring", raster)
+    case.back_to_back = True
+    case.held_entry = True
+    case.settings_copy = ["STAB_EN", "FIRST_PASS", "SMOOTH_SHIFT", "FAIL_LIMIT", "measurement"]
+    case.output_settings = True
+
+    # frame 4 changes the band height, frame 9 the vertical window, and frame 6 has a flat band
+    case.expect_invalid = {0, 4, 6, 9}
+    lines = None
+    for index, (band, dx, dy, band_log, fields) in enumerate(SETTINGS_STEPS):
+        settings = case.registers(ctrl=3, band_log=band_log, pic_lines=1, v_x0=1024, v_wlog=10)
+        for field, value in fields.items():
+            settings[REGISTER_NAMES.index(field)] = value
+        if lines is None:
+            case.idle(200, place(full(settings), 10))
+        elif settings != case.settings:
+            case.tail(lines, full(settings), 3)
+        case.write(settings)
+        lines = case.frame(case.pattern(dx, dy, band_log, seed=150 + index, band=band))
+    return case
+
+
 def case_long_frame(raster):
     """The longest frame of the level, too long for the bench, warped after two measured frames."""
     case = Case("long_frame", raster)
@@ -621,7 +671,7 @@ class Encoder:
         return words
 
 
-def simulate(case):
+def simulate(case, model=Block):
     """Runs the model over each reset segment and returns the records of all frames."""
     parts = [[]]
     for item in case.items:
@@ -632,7 +682,7 @@ def simulate(case):
     records = []
     frame_base = 0
     for number, part in enumerate(parts):
-        block = Block(case.raster, frame_base, number)
+        block = model(case.raster, frame_base, number)
         checked = True
         cut = False
         stream = []
@@ -714,8 +764,8 @@ def verify_corrections(case, records):
 
 
 def verify_back_to_back(case, records):
-    """Each next sof comes before the latency limit, every frame after the first is measured, and its picture lines
-    would show any other frame's correction."""
+    """Each next sof comes before the latency limit, every frame is measured but those listed as invalid, and each
+    warped picture line would show any other frame's correction."""
     if not case.back_to_back:
         return
     frames = [record.frame for record in records]
@@ -724,8 +774,10 @@ def verify_back_to_back(case, records):
     samples = case.raster.samples
     for index, record in enumerate(records):
         flags = record.beats[0] & 0xFFFF
-        if index > 0 and (record.aborted or flags & (FLAG_INVALID | FLAG_ABORTED)):
-            raise ModelError("%s: frame %d flags %04x, expected a measurement" % (case.name, index, flags))
+        if record.aborted or flags & FLAG_ABORTED or bool(flags & FLAG_INVALID) != (index in case.expect_invalid):
+            raise ModelError("%s: frame %d flags %04x, expected %s" %
+                             (case.name, index, flags, "no measurement" if index in case.expect_invalid
+                              else "a measurement"))
         frame = frames[index]
         if index + 1 < len(frames) and frames[index + 1].sof_edge - frame.band_end_edge >= LATENCY_LIMIT:
             raise ModelError("%s: frame %d's next sof comes after the latency limit" % (case.name, index))
@@ -733,6 +785,10 @@ def verify_back_to_back(case, records):
         last = band + frame.registers[2] - 1
         pictures = [line for line in frame.lines if line.y >= band]
         if index == 0 or not pictures:
+            continue
+        if not frame.registers[0] & 1:
+            if any(line.mode != 1 for line in pictures):
+                raise ModelError("%s: frame %d has STAB_EN clear and a warped picture" % (case.name, index))
             continue
         by_index = {line.y: line for line in frame.lines}
 
@@ -751,6 +807,190 @@ def verify_back_to_back(case, records):
                                      (case.name, line.y, index, other))
 
 
+# MODEL VARIANTS
+# A case written for one path of the RTL is played again through a model that gets that path wrong, and is refused
+# unless some record or sample changes.
+def replay(case, model):
+    """Records of the case's stream through another model."""
+    variant = copy.copy(case)
+    variant.blocks = []
+    variant.items = [Line(item.sof, 0, item.scene, item.words) if isinstance(item, Line) else item
+                     for item in case.items]
+    return simulate(variant, model)
+
+
+def beats(records):
+    return [(record.frame.index, record.beats) for record in records]
+
+
+def earliest_load(band_log):
+    """Cycles from a band's last sample to its correction load at the bench's four lanes, when the band was not
+    deferred. Each band line adds a cycle to each of the 13 scoring passes: figure vector_latency_cycles is 3,678 in
+    run grain (16 lines), 3,886 in run config (32) and 5,134 in run workload (128)."""
+    return 3678 + 13 * ((1 << band_log) - 16)
+
+
+def consecutive(records):
+    """Frames that follow each other in one reset segment, with the frame after them there or None."""
+    pairs = []
+    for index, (previous, record) in enumerate(zip(records, records[1:])):
+        if previous.segment == record.segment:
+            following = records[index + 2] if index + 2 < len(records) else None
+            if following is not None and following.segment != record.segment:
+                following = None
+            pairs.append((previous.frame, record.frame, following.frame if following is not None else None))
+    return pairs
+
+
+def measured_at(frame, edge):
+    """The frame's measurement certainly still runs at the edge."""
+    return frame.band_end_edge is not None and edge - frame.band_end_edge < earliest_load(frame.registers[1])
+
+
+def vertical_entries(frame):
+    band_log, h_x0, v_x0, v_wlog = measure_settings(frame.registers)
+    return [int(line[v_x0:v_x0 + (1 << v_wlog)].sum()) for line in frame.band_lines]
+
+
+class HeldEntryModel(Block):
+    """The listed frames' vertical entry 0 is wrong: bit 15 set, or the word that the frame's memory held before."""
+
+    def __init__(self, raster, frame_base, segment, held, kind):
+        super().__init__(raster, frame_base, segment)
+        self.held = held
+        self.kind = kind
+
+    def commit(self, frame):
+        if frame.index in self.held:
+            entries = vertical_entries(frame)
+            if self.kind == "bit 15":
+                entries[0] |= 1 << 15
+            else:
+                # the two frames before both took the reference, so the one two before wrote this frame's memory
+                entries[0] = vertical_entries(self.frames[frame.index - self.frame_base - 2])[0]
+            profile = frame.result
+            frame.result = Profile(profile.settings, profile.horizontal, conditioned(entries, profile.settings[3]))
+        super().commit(frame)
+
+
+# Register fields that the measurement copies at its start: (register, bits)
+SETTINGS_GROUPS = {
+    "STAB_EN": [(0, 1)],
+    "FIRST_PASS": [(0, 2)],
+    "SMOOTH_SHIFT": [(6, -1)],
+    "FAIL_LIMIT": [(7, -1)],
+    "measurement": [(1, -1), (3, -1), (4, -1), (5, -1)],
+}
+
+
+class LateSettingsModel(Block):
+    """A frame still measured when the next frame starts takes the given fields from the next frame's settings."""
+
+    def __init__(self, raster, frame_base, segment, fields):
+        super().__init__(raster, frame_base, segment)
+        self.fields = fields
+
+    def start_frame(self, edge):
+        previous = self.frames[-1] if self.frames else None
+        if previous is not None and previous.record is None and measured_at(previous, edge):
+            own = previous.registers
+            mixed = list(own)
+            for register, bits in self.fields:
+                mixed[register] = (own[register] & ~bits) | (self.decoder.shadow[register] & bits)
+            profile = previous.result
+            previous.registers = mixed
+            previous.result = Profile(measure_settings(mixed), profile.horizontal, profile.vertical)
+            self.commit(previous)
+            previous.registers = own
+        super().start_frame(edge)
+
+
+def held_frames(case, records):
+    """Frames whose band line 0 vertical entry is written before the previous frame's correction can have loaded.
+    The entry is written four cycles after the line's last sample."""
+    return [frame.index for previous, frame, following in consecutive(records)
+            if measured_at(previous, frame.sof_edge + case.raster.samples + 4)]
+
+
+def verify_held_entry(case, records):
+    """Some record changes when the held vertical entries are off by 2^15, and when they are the memory's old word."""
+    if not case.held_entry:
+        return
+    held = held_frames(case, records)
+    flags = {record.frame.index: record.beats[0] & 0xFFFF for record in records}
+
+    def took_reference(index):
+        return index in flags and (not flags[index] & FLAG_INVALID or flags[index] & (FLAG_NO_REFERENCE | FLAG_RESTART))
+
+    stale = [index for index in held if took_reference(index - 1) and took_reference(index - 2)]
+    for kind, frames in (("bit 15", held), ("old word", stale)):
+        if not frames:
+            raise ModelError("%s: no frame's vertical entry is certainly held (%s)" % (case.name, kind))
+
+        def model(raster, frame_base, segment):
+            return HeldEntryModel(raster, frame_base, segment, frames, kind)
+
+        if beats(replay(case, model)) == beats(records):
+            raise ModelError("%s: no record changes with %s wrong in the held entries of frames %s" %
+                             (case.name, kind, frames))
+
+
+def verify_settings_copy(case, records):
+    """Each listed group of settings changes at some frame that starts while the previous frame is measured, and a
+    measurement that took the new frame's values would change some record."""
+    for group in case.settings_copy:
+        fields = SETTINGS_GROUPS[group]
+        if not any(measured_at(previous, frame.sof_edge)
+                   and any((previous.registers[register] ^ frame.registers[register]) & bits
+                           for register, bits in fields)
+                   for previous, frame, following in consecutive(records)):
+            raise ModelError("%s: %s never changes while a frame is measured" % (case.name, group))
+
+        def model(raster, frame_base, segment):
+            return LateSettingsModel(raster, frame_base, segment, fields)
+
+        if beats(replay(case, model)) == beats(records):
+            raise ModelError("%s: no record changes when a measurement takes the next frame's %s" % (case.name, group))
+
+
+def verify_output_settings(case, records):
+    """Where STAB_EN or PIC_LINES changes between frames of one band height, some picture line of the later frame
+    would leave differently with the earlier frame's values."""
+    if not case.output_settings:
+        return
+    samples = case.raster.samples
+    changed = set()
+    for previous, frame, following in consecutive(records):
+        enabled, pictures = frame.registers[0] & 1, frame.registers[2]
+        other_enabled, other_pictures = previous.registers[0] & 1, previous.registers[2]
+        if (enabled, pictures) == (other_enabled, other_pictures) or frame.registers[1] != previous.registers[1]:
+            continue
+        band = 1 << frame.registers[1]
+        stream = frame.lines + (following.lines if following is not None else [])
+
+        def source(row):
+            return stream[row].scene.line(stream[row].y)
+
+        differs = False
+        for line in frame.lines[band:]:
+            leaving = line.pixels if line.mode == 2 else source(line.y)
+            if other_enabled and frame.correction != (0, 0):
+                other = warp_line(source, line.y, band, band + other_pictures - 1, frame.correction[0],
+                                  frame.correction[1], samples)
+            else:
+                other = source(line.y)
+            differs = differs or not np.array_equal(other, leaving)
+        if not differs:
+            raise ModelError("%s: frame %d leaves the same with frame %d's STAB_EN and PIC_LINES" %
+                             (case.name, frame.index, previous.index))
+        if enabled != other_enabled:
+            changed.add("STAB_EN")
+        if pictures != other_pictures:
+            changed.add("PIC_LINES")
+    if changed != {"STAB_EN", "PIC_LINES"}:
+        raise ModelError("%s: output settings changed: %s" % (case.name, sorted(changed)))
+
+
 def write_case(case, folder=None, pixel_lines=PIXEL_LINES):
     records = simulate(case)
     verify_shifts(case, records)
@@ -758,6 +998,9 @@ def write_case(case, folder=None, pixel_lines=PIXEL_LINES):
     verify_near(case, records)
     verify_warp(case, records)
     verify_back_to_back(case, records)
+    verify_held_entry(case, records)
+    verify_settings_copy(case, records)
+    verify_output_settings(case, records)
     encoder = Encoder(case.raster, pixel_lines)
     frame_index = {}
     for block in case.blocks:
@@ -801,7 +1044,8 @@ def describe(case, records, encoder):
 
 RUNS = [case_workload, case_resets, case_config, case_warp, case_abort, case_passes, case_grain, case_eco_reset,
         case_eco_abort]
-LEVELS = {RASTER_2K.name: (RASTER_2K, RUNS + [case_back_to_back, case_back_to_back_long_band]),
+LEVELS = {RASTER_2K.name: (RASTER_2K, RUNS + [case_back_to_back, case_back_to_back_long_band,
+                                              case_settings_in_scoring]),
           RASTER_4K.name: (RASTER_4K, RUNS + [case_ranges, case_back_to_back_long_band])}
 
 
