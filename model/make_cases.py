@@ -503,17 +503,26 @@ def case_ranges(raster):
 BACK_TO_BACK_STEPS = [(0, 0), (2, 1), (-1, 0), (1, -1), (3, 1), (0, 0)]
 
 
-def back_to_back(raster, name, band_log, pic_lines, frames):
-    """Frames without a gap, each next sof one line period after the last picture line starts."""
+def back_to_back(raster, name, band_log, pic_lines, frames, changes=None):
+    """Frames without a gap, each next sof one line period after the last picture line starts. changes gives the
+    register fields that a packet in the previous frame's last blanking writes for a frame."""
     case = Case(name, raster)
     case.back_to_back = True
+    changes = changes or {}
 
     # one packet before the first frame, the other registers at their reset values
     settings = case.registers(ctrl=3, band_log=band_log, pic_lines=pic_lines)
     case.idle(200, place(packet(0, settings[:3]), 10))
     case.write(settings)
+    lines = None
     for index, (dx, dy) in enumerate(BACK_TO_BACK_STEPS[:frames]):
-        case.frame(case.pattern(dx, dy, band_log, seed=140 + index, band=BAND_GRAIN))
+        if index in changes:
+            settings = list(settings)
+            for field, value in changes[index].items():
+                settings[REGISTER_NAMES.index(field)] = value
+            case.tail(lines, full(settings), 3)
+            case.write(settings)
+        lines = case.frame(case.pattern(dx, dy, band_log, seed=140 + index, band=BAND_GRAIN))
         if index > 0:
             previous = BACK_TO_BACK_STEPS[index - 1]
             case.expect_near.append((index, 64 * (dx - previous[0]), 64 * (dy - previous[1])))
@@ -527,7 +536,14 @@ def case_back_to_back(raster):
 def case_back_to_back_long_band(raster):
     # A 4K frame needs only one picture line after a 128-line band to put the next sof in the scoring. Three frames
     # give two deferred bands and keep the run within the bench's time.
-    return back_to_back(raster, "back_to_back_long_band", 7, 1 if case_shortened(raster) else 2, 3)
+    if not case_shortened(raster):
+        return back_to_back(raster, "back_to_back_long_band", 7, 2, 3)
+
+    # The 4K run also sets SMOOTH_SHIFT 1 and clears FIRST_PASS for frame 2, which starts while frame 1 is measured,
+    # so frame 1's correction and record show which settings its measurement used
+    case = back_to_back(raster, "back_to_back_long_band", 7, 1, 3, {2: dict(ctrl=1, smooth_shift=1)})
+    case.settings_copy = ["FIRST_PASS", "SMOOTH_SHIFT"]
+    return case
 
 
 # Frames of the settings run: scene, band height and the register fields that differ from the first frame's
