@@ -59,7 +59,8 @@ module stab_accum #(parameter int LINE_SAMPLES = 2048, localparam int COLUMN_BIT
   // A sof that comes while the previous frame is still being measured finds both memories in use. The band then goes
   // to the spare words of both memories, and its horizontal entries are copied into the frame memory once the
   // measurement has loaded its correction and the band has ended. A vertical entry finished before that load waits
-  // in a register, which holds at most the first line's entry of a legal stream.
+  // in a register, which holds at most the first line's entry of a legal stream. At 4K that entry comes 8,805 cycles
+  // after the previous band at the earliest, after every load, so the 4K level has no such register.
   logic       deferred;
   logic       copy_pending;
   logic       copy_active;
@@ -282,7 +283,7 @@ module stab_accum #(parameter int LINE_SAMPLES = 2048, localparam int COLUMN_BIT
   logic hold_write;
 
   assign v_write    = line_end_5 && !(deferred && meas_busy);
-  assign v_hold     = line_end_5 && deferred && meas_busy;
+  assign v_hold     = line_end_5 && deferred && meas_busy && (LINE_SAMPLES <= 2048);
   assign hold_write = copy_start && hold_valid;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
@@ -329,6 +330,9 @@ module stab_accum #(parameter int LINE_SAMPLES = 2048, localparam int COLUMN_BIT
   always_ff @(posedge clk) begin
     if (rst_n && v_hold) begin
       assert (!hold_valid);
+    end
+    if (rst_n && line_end_5 && deferred && meas_busy) begin
+      assert (LINE_SAMPLES <= 2048);
     end
   end
 

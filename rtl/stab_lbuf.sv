@@ -15,7 +15,6 @@ module stab_lbuf #(parameter int LINE_SAMPLES = 2048, localparam int COLUMN_BITS
   input  logic signed [2:0]      line_offset,     // integer line shift iy
   output logic                   load_identity,
   output logic                   load_pending,
-  output logic                   picture_odd,
   output logic [255:0]           tap_data,        // word of tap j at bits 64j+63:64j
   output logic [7:0]             tap_lane,        // sample lane of tap j at bits 2j+1:2j
   output logic                   out_valid,
@@ -71,7 +70,6 @@ module stab_lbuf #(parameter int LINE_SAMPLES = 2048, localparam int COLUMN_BITS
     .read_start    (read_start),
     .load_identity (load_identity),
     .load_pending  (load_pending),
-    .picture_odd   (picture_odd),
     .out_valid     (out_valid),
     .out_sol       (out_sol),
     .out_sof       (out_sof)

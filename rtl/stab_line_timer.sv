@@ -14,7 +14,6 @@ module stab_line_timer #(parameter int LINE_SAMPLES = 2048, localparam int COLUM
   output logic                   read_start,
   output logic                   load_identity,
   output logic                   load_pending,
-  output logic                   picture_odd,     // low bit of the output frame's number
   output logic                   out_valid,
   output logic                   out_sol,
   output logic                   out_sof
@@ -120,36 +119,6 @@ module stab_line_timer #(parameter int LINE_SAMPLES = 2048, localparam int COLUM
     end
   end
 
-  // FRAME SETTINGS
-  // Frames of two to four lines start again before their output does, so each frame's output settings are kept from
-  // its own sof, by the low bit of its number. The output takes them at the boundary that starts the frame's output,
-  // at the edge where the frame two on may overwrite them.
-  logic [COLUMN_BITS+3:0] frame_settings [2];
-  logic [COLUMN_BITS+3:0] next_settings;
-  logic                   input_odd;
-  logic                   output_odd;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      frame_settings[0] <= {1'b0, 3'd7, COLUMN_BITS'(stab_pkg::pic_lines_reset(LINE_SAMPLES))};
-      frame_settings[1] <= {1'b0, 3'd7, COLUMN_BITS'(stab_pkg::pic_lines_reset(LINE_SAMPLES))};
-      next_settings     <= {1'b0, 3'd7, COLUMN_BITS'(stab_pkg::pic_lines_reset(LINE_SAMPLES))};
-      input_odd         <= 1'b0;
-      output_odd        <= 1'b0;
-    end else begin
-      if (line_begin && s_sof) begin
-        frame_settings[input_odd] <= {cfg_stab_en, cfg_band_log, cfg_pic_lines};
-        input_odd                 <= ~input_odd;
-      end
-      if (boundary && event_sof[3]) begin
-        next_settings <= frame_settings[output_odd];
-        output_odd    <= ~output_odd;
-      end
-    end
-  end
-
-  assign picture_odd = ~output_odd;
-
   // OUTPUT LINE AND SETTINGS
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -160,7 +129,9 @@ module stab_line_timer #(parameter int LINE_SAMPLES = 2048, localparam int COLUM
     end else if (phase == '0 && current_valid) begin
       if (current_sof) begin
         line          <= '0;
-        {out_stab_en, out_band_log, out_pic_lines} <= next_settings;
+        out_stab_en   <= cfg_stab_en;
+        out_band_log  <= cfg_band_log;
+        out_pic_lines <= cfg_pic_lines;
       end else begin
         line <= line + COLUMN_BITS'(1);
       end

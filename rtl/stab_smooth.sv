@@ -21,7 +21,6 @@ module stab_smooth #(parameter int LINE_SAMPLES = 2048) (
   output logic        reference_take,
   output logic        reference_clear,
   output logic        meas_busy,
-  output logic        corr_odd,            // the frame number's low bit, which the warp keeps the correction by
   output logic        corr_load,
   output logic [15:0] corr_x,
   output logic [15:0] corr_y,
@@ -81,7 +80,6 @@ module stab_smooth #(parameter int LINE_SAMPLES = 2048) (
 
   assign abort     = s_sof && band_open && !busy;
   assign meas_busy = busy;
-  assign corr_odd  = meas_number[0];
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -198,7 +198,6 @@
 
   // PATH SMOOTHER
   logic        corr_load;
-  logic        corr_odd;
   logic [15:0] corr_x;
   logic [15:0] corr_y;
   logic        rec_write;
@@ -232,7 +231,6 @@
     .reference_take   (reference_take),
     .reference_clear  (reference_clear),
     .meas_busy        (meas_busy),
-    .corr_odd         (corr_odd),
     .corr_load        (corr_load),
     .corr_x           (corr_x),
     .corr_y           (corr_y),
@@ -249,7 +247,6 @@
   // LINE BUFFER
   logic              load_identity;
   logic              load_pending;
-  logic              picture_odd;
   logic [255:0]      tap_data;
   logic [7:0]        tap_lane;
   logic              out_valid;
@@ -276,7 +273,6 @@
     .line_offset   (line_offset),
     .load_identity (load_identity),
     .load_pending  (load_pending),
-    .picture_odd   (picture_odd),
     .tap_data      (tap_data),
     .tap_lane      (tap_lane),
     .out_valid     (out_valid),
@@ -292,8 +288,6 @@
     .corr_load     (corr_load),
     .corr_x        (corr_x),
     .corr_y        (corr_y),
-    .corr_odd      (corr_odd),
-    .picture_odd   (picture_odd),
     .load_identity (load_identity),
     .load_pending  (load_pending),
     .tap_data      (tap_data),

@@ -6,8 +6,6 @@ module stab_warp #(parameter int LINE_SAMPLES = 2048) (
   input  logic              corr_load,
   input  logic [15:0]       corr_x,
   input  logic [15:0]       corr_y,
-  input  logic              corr_odd,
-  input  logic              picture_odd,     // low bit of the number of the frame whose picture starts
   input  logic              load_identity,
   input  logic              load_pending,
   input  logic [255:0]      tap_data,
@@ -62,38 +60,6 @@ module stab_warp #(parameter int LINE_SAMPLES = 2048) (
     .weights_y   (pending_weights_y)
   );
 
-  // QUEUED CORRECTION
-  // A short frame's correction can load before the previous frame's picture has left, so the computed set moves to a
-  // second register when the next correction loads. Each set is kept with its frame number's low bit, and a picture
-  // takes the set of its own frame.
-  logic signed [3:0] queued_word_offset;
-  logic [1:0]        queued_lane_offset;
-  logic signed [2:0] queued_line_offset;
-  logic [39:0]       queued_weights_x;
-  logic [39:0]       queued_weights_y;
-  logic              computed_odd;
-  logic              take_computed;
-
-  always_ff @(posedge weight_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      queued_word_offset <= -4'sd1;
-      queued_lane_offset <= 2'd3;
-      queued_line_offset <= '0;
-      queued_weights_x   <= IDENTITY;
-      queued_weights_y   <= IDENTITY;
-      computed_odd       <= 1'b0;
-    end else if (corr_load) begin
-      queued_word_offset <= pending_word_offset;
-      queued_lane_offset <= pending_lane_offset;
-      queued_line_offset <= pending_line_offset;
-      queued_weights_x   <= pending_weights_x;
-      queued_weights_y   <= pending_weights_y;
-      computed_odd       <= corr_odd;
-    end
-  end
-
-  assign take_computed = computed_odd == picture_odd;
-
   // Offsets are kept to the clamped range of the correction
   always_ff @(posedge clk) begin
     if (rst_n && corr_load) begin
@@ -128,11 +94,11 @@ module stab_warp #(parameter int LINE_SAMPLES = 2048) (
       weights_x   <= IDENTITY;
       weights_y   <= IDENTITY;
     end else if (load_pending) begin
-      word_offset <= take_computed ? pending_word_offset : queued_word_offset;
-      lane_offset <= take_computed ? pending_lane_offset : queued_lane_offset;
-      line_offset <= take_computed ? pending_line_offset : queued_line_offset;
-      weights_x   <= take_computed ? pending_weights_x : queued_weights_x;
-      weights_y   <= take_computed ? pending_weights_y : queued_weights_y;
+      word_offset <= pending_word_offset;
+      lane_offset <= pending_lane_offset;
+      line_offset <= pending_line_offset;
+      weights_x   <= pending_weights_x;
+      weights_y   <= pending_weights_y;
     end
   end
 
