@@ -20,7 +20,7 @@ change. The rows K1 to K5 come from a review of the change request of release
 1.4.1 (the grade's clock tree) before it was accepted, and L1 to L5 from a
 review of the change request of release 1.5 (the 4K derivative ``stab4k``)
 and the plan's section on it before the request was accepted. The rows N1
-to N7 come from our own reading of two faults found after release 1.4.1,
+to N5 come from our own reading of two faults found after release 1.4.1,
 frames that lost their vector on back-to-back streams and the derivative's
 hand-off SDC, before they were mended. Where the run
 that covers an L row has not been made yet, the row names the check that
@@ -827,11 +827,14 @@ will cover it. Bench runs are named by their ``+test`` argument.
      - A vertical entry finished while the scoring still runs has no free
        word: at ``B = 128`` the spare words hold the horizontal entries and
        the vertical words are in use.
-     - One holding register. In a legal stream only band line 0's entry
-       comes before the previous correction loads (4,405 cycles after the
-       band end at the earliest, against loads at up to about 5,400).
-     - An assertion that the register is never written while full, in the
-       back-to-back runs at ``B = 128``
+     - One holding register at 2K. In a legal stream only band line 0's
+       entry comes before the previous correction loads (4,405 cycles after
+       the band end at the earliest, against loads at up to 5,396). At 4K it
+       comes after every load, so the derivative has no register.
+     - Assertions that the register is never written while full and that
+       no 4K entry waits; bench run ``settings_in_scoring``, whose 128-line
+       bands with one picture line put frames 1 to 4's first vertical entry
+       in the register
    * - N4
      - medium
      - With the abort gone, the next frame's start switches the live
@@ -839,20 +842,12 @@ will cover it. Bench runs are named by their ``+test`` argument.
        shift, the failure limit, the reference's settings and the record's
        frame number and bits 11 and 12 would be the next frame's.
      - The measurement copies them when it starts and uses only the copy.
-     - Back-to-back bench runs whose frames change settings, and the
-       ``config`` run
+     - Bench run ``settings_in_scoring`` (2K), whose packets change
+       ``SMOOTH_SHIFT``, ``FIRST_PASS``, ``STAB_EN``, ``FAIL_LIMIT``,
+       ``BAND_LOG`` and ``V_WLOG`` while the previous frame is scored, and
+       the 4K ``back_to_back_long_band`` run, whose frame 2 changes
+       ``SMOOTH_SHIFT`` and ``FIRST_PASS``
    * - N5
-     - medium
-     - A frame of two lines loads its correction before the previous
-       frame's first output picture line (at 4K with 4,400-cycle lines also
-       with longer pictures), so one pending register would give the
-       previous picture the next frame's correction.
-     - Two pending sets, each kept with the low bit of its frame's number,
-       and the output line timer counts output frames alike, so a picture
-       takes its own frame's set.
-     - The back-to-back runs, where every picture line is compared with the
-       model's warp by its own frame's correction
-   * - N6
      - medium
      - The views script read the 2K constraint file for every level, so
        the derivative's hand-off SDC lacked the line banks' two-cycle path,
@@ -862,16 +857,3 @@ will cover it. Bench runs are named by their ``+test`` argument.
        files, and a check compares each written view SDC with the level's
        exceptions.
      - The view SDC check, seen to fail on the old script's output
-   * - N7
-     - medium
-     - Found while mending N5. The output line timer took ``STAB_EN``,
-       ``BAND_LOG`` and ``PIC_LINES`` from the live set when a frame's
-       output started, four line periods after its input. Back-to-back
-       frames of two to four lines have switched the set by then, so a
-       settings change between such frames would clamp and warp a frame's
-       output with the next frame's settings.
-     - Each frame's output settings are kept from its own start of frame,
-       in two sets by the low bit of its number, and taken when its output
-       starts.
-     - A back-to-back bench run whose short frames change ``STAB_EN`` and
-       ``PIC_LINES`` from frame to frame

@@ -154,7 +154,9 @@ therefore deferred:
   be that early (its write comes at least 4,405 cycles after the previous
   band's end, band line 1's at least 6,605), so one register serves, and an
   assertion checks it. Later vertical entries go straight to the frame's
-  memory.
+  memory. At 4K band line 0's entry comes 8,805 cycles after the previous
+  band's end at the earliest, after every load, so the derivative has no
+  such register, and an assertion checks that no 4K entry waits.
 - When the band has ended and the previous correction has loaded, the
   accumulator copies the 256 horizontal entries from the spare words into
   the frame's memory, and writes the held vertical entry, in 262 cycles.
@@ -228,11 +230,9 @@ Warp engine
 
 The weight unit computes ``wx`` and ``wy`` from the phases of the pending
 correction once a frame, in about 30 cycles (estimate), behind its own clock
-gate. A frame of two or three lines can load its correction before the
-previous frame's first output picture line, so at each load the weight
-unit's previous set moves into a second register. Each set is kept with the
-low bit of its frame's number, and the output line timer counts output
-frames the same way, so a picture takes the set of its own frame. The active correction (offsets and both weight sets) is clocked only
+gate. Bands are 16 lines or more, so a frame's correction, even a
+deferred frame's, loads at least 12 line periods after the previous frame's
+first output picture line, and one pending set serves. The active correction (offsets and both weight sets) is clocked only
 when it loads the identity or the pending correction. The vertical filter
 receives one 64-bit word a cycle, one from each of the four tap banks in turn,
 and after aligning the four words it produces one ``vert`` value a cycle. The
@@ -250,10 +250,7 @@ Line-buffer controller
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The controller runs the input line timer, the output line timer and the ring
-index. The output line timer takes each frame's ``STAB_EN``,
-``BAND_LOG`` and ``PIC_LINES`` as they were at the frame's own start,
-kept in two sets by the low bit of the frame's number, because frames of two
-to four lines start again before their output does. It packs four input samples into a word and writes it to the bank of
+index. It packs four input samples into a word and writes it to the bank of
 the line's ring index, schedules the four tap reads of the output line, and
 starts each output line ``4 x 2,200 + C`` cycles after its input line. The
 read path and the slots are described in section Memories.
@@ -478,11 +475,10 @@ The budget below is for ``B = 128``, the longest vertical profile, and
 
 A deferred band (section Projection accumulator) adds its copy of 262
 cycles, so a frame that follows a frame with one picture line back to back
-is loaded about 5,400 cycles after its last band sample at ``B = 128`` and
-four lanes, still inside the limit. A deferred frame with a small band after
-a frame with a tall one may also wait for the earlier correction: at
-``B = 1`` after ``B = 128`` it waits at most about 750 cycles, and its own
-passes are about 1,400 cycles shorter.
+is loaded 5,396 cycles after its last band sample at ``B = 128`` and four
+lanes in the bench, still inside the limit. A deferred band of 16 lines
+ends at least 37,400 cycles after the previous band, long after the previous
+correction has loaded, so the copy never waits.
 
 The first difference is formed inside the pass pipeline and adds no cycles,
 and there are no profile totals to write after the band. Three lanes need 17 passes a
@@ -2528,7 +2524,7 @@ Verification of the derivative
   back-to-back run takes 6.5 s, against sign-off's bench budget of 40 s.
   The ten runs before it took 33 to 35 s on an idle machine and up to 47 s
   on a loaded one, when sign-off notes the overrun. The 2K bench's eleven
-  runs take about 18 s of processor time.
+  runs take about 22 s of processor time.
 - To stay within the budget the 4K runs are shorter than the 2K ones:
   frames of two picture lines where the 2K runs take three (seven in place
   of eight for the long pictures), a 16-line band for the abort inside the
