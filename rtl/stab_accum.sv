@@ -69,6 +69,7 @@ module stab_accum #(parameter int LINE_SAMPLES = 2048, localparam int COLUMN_BIT
   logic       hold_valid;
   logic [6:0] hold_line;
   logic [COLUMN_BITS+15:0] hold_data;
+  logic       hold_write;
 
   assign copy_start = copy_pending && !meas_busy;
 
@@ -280,7 +281,6 @@ module stab_accum #(parameter int LINE_SAMPLES = 2048, localparam int COLUMN_BIT
   // the measurement has loaded. The copy and the held vertical entry go to the frame memory.
   logic v_write;
   logic v_hold;
-  logic hold_write;
 
   assign v_write    = line_end_5 && !(deferred && meas_busy);
   assign v_hold     = line_end_5 && deferred && meas_busy && (LINE_SAMPLES <= 2048);

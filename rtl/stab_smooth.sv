@@ -50,6 +50,7 @@ module stab_smooth #(parameter int LINE_SAMPLES = 2048) (
   // The gate stays open during reset, so the flops behind it pass through their
   // reset state on clock edges even when the reset never had a falling edge.
   logic counting;
+  logic band_counting;
   logic gated_clk;
 
   stab_clock_gate u_gate (
@@ -74,7 +75,6 @@ module stab_smooth #(parameter int LINE_SAMPLES = 2048) (
   logic        meas_first_pass;
   logic [2:0]  meas_smooth_shift;
   logic [3:0]  meas_fail_limit;
-  logic        band_counting;
   logic [12:0] band_latency;
   logic [12:0] latency;
 
