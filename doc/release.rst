@@ -1,6 +1,49 @@
 Japura-STAB release notes
 =========================
 
+Release 1.4.2
+-------------
+
+Release 1.4.2 repairs a fault of the 2K block's RTL and one of the views'
+script. Ports, pins, pin shapes, outline, port budgets, the flow's settings,
+the line period, the output latency and the record format are release
+1.4.1's.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+- A ``px_in_sof`` during the previous frame's scoring no longer aborts it.
+  Frames back to back with one picture line (or two, after a 128-line band)
+  bring that start of frame 2,353 or 4,553 cycles after the band, while the
+  vector is loaded 3,678 to 5,134 cycles after it. The abort cleared the
+  reference, and a frame without a reference was scored for the same time
+  and aborted in turn, so on such a stream no frame was ever measured. The
+  next band is now accumulated in the spare words of both profile memories,
+  on the port of each that the scoring leaves free, and copied into its own
+  memory once the previous correction has loaded (specification, section
+  Projection accumulator). A vertical entry finished before that load waits
+  in one register. Such a frame is loaded up to 5,396 cycles after its band
+  (bench run ``back_to_back_long_band``), inside the 6,600-cycle limit.
+- The measurement keeps its own copy of the frame's settings from its start,
+  since the next frame's start of frame now comes before the load; the
+  correlator and the divider lose their cancel on ``px_in_sof``; only a start
+  of frame that cuts a band short still aborts.
+- The views script and the power estimate read each level's own constraint
+  files. The derivative's functional view SDC was written from the 2K
+  block's and lacked the line banks' two-cycle path. The views rule now
+  checks each written view SDC against the level's exceptions
+  (``scripts/check_view_sdc.py``, seen to fail on the old script's output).
+- The tree stage rejoins a spare group that its last legalisation leaves
+  outside the registers' spread, on nets nearer the window's centre. The
+  first start of run r27 stopped there with two groups 9 ps outside.
+- Bench runs ``back_to_back``, ``back_to_back_long_band`` and
+  ``settings_in_scoring`` (2K) and ``back_to_back_long_band`` (4K) play the
+  streams that lost their vectors, and settings changed during the scoring;
+  ``make lanes_sim`` plays the back-to-back cases at four, five and six
+  lanes. Cases ``abort`` and ``eco_abort`` are regenerated from the repaired
+  model (``eco_abort`` now cuts two bands short at band line 12 to keep its
+  aborts).
+
 Release 1.4.1
 -------------
 

@@ -488,3 +488,13 @@ standard-cell area without macros.
      - 0 router violations
      - 
      - k05_routed.rst
+   * - k08
+     - 6707e81 (clone with an uncommitted form of the spare rejoin)
+     - stab4k with the deferred band, split vertical sum and weights, grown outline (54.59%): ``S`` 0.97 ns; tree stage passed with the rejoin; routed with no violation; ECO to +0.050 ns; strict antennas pass; views written; routed register skew 0.434 / 0.272 / 0.194 ns, latest sink 2.554 ns at slow
+     - +0.050 on the routed wires after the ECO passes; +0.022 at global route
+     - 0
+     - +0.060
+     - 0
+     - router 0 violations; kit deck not run
+     - 
+     - k08_routed.rst
