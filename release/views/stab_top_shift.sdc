@@ -14,603 +14,603 @@ create_clock -name clk_meta -period 40.0000 [get_ports {clk_meta}]
 set_clock_uncertainty -setup 0.2500 clk_meta
 set_clock_uncertainty -hold 0.0500 clk_meta
 set_propagated_clock [get_clocks {clk_meta}]
-set_input_delay 0.0000 -clock [get_clocks {clk_meta}] -min -add_delay -reference_pin [get_pins {u_meta.beats_left[46]$_SDFFCE_PN0P_/CLK}] [get_ports {meta_ready}]
-set_input_delay 9.0000 -clock [get_clocks {clk_meta}] -max -add_delay -reference_pin [get_pins {u_meta.beats_left[46]$_SDFFCE_PN0P_/CLK}] [get_ports {meta_ready}]
-set_input_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {px_in_data[0]}]
-set_input_delay 3.4000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {px_in_data[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {px_in_data[10]}]
-set_input_delay 3.4000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {px_in_data[10]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {px_in_data[11]}]
-set_input_delay 3.4000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {px_in_data[11]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {px_in_data[12]}]
-set_input_delay 3.4000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {px_in_data[12]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {px_in_data[13]}]
-set_input_delay 3.4000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {px_in_data[13]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {px_in_data[14]}]
-set_input_delay 3.4000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {px_in_data[14]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {px_in_data[15]}]
-set_input_delay 3.4000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {px_in_data[15]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {px_in_data[1]}]
-set_input_delay 3.4000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {px_in_data[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {px_in_data[2]}]
-set_input_delay 3.4000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {px_in_data[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {px_in_data[3]}]
-set_input_delay 3.4000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {px_in_data[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {px_in_data[4]}]
-set_input_delay 3.4000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {px_in_data[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {px_in_data[5]}]
-set_input_delay 3.4000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {px_in_data[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {px_in_data[6]}]
-set_input_delay 3.4000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {px_in_data[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {px_in_data[7]}]
-set_input_delay 3.4000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {px_in_data[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {px_in_data[8]}]
-set_input_delay 3.4000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {px_in_data[8]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {px_in_data[9]}]
-set_input_delay 3.4000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {px_in_data[9]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {px_in_sof}]
-set_input_delay 3.4000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {px_in_sof}]
-set_input_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {px_in_sol}]
-set_input_delay 3.4000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {px_in_sol}]
-set_input_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {px_in_valid}]
-set_input_delay 3.4000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {px_in_valid}]
-set_input_delay 0.0000 -clock [get_clocks {clk_meta}] -add_delay -reference_pin [get_pins {u_meta.beats_left[46]$_SDFFCE_PN0P_/CLK}] [get_ports {rst_meta_n}]
-set_input_delay 0.0000 -clock [get_clocks {clk_px}] -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {rst_px_n}]
-set_input_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 10.0000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 10.0000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 10.0000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 10.0000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 10.0000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 10.0000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 10.0000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_meta}] -min -add_delay -reference_pin [get_pins {u_meta.beats_left[46]$_SDFFCE_PN0P_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 10.0000 -clock [get_clocks {clk_meta}] -max -add_delay -reference_pin [get_pins {u_meta.beats_left[46]$_SDFFCE_PN0P_/CLK}] [get_ports {scan_in[7]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_meta}] -min -add_delay -reference_pin [get_pins {u_meta.beats_left[46]$_SDFFCE_PN0P_/CLK}] [get_ports {meta_data[0]}]
-set_output_delay 9.0000 -clock [get_clocks {clk_meta}] -max -add_delay -reference_pin [get_pins {u_meta.beats_left[46]$_SDFFCE_PN0P_/CLK}] [get_ports {meta_data[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_meta}] -min -add_delay -reference_pin [get_pins {u_meta.beats_left[46]$_SDFFCE_PN0P_/CLK}] [get_ports {meta_data[10]}]
-set_output_delay 9.0000 -clock [get_clocks {clk_meta}] -max -add_delay -reference_pin [get_pins {u_meta.beats_left[46]$_SDFFCE_PN0P_/CLK}] [get_ports {meta_data[10]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_meta}] -min -add_delay -reference_pin [get_pins {u_meta.beats_left[46]$_SDFFCE_PN0P_/CLK}] [get_ports {meta_data[11]}]
-set_output_delay 9.0000 -clock [get_clocks {clk_meta}] -max -add_delay -reference_pin [get_pins {u_meta.beats_left[46]$_SDFFCE_PN0P_/CLK}] [get_ports {meta_data[11]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_meta}] -min -add_delay -reference_pin [get_pins {u_meta.beats_left[46]$_SDFFCE_PN0P_/CLK}] [get_ports {meta_data[12]}]
-set_output_delay 9.0000 -clock [get_clocks {clk_meta}] -max -add_delay -reference_pin [get_pins {u_meta.beats_left[46]$_SDFFCE_PN0P_/CLK}] [get_ports {meta_data[12]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_meta}] -min -add_delay -reference_pin [get_pins {u_meta.beats_left[46]$_SDFFCE_PN0P_/CLK}] [get_ports {meta_data[13]}]
-set_output_delay 9.0000 -clock [get_clocks {clk_meta}] -max -add_delay -reference_pin [get_pins {u_meta.beats_left[46]$_SDFFCE_PN0P_/CLK}] [get_ports {meta_data[13]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_meta}] -min -add_delay -reference_pin [get_pins {u_meta.beats_left[46]$_SDFFCE_PN0P_/CLK}] [get_ports {meta_data[14]}]
-set_output_delay 9.0000 -clock [get_clocks {clk_meta}] -max -add_delay -reference_pin [get_pins {u_meta.beats_left[46]$_SDFFCE_PN0P_/CLK}] [get_ports {meta_data[14]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_meta}] -min -add_delay -reference_pin [get_pins {u_meta.beats_left[46]$_SDFFCE_PN0P_/CLK}] [get_ports {meta_data[15]}]
-set_output_delay 9.0000 -clock [get_clocks {clk_meta}] -max -add_delay -reference_pin [get_pins {u_meta.beats_left[46]$_SDFFCE_PN0P_/CLK}] [get_ports {meta_data[15]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_meta}] -min -add_delay -reference_pin [get_pins {u_meta.beats_left[46]$_SDFFCE_PN0P_/CLK}] [get_ports {meta_data[16]}]
-set_output_delay 9.0000 -clock [get_clocks {clk_meta}] -max -add_delay -reference_pin [get_pins {u_meta.beats_left[46]$_SDFFCE_PN0P_/CLK}] [get_ports {meta_data[16]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_meta}] -min -add_delay -reference_pin [get_pins {u_meta.beats_left[46]$_SDFFCE_PN0P_/CLK}] [get_ports {meta_data[17]}]
-set_output_delay 9.0000 -clock [get_clocks {clk_meta}] -max -add_delay -reference_pin [get_pins {u_meta.beats_left[46]$_SDFFCE_PN0P_/CLK}] [get_ports {meta_data[17]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_meta}] -min -add_delay -reference_pin [get_pins {u_meta.beats_left[46]$_SDFFCE_PN0P_/CLK}] [get_ports {meta_data[18]}]
-set_output_delay 9.0000 -clock [get_clocks {clk_meta}] -max -add_delay -reference_pin [get_pins {u_meta.beats_left[46]$_SDFFCE_PN0P_/CLK}] [get_ports {meta_data[18]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_meta}] -min -add_delay -reference_pin [get_pins {u_meta.beats_left[46]$_SDFFCE_PN0P_/CLK}] [get_ports {meta_data[19]}]
-set_output_delay 9.0000 -clock [get_clocks {clk_meta}] -max -add_delay -reference_pin [get_pins {u_meta.beats_left[46]$_SDFFCE_PN0P_/CLK}] [get_ports {meta_data[19]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_meta}] -min -add_delay -reference_pin [get_pins {u_meta.beats_left[46]$_SDFFCE_PN0P_/CLK}] [get_ports {meta_data[1]}]
-set_output_delay 9.0000 -clock [get_clocks {clk_meta}] -max -add_delay -reference_pin [get_pins {u_meta.beats_left[46]$_SDFFCE_PN0P_/CLK}] [get_ports {meta_data[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_meta}] -min -add_delay -reference_pin [get_pins {u_meta.beats_left[46]$_SDFFCE_PN0P_/CLK}] [get_ports {meta_data[20]}]
-set_output_delay 9.0000 -clock [get_clocks {clk_meta}] -max -add_delay -reference_pin [get_pins {u_meta.beats_left[46]$_SDFFCE_PN0P_/CLK}] [get_ports {meta_data[20]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_meta}] -min -add_delay -reference_pin [get_pins {u_meta.beats_left[46]$_SDFFCE_PN0P_/CLK}] [get_ports {meta_data[21]}]
-set_output_delay 9.0000 -clock [get_clocks {clk_meta}] -max -add_delay -reference_pin [get_pins {u_meta.beats_left[46]$_SDFFCE_PN0P_/CLK}] [get_ports {meta_data[21]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_meta}] -min -add_delay -reference_pin [get_pins {u_meta.beats_left[46]$_SDFFCE_PN0P_/CLK}] [get_ports {meta_data[22]}]
-set_output_delay 9.0000 -clock [get_clocks {clk_meta}] -max -add_delay -reference_pin [get_pins {u_meta.beats_left[46]$_SDFFCE_PN0P_/CLK}] [get_ports {meta_data[22]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_meta}] -min -add_delay -reference_pin [get_pins {u_meta.beats_left[46]$_SDFFCE_PN0P_/CLK}] [get_ports {meta_data[23]}]
-set_output_delay 9.0000 -clock [get_clocks {clk_meta}] -max -add_delay -reference_pin [get_pins {u_meta.beats_left[46]$_SDFFCE_PN0P_/CLK}] [get_ports {meta_data[23]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_meta}] -min -add_delay -reference_pin [get_pins {u_meta.beats_left[46]$_SDFFCE_PN0P_/CLK}] [get_ports {meta_data[24]}]
-set_output_delay 9.0000 -clock [get_clocks {clk_meta}] -max -add_delay -reference_pin [get_pins {u_meta.beats_left[46]$_SDFFCE_PN0P_/CLK}] [get_ports {meta_data[24]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_meta}] -min -add_delay -reference_pin [get_pins {u_meta.beats_left[46]$_SDFFCE_PN0P_/CLK}] [get_ports {meta_data[25]}]
-set_output_delay 9.0000 -clock [get_clocks {clk_meta}] -max -add_delay -reference_pin [get_pins {u_meta.beats_left[46]$_SDFFCE_PN0P_/CLK}] [get_ports {meta_data[25]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_meta}] -min -add_delay -reference_pin [get_pins {u_meta.beats_left[46]$_SDFFCE_PN0P_/CLK}] [get_ports {meta_data[26]}]
-set_output_delay 9.0000 -clock [get_clocks {clk_meta}] -max -add_delay -reference_pin [get_pins {u_meta.beats_left[46]$_SDFFCE_PN0P_/CLK}] [get_ports {meta_data[26]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_meta}] -min -add_delay -reference_pin [get_pins {u_meta.beats_left[46]$_SDFFCE_PN0P_/CLK}] [get_ports {meta_data[27]}]
-set_output_delay 9.0000 -clock [get_clocks {clk_meta}] -max -add_delay -reference_pin [get_pins {u_meta.beats_left[46]$_SDFFCE_PN0P_/CLK}] [get_ports {meta_data[27]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_meta}] -min -add_delay -reference_pin [get_pins {u_meta.beats_left[46]$_SDFFCE_PN0P_/CLK}] [get_ports {meta_data[28]}]
-set_output_delay 9.0000 -clock [get_clocks {clk_meta}] -max -add_delay -reference_pin [get_pins {u_meta.beats_left[46]$_SDFFCE_PN0P_/CLK}] [get_ports {meta_data[28]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_meta}] -min -add_delay -reference_pin [get_pins {u_meta.beats_left[46]$_SDFFCE_PN0P_/CLK}] [get_ports {meta_data[29]}]
-set_output_delay 9.0000 -clock [get_clocks {clk_meta}] -max -add_delay -reference_pin [get_pins {u_meta.beats_left[46]$_SDFFCE_PN0P_/CLK}] [get_ports {meta_data[29]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_meta}] -min -add_delay -reference_pin [get_pins {u_meta.beats_left[46]$_SDFFCE_PN0P_/CLK}] [get_ports {meta_data[2]}]
-set_output_delay 9.0000 -clock [get_clocks {clk_meta}] -max -add_delay -reference_pin [get_pins {u_meta.beats_left[46]$_SDFFCE_PN0P_/CLK}] [get_ports {meta_data[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_meta}] -min -add_delay -reference_pin [get_pins {u_meta.beats_left[46]$_SDFFCE_PN0P_/CLK}] [get_ports {meta_data[30]}]
-set_output_delay 9.0000 -clock [get_clocks {clk_meta}] -max -add_delay -reference_pin [get_pins {u_meta.beats_left[46]$_SDFFCE_PN0P_/CLK}] [get_ports {meta_data[30]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_meta}] -min -add_delay -reference_pin [get_pins {u_meta.beats_left[46]$_SDFFCE_PN0P_/CLK}] [get_ports {meta_data[31]}]
-set_output_delay 9.0000 -clock [get_clocks {clk_meta}] -max -add_delay -reference_pin [get_pins {u_meta.beats_left[46]$_SDFFCE_PN0P_/CLK}] [get_ports {meta_data[31]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_meta}] -min -add_delay -reference_pin [get_pins {u_meta.beats_left[46]$_SDFFCE_PN0P_/CLK}] [get_ports {meta_data[3]}]
-set_output_delay 9.0000 -clock [get_clocks {clk_meta}] -max -add_delay -reference_pin [get_pins {u_meta.beats_left[46]$_SDFFCE_PN0P_/CLK}] [get_ports {meta_data[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_meta}] -min -add_delay -reference_pin [get_pins {u_meta.beats_left[46]$_SDFFCE_PN0P_/CLK}] [get_ports {meta_data[4]}]
-set_output_delay 9.0000 -clock [get_clocks {clk_meta}] -max -add_delay -reference_pin [get_pins {u_meta.beats_left[46]$_SDFFCE_PN0P_/CLK}] [get_ports {meta_data[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_meta}] -min -add_delay -reference_pin [get_pins {u_meta.beats_left[46]$_SDFFCE_PN0P_/CLK}] [get_ports {meta_data[5]}]
-set_output_delay 9.0000 -clock [get_clocks {clk_meta}] -max -add_delay -reference_pin [get_pins {u_meta.beats_left[46]$_SDFFCE_PN0P_/CLK}] [get_ports {meta_data[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_meta}] -min -add_delay -reference_pin [get_pins {u_meta.beats_left[46]$_SDFFCE_PN0P_/CLK}] [get_ports {meta_data[6]}]
-set_output_delay 9.0000 -clock [get_clocks {clk_meta}] -max -add_delay -reference_pin [get_pins {u_meta.beats_left[46]$_SDFFCE_PN0P_/CLK}] [get_ports {meta_data[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_meta}] -min -add_delay -reference_pin [get_pins {u_meta.beats_left[46]$_SDFFCE_PN0P_/CLK}] [get_ports {meta_data[7]}]
-set_output_delay 9.0000 -clock [get_clocks {clk_meta}] -max -add_delay -reference_pin [get_pins {u_meta.beats_left[46]$_SDFFCE_PN0P_/CLK}] [get_ports {meta_data[7]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_meta}] -min -add_delay -reference_pin [get_pins {u_meta.beats_left[46]$_SDFFCE_PN0P_/CLK}] [get_ports {meta_data[8]}]
-set_output_delay 9.0000 -clock [get_clocks {clk_meta}] -max -add_delay -reference_pin [get_pins {u_meta.beats_left[46]$_SDFFCE_PN0P_/CLK}] [get_ports {meta_data[8]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_meta}] -min -add_delay -reference_pin [get_pins {u_meta.beats_left[46]$_SDFFCE_PN0P_/CLK}] [get_ports {meta_data[9]}]
-set_output_delay 9.0000 -clock [get_clocks {clk_meta}] -max -add_delay -reference_pin [get_pins {u_meta.beats_left[46]$_SDFFCE_PN0P_/CLK}] [get_ports {meta_data[9]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_meta}] -min -add_delay -reference_pin [get_pins {u_meta.beats_left[46]$_SDFFCE_PN0P_/CLK}] [get_ports {meta_last}]
-set_output_delay 9.0000 -clock [get_clocks {clk_meta}] -max -add_delay -reference_pin [get_pins {u_meta.beats_left[46]$_SDFFCE_PN0P_/CLK}] [get_ports {meta_last}]
-set_output_delay 0.0000 -clock [get_clocks {clk_meta}] -min -add_delay -reference_pin [get_pins {u_meta.beats_left[46]$_SDFFCE_PN0P_/CLK}] [get_ports {meta_valid}]
-set_output_delay 9.0000 -clock [get_clocks {clk_meta}] -max -add_delay -reference_pin [get_pins {u_meta.beats_left[46]$_SDFFCE_PN0P_/CLK}] [get_ports {meta_valid}]
-set_output_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {px_out_data[0]}]
-set_output_delay 3.8000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {px_out_data[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {px_out_data[10]}]
-set_output_delay 3.8000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {px_out_data[10]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {px_out_data[11]}]
-set_output_delay 3.8000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {px_out_data[11]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {px_out_data[12]}]
-set_output_delay 3.8000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {px_out_data[12]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {px_out_data[13]}]
-set_output_delay 3.8000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {px_out_data[13]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {px_out_data[14]}]
-set_output_delay 3.8000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {px_out_data[14]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {px_out_data[15]}]
-set_output_delay 3.8000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {px_out_data[15]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {px_out_data[1]}]
-set_output_delay 3.8000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {px_out_data[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {px_out_data[2]}]
-set_output_delay 3.8000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {px_out_data[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {px_out_data[3]}]
-set_output_delay 3.8000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {px_out_data[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {px_out_data[4]}]
-set_output_delay 3.8000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {px_out_data[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {px_out_data[5]}]
-set_output_delay 3.8000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {px_out_data[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {px_out_data[6]}]
-set_output_delay 3.8000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {px_out_data[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {px_out_data[7]}]
-set_output_delay 3.8000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {px_out_data[7]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {px_out_data[8]}]
-set_output_delay 3.8000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {px_out_data[8]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {px_out_data[9]}]
-set_output_delay 3.8000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {px_out_data[9]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {px_out_sof}]
-set_output_delay 3.8000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {px_out_sof}]
-set_output_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {px_out_sol}]
-set_output_delay 3.8000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {px_out_sol}]
-set_output_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {px_out_valid}]
-set_output_delay 3.8000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {px_out_valid}]
-set_output_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 10.0000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 10.0000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 10.0000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 10.0000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 10.0000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 10.0000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 10.0000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[146]$_DFFE_PP_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_meta}] -min -add_delay -reference_pin [get_pins {u_meta.beats_left[46]$_SDFFCE_PN0P_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 10.0000 -clock [get_clocks {clk_meta}] -max -add_delay -reference_pin [get_pins {u_meta.beats_left[46]$_SDFFCE_PN0P_/CLK}] [get_ports {scan_out[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_meta}] -min -add_delay -reference_pin [get_pins {u_meta.meta_data[17]$_DFFE_PN0P_/CLK}] [get_ports {meta_ready}]
+set_input_delay 9.0000 -clock [get_clocks {clk_meta}] -max -add_delay -reference_pin [get_pins {u_meta.meta_data[17]$_DFFE_PN0P_/CLK}] [get_ports {meta_ready}]
+set_input_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {px_in_data[0]}]
+set_input_delay 3.4000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {px_in_data[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {px_in_data[10]}]
+set_input_delay 3.4000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {px_in_data[10]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {px_in_data[11]}]
+set_input_delay 3.4000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {px_in_data[11]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {px_in_data[12]}]
+set_input_delay 3.4000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {px_in_data[12]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {px_in_data[13]}]
+set_input_delay 3.4000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {px_in_data[13]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {px_in_data[14]}]
+set_input_delay 3.4000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {px_in_data[14]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {px_in_data[15]}]
+set_input_delay 3.4000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {px_in_data[15]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {px_in_data[1]}]
+set_input_delay 3.4000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {px_in_data[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {px_in_data[2]}]
+set_input_delay 3.4000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {px_in_data[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {px_in_data[3]}]
+set_input_delay 3.4000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {px_in_data[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {px_in_data[4]}]
+set_input_delay 3.4000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {px_in_data[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {px_in_data[5]}]
+set_input_delay 3.4000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {px_in_data[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {px_in_data[6]}]
+set_input_delay 3.4000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {px_in_data[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {px_in_data[7]}]
+set_input_delay 3.4000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {px_in_data[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {px_in_data[8]}]
+set_input_delay 3.4000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {px_in_data[8]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {px_in_data[9]}]
+set_input_delay 3.4000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {px_in_data[9]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {px_in_sof}]
+set_input_delay 3.4000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {px_in_sof}]
+set_input_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {px_in_sol}]
+set_input_delay 3.4000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {px_in_sol}]
+set_input_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {px_in_valid}]
+set_input_delay 3.4000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {px_in_valid}]
+set_input_delay 0.0000 -clock [get_clocks {clk_meta}] -add_delay -reference_pin [get_pins {u_meta.meta_data[17]$_DFFE_PN0P_/CLK}] [get_ports {rst_meta_n}]
+set_input_delay 0.0000 -clock [get_clocks {clk_px}] -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {rst_px_n}]
+set_input_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 10.0000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 10.0000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 10.0000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 10.0000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 10.0000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 10.0000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 10.0000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_meta}] -min -add_delay -reference_pin [get_pins {u_meta.meta_data[17]$_DFFE_PN0P_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 10.0000 -clock [get_clocks {clk_meta}] -max -add_delay -reference_pin [get_pins {u_meta.meta_data[17]$_DFFE_PN0P_/CLK}] [get_ports {scan_in[7]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_meta}] -min -add_delay -reference_pin [get_pins {u_meta.meta_data[17]$_DFFE_PN0P_/CLK}] [get_ports {meta_data[0]}]
+set_output_delay 9.0000 -clock [get_clocks {clk_meta}] -max -add_delay -reference_pin [get_pins {u_meta.meta_data[17]$_DFFE_PN0P_/CLK}] [get_ports {meta_data[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_meta}] -min -add_delay -reference_pin [get_pins {u_meta.meta_data[17]$_DFFE_PN0P_/CLK}] [get_ports {meta_data[10]}]
+set_output_delay 9.0000 -clock [get_clocks {clk_meta}] -max -add_delay -reference_pin [get_pins {u_meta.meta_data[17]$_DFFE_PN0P_/CLK}] [get_ports {meta_data[10]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_meta}] -min -add_delay -reference_pin [get_pins {u_meta.meta_data[17]$_DFFE_PN0P_/CLK}] [get_ports {meta_data[11]}]
+set_output_delay 9.0000 -clock [get_clocks {clk_meta}] -max -add_delay -reference_pin [get_pins {u_meta.meta_data[17]$_DFFE_PN0P_/CLK}] [get_ports {meta_data[11]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_meta}] -min -add_delay -reference_pin [get_pins {u_meta.meta_data[17]$_DFFE_PN0P_/CLK}] [get_ports {meta_data[12]}]
+set_output_delay 9.0000 -clock [get_clocks {clk_meta}] -max -add_delay -reference_pin [get_pins {u_meta.meta_data[17]$_DFFE_PN0P_/CLK}] [get_ports {meta_data[12]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_meta}] -min -add_delay -reference_pin [get_pins {u_meta.meta_data[17]$_DFFE_PN0P_/CLK}] [get_ports {meta_data[13]}]
+set_output_delay 9.0000 -clock [get_clocks {clk_meta}] -max -add_delay -reference_pin [get_pins {u_meta.meta_data[17]$_DFFE_PN0P_/CLK}] [get_ports {meta_data[13]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_meta}] -min -add_delay -reference_pin [get_pins {u_meta.meta_data[17]$_DFFE_PN0P_/CLK}] [get_ports {meta_data[14]}]
+set_output_delay 9.0000 -clock [get_clocks {clk_meta}] -max -add_delay -reference_pin [get_pins {u_meta.meta_data[17]$_DFFE_PN0P_/CLK}] [get_ports {meta_data[14]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_meta}] -min -add_delay -reference_pin [get_pins {u_meta.meta_data[17]$_DFFE_PN0P_/CLK}] [get_ports {meta_data[15]}]
+set_output_delay 9.0000 -clock [get_clocks {clk_meta}] -max -add_delay -reference_pin [get_pins {u_meta.meta_data[17]$_DFFE_PN0P_/CLK}] [get_ports {meta_data[15]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_meta}] -min -add_delay -reference_pin [get_pins {u_meta.meta_data[17]$_DFFE_PN0P_/CLK}] [get_ports {meta_data[16]}]
+set_output_delay 9.0000 -clock [get_clocks {clk_meta}] -max -add_delay -reference_pin [get_pins {u_meta.meta_data[17]$_DFFE_PN0P_/CLK}] [get_ports {meta_data[16]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_meta}] -min -add_delay -reference_pin [get_pins {u_meta.meta_data[17]$_DFFE_PN0P_/CLK}] [get_ports {meta_data[17]}]
+set_output_delay 9.0000 -clock [get_clocks {clk_meta}] -max -add_delay -reference_pin [get_pins {u_meta.meta_data[17]$_DFFE_PN0P_/CLK}] [get_ports {meta_data[17]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_meta}] -min -add_delay -reference_pin [get_pins {u_meta.meta_data[17]$_DFFE_PN0P_/CLK}] [get_ports {meta_data[18]}]
+set_output_delay 9.0000 -clock [get_clocks {clk_meta}] -max -add_delay -reference_pin [get_pins {u_meta.meta_data[17]$_DFFE_PN0P_/CLK}] [get_ports {meta_data[18]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_meta}] -min -add_delay -reference_pin [get_pins {u_meta.meta_data[17]$_DFFE_PN0P_/CLK}] [get_ports {meta_data[19]}]
+set_output_delay 9.0000 -clock [get_clocks {clk_meta}] -max -add_delay -reference_pin [get_pins {u_meta.meta_data[17]$_DFFE_PN0P_/CLK}] [get_ports {meta_data[19]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_meta}] -min -add_delay -reference_pin [get_pins {u_meta.meta_data[17]$_DFFE_PN0P_/CLK}] [get_ports {meta_data[1]}]
+set_output_delay 9.0000 -clock [get_clocks {clk_meta}] -max -add_delay -reference_pin [get_pins {u_meta.meta_data[17]$_DFFE_PN0P_/CLK}] [get_ports {meta_data[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_meta}] -min -add_delay -reference_pin [get_pins {u_meta.meta_data[17]$_DFFE_PN0P_/CLK}] [get_ports {meta_data[20]}]
+set_output_delay 9.0000 -clock [get_clocks {clk_meta}] -max -add_delay -reference_pin [get_pins {u_meta.meta_data[17]$_DFFE_PN0P_/CLK}] [get_ports {meta_data[20]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_meta}] -min -add_delay -reference_pin [get_pins {u_meta.meta_data[17]$_DFFE_PN0P_/CLK}] [get_ports {meta_data[21]}]
+set_output_delay 9.0000 -clock [get_clocks {clk_meta}] -max -add_delay -reference_pin [get_pins {u_meta.meta_data[17]$_DFFE_PN0P_/CLK}] [get_ports {meta_data[21]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_meta}] -min -add_delay -reference_pin [get_pins {u_meta.meta_data[17]$_DFFE_PN0P_/CLK}] [get_ports {meta_data[22]}]
+set_output_delay 9.0000 -clock [get_clocks {clk_meta}] -max -add_delay -reference_pin [get_pins {u_meta.meta_data[17]$_DFFE_PN0P_/CLK}] [get_ports {meta_data[22]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_meta}] -min -add_delay -reference_pin [get_pins {u_meta.meta_data[17]$_DFFE_PN0P_/CLK}] [get_ports {meta_data[23]}]
+set_output_delay 9.0000 -clock [get_clocks {clk_meta}] -max -add_delay -reference_pin [get_pins {u_meta.meta_data[17]$_DFFE_PN0P_/CLK}] [get_ports {meta_data[23]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_meta}] -min -add_delay -reference_pin [get_pins {u_meta.meta_data[17]$_DFFE_PN0P_/CLK}] [get_ports {meta_data[24]}]
+set_output_delay 9.0000 -clock [get_clocks {clk_meta}] -max -add_delay -reference_pin [get_pins {u_meta.meta_data[17]$_DFFE_PN0P_/CLK}] [get_ports {meta_data[24]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_meta}] -min -add_delay -reference_pin [get_pins {u_meta.meta_data[17]$_DFFE_PN0P_/CLK}] [get_ports {meta_data[25]}]
+set_output_delay 9.0000 -clock [get_clocks {clk_meta}] -max -add_delay -reference_pin [get_pins {u_meta.meta_data[17]$_DFFE_PN0P_/CLK}] [get_ports {meta_data[25]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_meta}] -min -add_delay -reference_pin [get_pins {u_meta.meta_data[17]$_DFFE_PN0P_/CLK}] [get_ports {meta_data[26]}]
+set_output_delay 9.0000 -clock [get_clocks {clk_meta}] -max -add_delay -reference_pin [get_pins {u_meta.meta_data[17]$_DFFE_PN0P_/CLK}] [get_ports {meta_data[26]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_meta}] -min -add_delay -reference_pin [get_pins {u_meta.meta_data[17]$_DFFE_PN0P_/CLK}] [get_ports {meta_data[27]}]
+set_output_delay 9.0000 -clock [get_clocks {clk_meta}] -max -add_delay -reference_pin [get_pins {u_meta.meta_data[17]$_DFFE_PN0P_/CLK}] [get_ports {meta_data[27]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_meta}] -min -add_delay -reference_pin [get_pins {u_meta.meta_data[17]$_DFFE_PN0P_/CLK}] [get_ports {meta_data[28]}]
+set_output_delay 9.0000 -clock [get_clocks {clk_meta}] -max -add_delay -reference_pin [get_pins {u_meta.meta_data[17]$_DFFE_PN0P_/CLK}] [get_ports {meta_data[28]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_meta}] -min -add_delay -reference_pin [get_pins {u_meta.meta_data[17]$_DFFE_PN0P_/CLK}] [get_ports {meta_data[29]}]
+set_output_delay 9.0000 -clock [get_clocks {clk_meta}] -max -add_delay -reference_pin [get_pins {u_meta.meta_data[17]$_DFFE_PN0P_/CLK}] [get_ports {meta_data[29]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_meta}] -min -add_delay -reference_pin [get_pins {u_meta.meta_data[17]$_DFFE_PN0P_/CLK}] [get_ports {meta_data[2]}]
+set_output_delay 9.0000 -clock [get_clocks {clk_meta}] -max -add_delay -reference_pin [get_pins {u_meta.meta_data[17]$_DFFE_PN0P_/CLK}] [get_ports {meta_data[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_meta}] -min -add_delay -reference_pin [get_pins {u_meta.meta_data[17]$_DFFE_PN0P_/CLK}] [get_ports {meta_data[30]}]
+set_output_delay 9.0000 -clock [get_clocks {clk_meta}] -max -add_delay -reference_pin [get_pins {u_meta.meta_data[17]$_DFFE_PN0P_/CLK}] [get_ports {meta_data[30]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_meta}] -min -add_delay -reference_pin [get_pins {u_meta.meta_data[17]$_DFFE_PN0P_/CLK}] [get_ports {meta_data[31]}]
+set_output_delay 9.0000 -clock [get_clocks {clk_meta}] -max -add_delay -reference_pin [get_pins {u_meta.meta_data[17]$_DFFE_PN0P_/CLK}] [get_ports {meta_data[31]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_meta}] -min -add_delay -reference_pin [get_pins {u_meta.meta_data[17]$_DFFE_PN0P_/CLK}] [get_ports {meta_data[3]}]
+set_output_delay 9.0000 -clock [get_clocks {clk_meta}] -max -add_delay -reference_pin [get_pins {u_meta.meta_data[17]$_DFFE_PN0P_/CLK}] [get_ports {meta_data[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_meta}] -min -add_delay -reference_pin [get_pins {u_meta.meta_data[17]$_DFFE_PN0P_/CLK}] [get_ports {meta_data[4]}]
+set_output_delay 9.0000 -clock [get_clocks {clk_meta}] -max -add_delay -reference_pin [get_pins {u_meta.meta_data[17]$_DFFE_PN0P_/CLK}] [get_ports {meta_data[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_meta}] -min -add_delay -reference_pin [get_pins {u_meta.meta_data[17]$_DFFE_PN0P_/CLK}] [get_ports {meta_data[5]}]
+set_output_delay 9.0000 -clock [get_clocks {clk_meta}] -max -add_delay -reference_pin [get_pins {u_meta.meta_data[17]$_DFFE_PN0P_/CLK}] [get_ports {meta_data[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_meta}] -min -add_delay -reference_pin [get_pins {u_meta.meta_data[17]$_DFFE_PN0P_/CLK}] [get_ports {meta_data[6]}]
+set_output_delay 9.0000 -clock [get_clocks {clk_meta}] -max -add_delay -reference_pin [get_pins {u_meta.meta_data[17]$_DFFE_PN0P_/CLK}] [get_ports {meta_data[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_meta}] -min -add_delay -reference_pin [get_pins {u_meta.meta_data[17]$_DFFE_PN0P_/CLK}] [get_ports {meta_data[7]}]
+set_output_delay 9.0000 -clock [get_clocks {clk_meta}] -max -add_delay -reference_pin [get_pins {u_meta.meta_data[17]$_DFFE_PN0P_/CLK}] [get_ports {meta_data[7]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_meta}] -min -add_delay -reference_pin [get_pins {u_meta.meta_data[17]$_DFFE_PN0P_/CLK}] [get_ports {meta_data[8]}]
+set_output_delay 9.0000 -clock [get_clocks {clk_meta}] -max -add_delay -reference_pin [get_pins {u_meta.meta_data[17]$_DFFE_PN0P_/CLK}] [get_ports {meta_data[8]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_meta}] -min -add_delay -reference_pin [get_pins {u_meta.meta_data[17]$_DFFE_PN0P_/CLK}] [get_ports {meta_data[9]}]
+set_output_delay 9.0000 -clock [get_clocks {clk_meta}] -max -add_delay -reference_pin [get_pins {u_meta.meta_data[17]$_DFFE_PN0P_/CLK}] [get_ports {meta_data[9]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_meta}] -min -add_delay -reference_pin [get_pins {u_meta.meta_data[17]$_DFFE_PN0P_/CLK}] [get_ports {meta_last}]
+set_output_delay 9.0000 -clock [get_clocks {clk_meta}] -max -add_delay -reference_pin [get_pins {u_meta.meta_data[17]$_DFFE_PN0P_/CLK}] [get_ports {meta_last}]
+set_output_delay 0.0000 -clock [get_clocks {clk_meta}] -min -add_delay -reference_pin [get_pins {u_meta.meta_data[17]$_DFFE_PN0P_/CLK}] [get_ports {meta_valid}]
+set_output_delay 9.0000 -clock [get_clocks {clk_meta}] -max -add_delay -reference_pin [get_pins {u_meta.meta_data[17]$_DFFE_PN0P_/CLK}] [get_ports {meta_valid}]
+set_output_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {px_out_data[0]}]
+set_output_delay 3.8000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {px_out_data[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {px_out_data[10]}]
+set_output_delay 3.8000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {px_out_data[10]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {px_out_data[11]}]
+set_output_delay 3.8000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {px_out_data[11]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {px_out_data[12]}]
+set_output_delay 3.8000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {px_out_data[12]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {px_out_data[13]}]
+set_output_delay 3.8000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {px_out_data[13]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {px_out_data[14]}]
+set_output_delay 3.8000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {px_out_data[14]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {px_out_data[15]}]
+set_output_delay 3.8000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {px_out_data[15]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {px_out_data[1]}]
+set_output_delay 3.8000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {px_out_data[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {px_out_data[2]}]
+set_output_delay 3.8000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {px_out_data[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {px_out_data[3]}]
+set_output_delay 3.8000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {px_out_data[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {px_out_data[4]}]
+set_output_delay 3.8000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {px_out_data[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {px_out_data[5]}]
+set_output_delay 3.8000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {px_out_data[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {px_out_data[6]}]
+set_output_delay 3.8000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {px_out_data[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {px_out_data[7]}]
+set_output_delay 3.8000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {px_out_data[7]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {px_out_data[8]}]
+set_output_delay 3.8000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {px_out_data[8]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {px_out_data[9]}]
+set_output_delay 3.8000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {px_out_data[9]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {px_out_sof}]
+set_output_delay 3.8000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {px_out_sof}]
+set_output_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {px_out_sol}]
+set_output_delay 3.8000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {px_out_sol}]
+set_output_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {px_out_valid}]
+set_output_delay 3.8000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {px_out_valid}]
+set_output_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 10.0000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 10.0000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 10.0000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 10.0000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 10.0000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 10.0000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_px}] -min -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 10.0000 -clock [get_clocks {clk_px}] -max -add_delay -reference_pin [get_pins {u_lbuf.tap_data[158]$_DFFE_PP_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_meta}] -min -add_delay -reference_pin [get_pins {u_meta.meta_data[17]$_DFFE_PN0P_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 10.0000 -clock [get_clocks {clk_meta}] -max -add_delay -reference_pin [get_pins {u_meta.meta_data[17]$_DFFE_PN0P_/CLK}] [get_ports {scan_out[7]}]
 set_max_delay -ignore_clock_latency\
     -from [list [get_cells {u_meta.entry_0[0]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[0]$_DFFE_PP__4477}]\
+           [get_cells {u_meta.entry_0[0]$_DFFE_PP__4421}]\
            [get_cells {u_meta.entry_0[100]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[100]$_DFFE_PP__4478}]\
+           [get_cells {u_meta.entry_0[100]$_DFFE_PP__4422}]\
            [get_cells {u_meta.entry_0[101]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[101]$_DFFE_PP__4479}]\
+           [get_cells {u_meta.entry_0[101]$_DFFE_PP__4423}]\
            [get_cells {u_meta.entry_0[102]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[102]$_DFFE_PP__4480}]\
+           [get_cells {u_meta.entry_0[102]$_DFFE_PP__4424}]\
            [get_cells {u_meta.entry_0[103]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[103]$_DFFE_PP__4481}]\
+           [get_cells {u_meta.entry_0[103]$_DFFE_PP__4425}]\
            [get_cells {u_meta.entry_0[104]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[104]$_DFFE_PP__4482}]\
+           [get_cells {u_meta.entry_0[104]$_DFFE_PP__4426}]\
            [get_cells {u_meta.entry_0[105]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[105]$_DFFE_PP__4483}]\
+           [get_cells {u_meta.entry_0[105]$_DFFE_PP__4427}]\
            [get_cells {u_meta.entry_0[106]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[106]$_DFFE_PP__4484}]\
+           [get_cells {u_meta.entry_0[106]$_DFFE_PP__4428}]\
            [get_cells {u_meta.entry_0[107]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[107]$_DFFE_PP__4485}]\
+           [get_cells {u_meta.entry_0[107]$_DFFE_PP__4429}]\
            [get_cells {u_meta.entry_0[108]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[108]$_DFFE_PP__4486}]\
+           [get_cells {u_meta.entry_0[108]$_DFFE_PP__4430}]\
            [get_cells {u_meta.entry_0[10]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[10]$_DFFE_PP__4487}]\
+           [get_cells {u_meta.entry_0[10]$_DFFE_PP__4431}]\
            [get_cells {u_meta.entry_0[112]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[112]$_DFFE_PP__4488}]\
+           [get_cells {u_meta.entry_0[112]$_DFFE_PP__4432}]\
            [get_cells {u_meta.entry_0[113]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[113]$_DFFE_PP__4489}]\
+           [get_cells {u_meta.entry_0[113]$_DFFE_PP__4433}]\
            [get_cells {u_meta.entry_0[114]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[114]$_DFFE_PP__4490}]\
+           [get_cells {u_meta.entry_0[114]$_DFFE_PP__4434}]\
            [get_cells {u_meta.entry_0[115]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[115]$_DFFE_PP__4491}]\
+           [get_cells {u_meta.entry_0[115]$_DFFE_PP__4435}]\
            [get_cells {u_meta.entry_0[116]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[116]$_DFFE_PP__4492}]\
+           [get_cells {u_meta.entry_0[116]$_DFFE_PP__4436}]\
            [get_cells {u_meta.entry_0[117]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[117]$_DFFE_PP__4493}]\
+           [get_cells {u_meta.entry_0[117]$_DFFE_PP__4437}]\
            [get_cells {u_meta.entry_0[118]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[118]$_DFFE_PP__4494}]\
+           [get_cells {u_meta.entry_0[118]$_DFFE_PP__4438}]\
            [get_cells {u_meta.entry_0[119]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[119]$_DFFE_PP__4495}]\
+           [get_cells {u_meta.entry_0[119]$_DFFE_PP__4439}]\
            [get_cells {u_meta.entry_0[11]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[11]$_DFFE_PP__4496}]\
+           [get_cells {u_meta.entry_0[11]$_DFFE_PP__4440}]\
            [get_cells {u_meta.entry_0[120]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[120]$_DFFE_PP__4497}]\
+           [get_cells {u_meta.entry_0[120]$_DFFE_PP__4441}]\
            [get_cells {u_meta.entry_0[121]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[121]$_DFFE_PP__4498}]\
+           [get_cells {u_meta.entry_0[121]$_DFFE_PP__4442}]\
            [get_cells {u_meta.entry_0[122]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[122]$_DFFE_PP__4499}]\
+           [get_cells {u_meta.entry_0[122]$_DFFE_PP__4443}]\
            [get_cells {u_meta.entry_0[123]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[123]$_DFFE_PP__4500}]\
+           [get_cells {u_meta.entry_0[123]$_DFFE_PP__4444}]\
            [get_cells {u_meta.entry_0[124]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[124]$_DFFE_PP__4501}]\
+           [get_cells {u_meta.entry_0[124]$_DFFE_PP__4445}]\
            [get_cells {u_meta.entry_0[125]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[125]$_DFFE_PP__4502}]\
+           [get_cells {u_meta.entry_0[125]$_DFFE_PP__4446}]\
            [get_cells {u_meta.entry_0[126]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[126]$_DFFE_PP__4503}]\
+           [get_cells {u_meta.entry_0[126]$_DFFE_PP__4447}]\
            [get_cells {u_meta.entry_0[127]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[127]$_DFFE_PP__4504}]\
+           [get_cells {u_meta.entry_0[127]$_DFFE_PP__4448}]\
            [get_cells {u_meta.entry_0[12]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[12]$_DFFE_PP__4505}]\
+           [get_cells {u_meta.entry_0[12]$_DFFE_PP__4449}]\
            [get_cells {u_meta.entry_0[16]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[16]$_DFFE_PP__4506}]\
+           [get_cells {u_meta.entry_0[16]$_DFFE_PP__4450}]\
            [get_cells {u_meta.entry_0[17]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[17]$_DFFE_PP__4507}]\
+           [get_cells {u_meta.entry_0[17]$_DFFE_PP__4451}]\
            [get_cells {u_meta.entry_0[18]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[18]$_DFFE_PP__4508}]\
+           [get_cells {u_meta.entry_0[18]$_DFFE_PP__4452}]\
            [get_cells {u_meta.entry_0[19]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[19]$_DFFE_PP__4509}]\
+           [get_cells {u_meta.entry_0[19]$_DFFE_PP__4453}]\
            [get_cells {u_meta.entry_0[1]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[1]$_DFFE_PP__4510}]\
+           [get_cells {u_meta.entry_0[1]$_DFFE_PP__4454}]\
            [get_cells {u_meta.entry_0[20]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[20]$_DFFE_PP__4511}]\
+           [get_cells {u_meta.entry_0[20]$_DFFE_PP__4455}]\
            [get_cells {u_meta.entry_0[21]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[21]$_DFFE_PP__4512}]\
+           [get_cells {u_meta.entry_0[21]$_DFFE_PP__4456}]\
            [get_cells {u_meta.entry_0[22]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[22]$_DFFE_PP__4513}]\
+           [get_cells {u_meta.entry_0[22]$_DFFE_PP__4457}]\
            [get_cells {u_meta.entry_0[23]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[23]$_DFFE_PP__4514}]\
+           [get_cells {u_meta.entry_0[23]$_DFFE_PP__4458}]\
            [get_cells {u_meta.entry_0[24]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[24]$_DFFE_PP__4515}]\
+           [get_cells {u_meta.entry_0[24]$_DFFE_PP__4459}]\
            [get_cells {u_meta.entry_0[25]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[25]$_DFFE_PP__4516}]\
+           [get_cells {u_meta.entry_0[25]$_DFFE_PP__4460}]\
            [get_cells {u_meta.entry_0[26]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[26]$_DFFE_PP__4517}]\
+           [get_cells {u_meta.entry_0[26]$_DFFE_PP__4461}]\
            [get_cells {u_meta.entry_0[27]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[27]$_DFFE_PP__4518}]\
+           [get_cells {u_meta.entry_0[27]$_DFFE_PP__4462}]\
            [get_cells {u_meta.entry_0[28]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[28]$_DFFE_PP__4519}]\
+           [get_cells {u_meta.entry_0[28]$_DFFE_PP__4463}]\
            [get_cells {u_meta.entry_0[29]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[29]$_DFFE_PP__4520}]\
+           [get_cells {u_meta.entry_0[29]$_DFFE_PP__4464}]\
            [get_cells {u_meta.entry_0[2]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[2]$_DFFE_PP__4521}]\
+           [get_cells {u_meta.entry_0[2]$_DFFE_PP__4465}]\
            [get_cells {u_meta.entry_0[30]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[30]$_DFFE_PP__4522}]\
+           [get_cells {u_meta.entry_0[30]$_DFFE_PP__4466}]\
            [get_cells {u_meta.entry_0[31]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[31]$_DFFE_PP__4523}]\
+           [get_cells {u_meta.entry_0[31]$_DFFE_PP__4467}]\
            [get_cells {u_meta.entry_0[32]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[32]$_DFFE_PP__4524}]\
+           [get_cells {u_meta.entry_0[32]$_DFFE_PP__4468}]\
            [get_cells {u_meta.entry_0[33]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[33]$_DFFE_PP__4525}]\
+           [get_cells {u_meta.entry_0[33]$_DFFE_PP__4469}]\
            [get_cells {u_meta.entry_0[34]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[34]$_DFFE_PP__4526}]\
+           [get_cells {u_meta.entry_0[34]$_DFFE_PP__4470}]\
            [get_cells {u_meta.entry_0[35]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[35]$_DFFE_PP__4527}]\
+           [get_cells {u_meta.entry_0[35]$_DFFE_PP__4471}]\
            [get_cells {u_meta.entry_0[36]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[36]$_DFFE_PP__4528}]\
+           [get_cells {u_meta.entry_0[36]$_DFFE_PP__4472}]\
            [get_cells {u_meta.entry_0[37]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[37]$_DFFE_PP__4529}]\
+           [get_cells {u_meta.entry_0[37]$_DFFE_PP__4473}]\
            [get_cells {u_meta.entry_0[38]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[38]$_DFFE_PP__4530}]\
+           [get_cells {u_meta.entry_0[38]$_DFFE_PP__4474}]\
            [get_cells {u_meta.entry_0[39]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[39]$_DFFE_PP__4531}]\
+           [get_cells {u_meta.entry_0[39]$_DFFE_PP__4475}]\
            [get_cells {u_meta.entry_0[3]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[3]$_DFFE_PP__4532}]\
+           [get_cells {u_meta.entry_0[3]$_DFFE_PP__4476}]\
            [get_cells {u_meta.entry_0[40]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[40]$_DFFE_PP__4533}]\
+           [get_cells {u_meta.entry_0[40]$_DFFE_PP__4477}]\
            [get_cells {u_meta.entry_0[41]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[41]$_DFFE_PP__4534}]\
+           [get_cells {u_meta.entry_0[41]$_DFFE_PP__4478}]\
            [get_cells {u_meta.entry_0[42]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[42]$_DFFE_PP__4535}]\
+           [get_cells {u_meta.entry_0[42]$_DFFE_PP__4479}]\
            [get_cells {u_meta.entry_0[43]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[43]$_DFFE_PP__4536}]\
+           [get_cells {u_meta.entry_0[43]$_DFFE_PP__4480}]\
            [get_cells {u_meta.entry_0[47]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[47]$_DFFE_PP__4537}]\
+           [get_cells {u_meta.entry_0[47]$_DFFE_PP__4481}]\
            [get_cells {u_meta.entry_0[48]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[48]$_DFFE_PP__4538}]\
+           [get_cells {u_meta.entry_0[48]$_DFFE_PP__4482}]\
            [get_cells {u_meta.entry_0[49]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[49]$_DFFE_PP__4539}]\
+           [get_cells {u_meta.entry_0[49]$_DFFE_PP__4483}]\
            [get_cells {u_meta.entry_0[4]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[4]$_DFFE_PP__4540}]\
+           [get_cells {u_meta.entry_0[4]$_DFFE_PP__4484}]\
            [get_cells {u_meta.entry_0[50]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[50]$_DFFE_PP__4541}]\
+           [get_cells {u_meta.entry_0[50]$_DFFE_PP__4485}]\
            [get_cells {u_meta.entry_0[51]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[51]$_DFFE_PP__4542}]\
+           [get_cells {u_meta.entry_0[51]$_DFFE_PP__4486}]\
            [get_cells {u_meta.entry_0[52]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[52]$_DFFE_PP__4543}]\
+           [get_cells {u_meta.entry_0[52]$_DFFE_PP__4487}]\
            [get_cells {u_meta.entry_0[53]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[53]$_DFFE_PP__4544}]\
+           [get_cells {u_meta.entry_0[53]$_DFFE_PP__4488}]\
            [get_cells {u_meta.entry_0[54]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[54]$_DFFE_PP__4545}]\
+           [get_cells {u_meta.entry_0[54]$_DFFE_PP__4489}]\
            [get_cells {u_meta.entry_0[55]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[55]$_DFFE_PP__4546}]\
+           [get_cells {u_meta.entry_0[55]$_DFFE_PP__4490}]\
            [get_cells {u_meta.entry_0[56]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[56]$_DFFE_PP__4547}]\
+           [get_cells {u_meta.entry_0[56]$_DFFE_PP__4491}]\
            [get_cells {u_meta.entry_0[57]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[57]$_DFFE_PP__4548}]\
+           [get_cells {u_meta.entry_0[57]$_DFFE_PP__4492}]\
            [get_cells {u_meta.entry_0[58]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[58]$_DFFE_PP__4549}]\
+           [get_cells {u_meta.entry_0[58]$_DFFE_PP__4493}]\
            [get_cells {u_meta.entry_0[59]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[59]$_DFFE_PP__4550}]\
+           [get_cells {u_meta.entry_0[59]$_DFFE_PP__4494}]\
            [get_cells {u_meta.entry_0[5]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[5]$_DFFE_PP__4551}]\
+           [get_cells {u_meta.entry_0[5]$_DFFE_PP__4495}]\
            [get_cells {u_meta.entry_0[63]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[63]$_DFFE_PP__4552}]\
+           [get_cells {u_meta.entry_0[63]$_DFFE_PP__4496}]\
            [get_cells {u_meta.entry_0[64]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[64]$_DFFE_PP__4553}]\
+           [get_cells {u_meta.entry_0[64]$_DFFE_PP__4497}]\
            [get_cells {u_meta.entry_0[65]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[65]$_DFFE_PP__4554}]\
+           [get_cells {u_meta.entry_0[65]$_DFFE_PP__4498}]\
            [get_cells {u_meta.entry_0[66]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[66]$_DFFE_PP__4555}]\
+           [get_cells {u_meta.entry_0[66]$_DFFE_PP__4499}]\
            [get_cells {u_meta.entry_0[67]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[67]$_DFFE_PP__4556}]\
+           [get_cells {u_meta.entry_0[67]$_DFFE_PP__4500}]\
            [get_cells {u_meta.entry_0[68]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[68]$_DFFE_PP__4557}]\
+           [get_cells {u_meta.entry_0[68]$_DFFE_PP__4501}]\
            [get_cells {u_meta.entry_0[69]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[69]$_DFFE_PP__4558}]\
+           [get_cells {u_meta.entry_0[69]$_DFFE_PP__4502}]\
            [get_cells {u_meta.entry_0[6]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[6]$_DFFE_PP__4559}]\
+           [get_cells {u_meta.entry_0[6]$_DFFE_PP__4503}]\
            [get_cells {u_meta.entry_0[70]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[70]$_DFFE_PP__4560}]\
+           [get_cells {u_meta.entry_0[70]$_DFFE_PP__4504}]\
            [get_cells {u_meta.entry_0[79]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[79]$_DFFE_PP__4561}]\
+           [get_cells {u_meta.entry_0[79]$_DFFE_PP__4505}]\
            [get_cells {u_meta.entry_0[7]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[7]$_DFFE_PP__4562}]\
+           [get_cells {u_meta.entry_0[7]$_DFFE_PP__4506}]\
            [get_cells {u_meta.entry_0[80]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[80]$_DFFE_PP__4563}]\
+           [get_cells {u_meta.entry_0[80]$_DFFE_PP__4507}]\
            [get_cells {u_meta.entry_0[81]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[81]$_DFFE_PP__4564}]\
+           [get_cells {u_meta.entry_0[81]$_DFFE_PP__4508}]\
            [get_cells {u_meta.entry_0[82]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[82]$_DFFE_PP__4565}]\
+           [get_cells {u_meta.entry_0[82]$_DFFE_PP__4509}]\
            [get_cells {u_meta.entry_0[83]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[83]$_DFFE_PP__4566}]\
+           [get_cells {u_meta.entry_0[83]$_DFFE_PP__4510}]\
            [get_cells {u_meta.entry_0[84]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[84]$_DFFE_PP__4567}]\
+           [get_cells {u_meta.entry_0[84]$_DFFE_PP__4511}]\
            [get_cells {u_meta.entry_0[85]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[85]$_DFFE_PP__4568}]\
+           [get_cells {u_meta.entry_0[85]$_DFFE_PP__4512}]\
            [get_cells {u_meta.entry_0[86]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[86]$_DFFE_PP__4569}]\
+           [get_cells {u_meta.entry_0[86]$_DFFE_PP__4513}]\
            [get_cells {u_meta.entry_0[87]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[87]$_DFFE_PP__4570}]\
+           [get_cells {u_meta.entry_0[87]$_DFFE_PP__4514}]\
            [get_cells {u_meta.entry_0[88]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[88]$_DFFE_PP__4571}]\
+           [get_cells {u_meta.entry_0[88]$_DFFE_PP__4515}]\
            [get_cells {u_meta.entry_0[89]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[89]$_DFFE_PP__4572}]\
+           [get_cells {u_meta.entry_0[89]$_DFFE_PP__4516}]\
            [get_cells {u_meta.entry_0[8]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[8]$_DFFE_PP__4573}]\
+           [get_cells {u_meta.entry_0[8]$_DFFE_PP__4517}]\
            [get_cells {u_meta.entry_0[90]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[90]$_DFFE_PP__4574}]\
+           [get_cells {u_meta.entry_0[90]$_DFFE_PP__4518}]\
            [get_cells {u_meta.entry_0[95]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[95]$_DFFE_PP__4575}]\
+           [get_cells {u_meta.entry_0[95]$_DFFE_PP__4519}]\
            [get_cells {u_meta.entry_0[96]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[96]$_DFFE_PP__4576}]\
+           [get_cells {u_meta.entry_0[96]$_DFFE_PP__4520}]\
            [get_cells {u_meta.entry_0[97]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[97]$_DFFE_PP__4577}]\
+           [get_cells {u_meta.entry_0[97]$_DFFE_PP__4521}]\
            [get_cells {u_meta.entry_0[98]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[98]$_DFFE_PP__4578}]\
+           [get_cells {u_meta.entry_0[98]$_DFFE_PP__4522}]\
            [get_cells {u_meta.entry_0[99]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[99]$_DFFE_PP__4579}]\
+           [get_cells {u_meta.entry_0[99]$_DFFE_PP__4523}]\
            [get_cells {u_meta.entry_0[9]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[9]$_DFFE_PP__4580}]\
+           [get_cells {u_meta.entry_0[9]$_DFFE_PP__4524}]\
            [get_cells {u_meta.entry_1[0]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[0]$_DFFE_PP__4581}]\
+           [get_cells {u_meta.entry_1[0]$_DFFE_PP__4525}]\
            [get_cells {u_meta.entry_1[100]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[100]$_DFFE_PP__4582}]\
+           [get_cells {u_meta.entry_1[100]$_DFFE_PP__4526}]\
            [get_cells {u_meta.entry_1[101]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[101]$_DFFE_PP__4583}]\
+           [get_cells {u_meta.entry_1[101]$_DFFE_PP__4527}]\
            [get_cells {u_meta.entry_1[102]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[102]$_DFFE_PP__4584}]\
+           [get_cells {u_meta.entry_1[102]$_DFFE_PP__4528}]\
            [get_cells {u_meta.entry_1[103]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[103]$_DFFE_PP__4585}]\
+           [get_cells {u_meta.entry_1[103]$_DFFE_PP__4529}]\
            [get_cells {u_meta.entry_1[104]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[104]$_DFFE_PP__4586}]\
+           [get_cells {u_meta.entry_1[104]$_DFFE_PP__4530}]\
            [get_cells {u_meta.entry_1[105]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[105]$_DFFE_PP__4587}]\
+           [get_cells {u_meta.entry_1[105]$_DFFE_PP__4531}]\
            [get_cells {u_meta.entry_1[106]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[106]$_DFFE_PP__4588}]\
+           [get_cells {u_meta.entry_1[106]$_DFFE_PP__4532}]\
            [get_cells {u_meta.entry_1[107]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[107]$_DFFE_PP__4589}]\
+           [get_cells {u_meta.entry_1[107]$_DFFE_PP__4533}]\
            [get_cells {u_meta.entry_1[108]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[108]$_DFFE_PP__4590}]\
+           [get_cells {u_meta.entry_1[108]$_DFFE_PP__4534}]\
            [get_cells {u_meta.entry_1[10]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[10]$_DFFE_PP__4591}]\
+           [get_cells {u_meta.entry_1[10]$_DFFE_PP__4535}]\
            [get_cells {u_meta.entry_1[112]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[112]$_DFFE_PP__4592}]\
+           [get_cells {u_meta.entry_1[112]$_DFFE_PP__4536}]\
            [get_cells {u_meta.entry_1[113]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[113]$_DFFE_PP__4593}]\
+           [get_cells {u_meta.entry_1[113]$_DFFE_PP__4537}]\
            [get_cells {u_meta.entry_1[114]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[114]$_DFFE_PP__4594}]\
+           [get_cells {u_meta.entry_1[114]$_DFFE_PP__4538}]\
            [get_cells {u_meta.entry_1[115]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[115]$_DFFE_PP__4595}]\
+           [get_cells {u_meta.entry_1[115]$_DFFE_PP__4539}]\
            [get_cells {u_meta.entry_1[116]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[116]$_DFFE_PP__4596}]\
+           [get_cells {u_meta.entry_1[116]$_DFFE_PP__4540}]\
            [get_cells {u_meta.entry_1[117]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[117]$_DFFE_PP__4597}]\
+           [get_cells {u_meta.entry_1[117]$_DFFE_PP__4541}]\
            [get_cells {u_meta.entry_1[118]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[118]$_DFFE_PP__4598}]\
+           [get_cells {u_meta.entry_1[118]$_DFFE_PP__4542}]\
            [get_cells {u_meta.entry_1[119]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[119]$_DFFE_PP__4599}]\
+           [get_cells {u_meta.entry_1[119]$_DFFE_PP__4543}]\
            [get_cells {u_meta.entry_1[11]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[11]$_DFFE_PP__4600}]\
+           [get_cells {u_meta.entry_1[11]$_DFFE_PP__4544}]\
            [get_cells {u_meta.entry_1[120]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[120]$_DFFE_PP__4601}]\
+           [get_cells {u_meta.entry_1[120]$_DFFE_PP__4545}]\
            [get_cells {u_meta.entry_1[121]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[121]$_DFFE_PP__4602}]\
+           [get_cells {u_meta.entry_1[121]$_DFFE_PP__4546}]\
            [get_cells {u_meta.entry_1[122]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[122]$_DFFE_PP__4603}]\
+           [get_cells {u_meta.entry_1[122]$_DFFE_PP__4547}]\
            [get_cells {u_meta.entry_1[123]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[123]$_DFFE_PP__4604}]\
+           [get_cells {u_meta.entry_1[123]$_DFFE_PP__4548}]\
            [get_cells {u_meta.entry_1[124]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[124]$_DFFE_PP__4605}]\
+           [get_cells {u_meta.entry_1[124]$_DFFE_PP__4549}]\
            [get_cells {u_meta.entry_1[125]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[125]$_DFFE_PP__4606}]\
+           [get_cells {u_meta.entry_1[125]$_DFFE_PP__4550}]\
            [get_cells {u_meta.entry_1[126]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[126]$_DFFE_PP__4607}]\
+           [get_cells {u_meta.entry_1[126]$_DFFE_PP__4551}]\
            [get_cells {u_meta.entry_1[127]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[127]$_DFFE_PP__4608}]\
+           [get_cells {u_meta.entry_1[127]$_DFFE_PP__4552}]\
            [get_cells {u_meta.entry_1[12]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[12]$_DFFE_PP__4609}]\
+           [get_cells {u_meta.entry_1[12]$_DFFE_PP__4553}]\
            [get_cells {u_meta.entry_1[16]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[16]$_DFFE_PP__4610}]\
+           [get_cells {u_meta.entry_1[16]$_DFFE_PP__4554}]\
            [get_cells {u_meta.entry_1[17]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[17]$_DFFE_PP__4611}]\
+           [get_cells {u_meta.entry_1[17]$_DFFE_PP__4555}]\
            [get_cells {u_meta.entry_1[18]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[18]$_DFFE_PP__4612}]\
+           [get_cells {u_meta.entry_1[18]$_DFFE_PP__4556}]\
            [get_cells {u_meta.entry_1[19]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[19]$_DFFE_PP__4613}]\
+           [get_cells {u_meta.entry_1[19]$_DFFE_PP__4557}]\
            [get_cells {u_meta.entry_1[1]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[1]$_DFFE_PP__4614}]\
+           [get_cells {u_meta.entry_1[1]$_DFFE_PP__4558}]\
            [get_cells {u_meta.entry_1[20]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[20]$_DFFE_PP__4615}]\
+           [get_cells {u_meta.entry_1[20]$_DFFE_PP__4559}]\
            [get_cells {u_meta.entry_1[21]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[21]$_DFFE_PP__4616}]\
+           [get_cells {u_meta.entry_1[21]$_DFFE_PP__4560}]\
            [get_cells {u_meta.entry_1[22]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[22]$_DFFE_PP__4617}]\
+           [get_cells {u_meta.entry_1[22]$_DFFE_PP__4561}]\
            [get_cells {u_meta.entry_1[23]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[23]$_DFFE_PP__4618}]\
+           [get_cells {u_meta.entry_1[23]$_DFFE_PP__4562}]\
            [get_cells {u_meta.entry_1[24]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[24]$_DFFE_PP__4619}]\
+           [get_cells {u_meta.entry_1[24]$_DFFE_PP__4563}]\
            [get_cells {u_meta.entry_1[25]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[25]$_DFFE_PP__4620}]\
+           [get_cells {u_meta.entry_1[25]$_DFFE_PP__4564}]\
            [get_cells {u_meta.entry_1[26]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[26]$_DFFE_PP__4621}]\
+           [get_cells {u_meta.entry_1[26]$_DFFE_PP__4565}]\
            [get_cells {u_meta.entry_1[27]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[27]$_DFFE_PP__4622}]\
+           [get_cells {u_meta.entry_1[27]$_DFFE_PP__4566}]\
            [get_cells {u_meta.entry_1[28]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[28]$_DFFE_PP__4623}]\
+           [get_cells {u_meta.entry_1[28]$_DFFE_PP__4567}]\
            [get_cells {u_meta.entry_1[29]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[29]$_DFFE_PP__4624}]\
+           [get_cells {u_meta.entry_1[29]$_DFFE_PP__4568}]\
            [get_cells {u_meta.entry_1[2]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[2]$_DFFE_PP__4625}]\
+           [get_cells {u_meta.entry_1[2]$_DFFE_PP__4569}]\
            [get_cells {u_meta.entry_1[30]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[30]$_DFFE_PP__4626}]\
+           [get_cells {u_meta.entry_1[30]$_DFFE_PP__4570}]\
            [get_cells {u_meta.entry_1[31]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[31]$_DFFE_PP__4627}]\
+           [get_cells {u_meta.entry_1[31]$_DFFE_PP__4571}]\
            [get_cells {u_meta.entry_1[32]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[32]$_DFFE_PP__4628}]\
+           [get_cells {u_meta.entry_1[32]$_DFFE_PP__4572}]\
            [get_cells {u_meta.entry_1[33]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[33]$_DFFE_PP__4629}]\
+           [get_cells {u_meta.entry_1[33]$_DFFE_PP__4573}]\
            [get_cells {u_meta.entry_1[34]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[34]$_DFFE_PP__4630}]\
+           [get_cells {u_meta.entry_1[34]$_DFFE_PP__4574}]\
            [get_cells {u_meta.entry_1[35]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[35]$_DFFE_PP__4631}]\
+           [get_cells {u_meta.entry_1[35]$_DFFE_PP__4575}]\
            [get_cells {u_meta.entry_1[36]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[36]$_DFFE_PP__4632}]\
+           [get_cells {u_meta.entry_1[36]$_DFFE_PP__4576}]\
            [get_cells {u_meta.entry_1[37]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[37]$_DFFE_PP__4633}]\
+           [get_cells {u_meta.entry_1[37]$_DFFE_PP__4577}]\
            [get_cells {u_meta.entry_1[38]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[38]$_DFFE_PP__4634}]\
+           [get_cells {u_meta.entry_1[38]$_DFFE_PP__4578}]\
            [get_cells {u_meta.entry_1[39]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[39]$_DFFE_PP__4635}]\
+           [get_cells {u_meta.entry_1[39]$_DFFE_PP__4579}]\
            [get_cells {u_meta.entry_1[3]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[3]$_DFFE_PP__4636}]\
+           [get_cells {u_meta.entry_1[3]$_DFFE_PP__4580}]\
            [get_cells {u_meta.entry_1[40]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[40]$_DFFE_PP__4637}]\
+           [get_cells {u_meta.entry_1[40]$_DFFE_PP__4581}]\
            [get_cells {u_meta.entry_1[41]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[41]$_DFFE_PP__4638}]\
+           [get_cells {u_meta.entry_1[41]$_DFFE_PP__4582}]\
            [get_cells {u_meta.entry_1[42]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[42]$_DFFE_PP__4639}]\
+           [get_cells {u_meta.entry_1[42]$_DFFE_PP__4583}]\
            [get_cells {u_meta.entry_1[43]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[43]$_DFFE_PP__4640}]\
+           [get_cells {u_meta.entry_1[43]$_DFFE_PP__4584}]\
            [get_cells {u_meta.entry_1[47]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[47]$_DFFE_PP__4641}]\
+           [get_cells {u_meta.entry_1[47]$_DFFE_PP__4585}]\
            [get_cells {u_meta.entry_1[48]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[48]$_DFFE_PP__4642}]\
+           [get_cells {u_meta.entry_1[48]$_DFFE_PP__4586}]\
            [get_cells {u_meta.entry_1[49]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[49]$_DFFE_PP__4643}]\
+           [get_cells {u_meta.entry_1[49]$_DFFE_PP__4587}]\
            [get_cells {u_meta.entry_1[4]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[4]$_DFFE_PP__4644}]\
+           [get_cells {u_meta.entry_1[4]$_DFFE_PP__4588}]\
            [get_cells {u_meta.entry_1[50]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[50]$_DFFE_PP__4645}]\
+           [get_cells {u_meta.entry_1[50]$_DFFE_PP__4589}]\
            [get_cells {u_meta.entry_1[51]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[51]$_DFFE_PP__4646}]\
+           [get_cells {u_meta.entry_1[51]$_DFFE_PP__4590}]\
            [get_cells {u_meta.entry_1[52]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[52]$_DFFE_PP__4647}]\
+           [get_cells {u_meta.entry_1[52]$_DFFE_PP__4591}]\
            [get_cells {u_meta.entry_1[53]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[53]$_DFFE_PP__4648}]\
+           [get_cells {u_meta.entry_1[53]$_DFFE_PP__4592}]\
            [get_cells {u_meta.entry_1[54]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[54]$_DFFE_PP__4649}]\
+           [get_cells {u_meta.entry_1[54]$_DFFE_PP__4593}]\
            [get_cells {u_meta.entry_1[55]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[55]$_DFFE_PP__4650}]\
+           [get_cells {u_meta.entry_1[55]$_DFFE_PP__4594}]\
            [get_cells {u_meta.entry_1[56]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[56]$_DFFE_PP__4651}]\
+           [get_cells {u_meta.entry_1[56]$_DFFE_PP__4595}]\
            [get_cells {u_meta.entry_1[57]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[57]$_DFFE_PP__4652}]\
+           [get_cells {u_meta.entry_1[57]$_DFFE_PP__4596}]\
            [get_cells {u_meta.entry_1[58]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[58]$_DFFE_PP__4653}]\
+           [get_cells {u_meta.entry_1[58]$_DFFE_PP__4597}]\
            [get_cells {u_meta.entry_1[59]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[59]$_DFFE_PP__4654}]\
+           [get_cells {u_meta.entry_1[59]$_DFFE_PP__4598}]\
            [get_cells {u_meta.entry_1[5]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[5]$_DFFE_PP__4655}]\
+           [get_cells {u_meta.entry_1[5]$_DFFE_PP__4599}]\
            [get_cells {u_meta.entry_1[63]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[63]$_DFFE_PP__4656}]\
+           [get_cells {u_meta.entry_1[63]$_DFFE_PP__4600}]\
            [get_cells {u_meta.entry_1[64]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[64]$_DFFE_PP__4657}]\
+           [get_cells {u_meta.entry_1[64]$_DFFE_PP__4601}]\
            [get_cells {u_meta.entry_1[65]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[65]$_DFFE_PP__4658}]\
+           [get_cells {u_meta.entry_1[65]$_DFFE_PP__4602}]\
            [get_cells {u_meta.entry_1[66]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[66]$_DFFE_PP__4659}]\
+           [get_cells {u_meta.entry_1[66]$_DFFE_PP__4603}]\
            [get_cells {u_meta.entry_1[67]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[67]$_DFFE_PP__4660}]\
+           [get_cells {u_meta.entry_1[67]$_DFFE_PP__4604}]\
            [get_cells {u_meta.entry_1[68]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[68]$_DFFE_PP__4661}]\
+           [get_cells {u_meta.entry_1[68]$_DFFE_PP__4605}]\
            [get_cells {u_meta.entry_1[69]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[69]$_DFFE_PP__4662}]\
+           [get_cells {u_meta.entry_1[69]$_DFFE_PP__4606}]\
            [get_cells {u_meta.entry_1[6]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[6]$_DFFE_PP__4663}]\
+           [get_cells {u_meta.entry_1[6]$_DFFE_PP__4607}]\
            [get_cells {u_meta.entry_1[70]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[70]$_DFFE_PP__4664}]\
+           [get_cells {u_meta.entry_1[70]$_DFFE_PP__4608}]\
            [get_cells {u_meta.entry_1[79]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[79]$_DFFE_PP__4665}]\
+           [get_cells {u_meta.entry_1[79]$_DFFE_PP__4609}]\
            [get_cells {u_meta.entry_1[7]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[7]$_DFFE_PP__4666}]\
+           [get_cells {u_meta.entry_1[7]$_DFFE_PP__4610}]\
            [get_cells {u_meta.entry_1[80]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[80]$_DFFE_PP__4667}]\
+           [get_cells {u_meta.entry_1[80]$_DFFE_PP__4611}]\
            [get_cells {u_meta.entry_1[81]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[81]$_DFFE_PP__4668}]\
+           [get_cells {u_meta.entry_1[81]$_DFFE_PP__4612}]\
            [get_cells {u_meta.entry_1[82]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[82]$_DFFE_PP__4669}]\
+           [get_cells {u_meta.entry_1[82]$_DFFE_PP__4613}]\
            [get_cells {u_meta.entry_1[83]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[83]$_DFFE_PP__4670}]\
+           [get_cells {u_meta.entry_1[83]$_DFFE_PP__4614}]\
            [get_cells {u_meta.entry_1[84]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[84]$_DFFE_PP__4671}]\
+           [get_cells {u_meta.entry_1[84]$_DFFE_PP__4615}]\
            [get_cells {u_meta.entry_1[85]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[85]$_DFFE_PP__4672}]\
+           [get_cells {u_meta.entry_1[85]$_DFFE_PP__4616}]\
            [get_cells {u_meta.entry_1[86]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[86]$_DFFE_PP__4673}]\
+           [get_cells {u_meta.entry_1[86]$_DFFE_PP__4617}]\
            [get_cells {u_meta.entry_1[87]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[87]$_DFFE_PP__4674}]\
+           [get_cells {u_meta.entry_1[87]$_DFFE_PP__4618}]\
            [get_cells {u_meta.entry_1[88]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[88]$_DFFE_PP__4675}]\
+           [get_cells {u_meta.entry_1[88]$_DFFE_PP__4619}]\
            [get_cells {u_meta.entry_1[89]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[89]$_DFFE_PP__4676}]\
+           [get_cells {u_meta.entry_1[89]$_DFFE_PP__4620}]\
            [get_cells {u_meta.entry_1[8]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[8]$_DFFE_PP__4677}]\
+           [get_cells {u_meta.entry_1[8]$_DFFE_PP__4621}]\
            [get_cells {u_meta.entry_1[90]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[90]$_DFFE_PP__4678}]\
+           [get_cells {u_meta.entry_1[90]$_DFFE_PP__4622}]\
            [get_cells {u_meta.entry_1[95]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[95]$_DFFE_PP__4679}]\
+           [get_cells {u_meta.entry_1[95]$_DFFE_PP__4623}]\
            [get_cells {u_meta.entry_1[96]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[96]$_DFFE_PP__4680}]\
+           [get_cells {u_meta.entry_1[96]$_DFFE_PP__4624}]\
            [get_cells {u_meta.entry_1[97]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[97]$_DFFE_PP__4681}]\
+           [get_cells {u_meta.entry_1[97]$_DFFE_PP__4625}]\
            [get_cells {u_meta.entry_1[98]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[98]$_DFFE_PP__4682}]\
+           [get_cells {u_meta.entry_1[98]$_DFFE_PP__4626}]\
            [get_cells {u_meta.entry_1[99]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[99]$_DFFE_PP__4683}]\
+           [get_cells {u_meta.entry_1[99]$_DFFE_PP__4627}]\
            [get_cells {u_meta.entry_1[9]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[9]$_DFFE_PP__4684}]]\
+           [get_cells {u_meta.entry_1[9]$_DFFE_PP__4628}]]\
     -to [get_clocks {clk_meta}] 40.0000
 set_max_delay\
     -from [list [get_ports {rst_meta_n}]\
@@ -628,421 +628,421 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_meta.u_px_sync_px_reset.stage1$_DFF_P_/D}]] 40.0000
 set_false_path -hold\
     -from [list [get_cells {u_meta.entry_0[0]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[0]$_DFFE_PP__4477}]\
+           [get_cells {u_meta.entry_0[0]$_DFFE_PP__4421}]\
            [get_cells {u_meta.entry_0[100]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[100]$_DFFE_PP__4478}]\
+           [get_cells {u_meta.entry_0[100]$_DFFE_PP__4422}]\
            [get_cells {u_meta.entry_0[101]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[101]$_DFFE_PP__4479}]\
+           [get_cells {u_meta.entry_0[101]$_DFFE_PP__4423}]\
            [get_cells {u_meta.entry_0[102]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[102]$_DFFE_PP__4480}]\
+           [get_cells {u_meta.entry_0[102]$_DFFE_PP__4424}]\
            [get_cells {u_meta.entry_0[103]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[103]$_DFFE_PP__4481}]\
+           [get_cells {u_meta.entry_0[103]$_DFFE_PP__4425}]\
            [get_cells {u_meta.entry_0[104]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[104]$_DFFE_PP__4482}]\
+           [get_cells {u_meta.entry_0[104]$_DFFE_PP__4426}]\
            [get_cells {u_meta.entry_0[105]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[105]$_DFFE_PP__4483}]\
+           [get_cells {u_meta.entry_0[105]$_DFFE_PP__4427}]\
            [get_cells {u_meta.entry_0[106]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[106]$_DFFE_PP__4484}]\
+           [get_cells {u_meta.entry_0[106]$_DFFE_PP__4428}]\
            [get_cells {u_meta.entry_0[107]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[107]$_DFFE_PP__4485}]\
+           [get_cells {u_meta.entry_0[107]$_DFFE_PP__4429}]\
            [get_cells {u_meta.entry_0[108]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[108]$_DFFE_PP__4486}]\
+           [get_cells {u_meta.entry_0[108]$_DFFE_PP__4430}]\
            [get_cells {u_meta.entry_0[10]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[10]$_DFFE_PP__4487}]\
+           [get_cells {u_meta.entry_0[10]$_DFFE_PP__4431}]\
            [get_cells {u_meta.entry_0[112]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[112]$_DFFE_PP__4488}]\
+           [get_cells {u_meta.entry_0[112]$_DFFE_PP__4432}]\
            [get_cells {u_meta.entry_0[113]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[113]$_DFFE_PP__4489}]\
+           [get_cells {u_meta.entry_0[113]$_DFFE_PP__4433}]\
            [get_cells {u_meta.entry_0[114]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[114]$_DFFE_PP__4490}]\
+           [get_cells {u_meta.entry_0[114]$_DFFE_PP__4434}]\
            [get_cells {u_meta.entry_0[115]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[115]$_DFFE_PP__4491}]\
+           [get_cells {u_meta.entry_0[115]$_DFFE_PP__4435}]\
            [get_cells {u_meta.entry_0[116]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[116]$_DFFE_PP__4492}]\
+           [get_cells {u_meta.entry_0[116]$_DFFE_PP__4436}]\
            [get_cells {u_meta.entry_0[117]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[117]$_DFFE_PP__4493}]\
+           [get_cells {u_meta.entry_0[117]$_DFFE_PP__4437}]\
            [get_cells {u_meta.entry_0[118]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[118]$_DFFE_PP__4494}]\
+           [get_cells {u_meta.entry_0[118]$_DFFE_PP__4438}]\
            [get_cells {u_meta.entry_0[119]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[119]$_DFFE_PP__4495}]\
+           [get_cells {u_meta.entry_0[119]$_DFFE_PP__4439}]\
            [get_cells {u_meta.entry_0[11]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[11]$_DFFE_PP__4496}]\
+           [get_cells {u_meta.entry_0[11]$_DFFE_PP__4440}]\
            [get_cells {u_meta.entry_0[120]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[120]$_DFFE_PP__4497}]\
+           [get_cells {u_meta.entry_0[120]$_DFFE_PP__4441}]\
            [get_cells {u_meta.entry_0[121]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[121]$_DFFE_PP__4498}]\
+           [get_cells {u_meta.entry_0[121]$_DFFE_PP__4442}]\
            [get_cells {u_meta.entry_0[122]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[122]$_DFFE_PP__4499}]\
+           [get_cells {u_meta.entry_0[122]$_DFFE_PP__4443}]\
            [get_cells {u_meta.entry_0[123]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[123]$_DFFE_PP__4500}]\
+           [get_cells {u_meta.entry_0[123]$_DFFE_PP__4444}]\
            [get_cells {u_meta.entry_0[124]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[124]$_DFFE_PP__4501}]\
+           [get_cells {u_meta.entry_0[124]$_DFFE_PP__4445}]\
            [get_cells {u_meta.entry_0[125]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[125]$_DFFE_PP__4502}]\
+           [get_cells {u_meta.entry_0[125]$_DFFE_PP__4446}]\
            [get_cells {u_meta.entry_0[126]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[126]$_DFFE_PP__4503}]\
+           [get_cells {u_meta.entry_0[126]$_DFFE_PP__4447}]\
            [get_cells {u_meta.entry_0[127]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[127]$_DFFE_PP__4504}]\
+           [get_cells {u_meta.entry_0[127]$_DFFE_PP__4448}]\
            [get_cells {u_meta.entry_0[12]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[12]$_DFFE_PP__4505}]\
+           [get_cells {u_meta.entry_0[12]$_DFFE_PP__4449}]\
            [get_cells {u_meta.entry_0[16]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[16]$_DFFE_PP__4506}]\
+           [get_cells {u_meta.entry_0[16]$_DFFE_PP__4450}]\
            [get_cells {u_meta.entry_0[17]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[17]$_DFFE_PP__4507}]\
+           [get_cells {u_meta.entry_0[17]$_DFFE_PP__4451}]\
            [get_cells {u_meta.entry_0[18]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[18]$_DFFE_PP__4508}]\
+           [get_cells {u_meta.entry_0[18]$_DFFE_PP__4452}]\
            [get_cells {u_meta.entry_0[19]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[19]$_DFFE_PP__4509}]\
+           [get_cells {u_meta.entry_0[19]$_DFFE_PP__4453}]\
            [get_cells {u_meta.entry_0[1]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[1]$_DFFE_PP__4510}]\
+           [get_cells {u_meta.entry_0[1]$_DFFE_PP__4454}]\
            [get_cells {u_meta.entry_0[20]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[20]$_DFFE_PP__4511}]\
+           [get_cells {u_meta.entry_0[20]$_DFFE_PP__4455}]\
            [get_cells {u_meta.entry_0[21]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[21]$_DFFE_PP__4512}]\
+           [get_cells {u_meta.entry_0[21]$_DFFE_PP__4456}]\
            [get_cells {u_meta.entry_0[22]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[22]$_DFFE_PP__4513}]\
+           [get_cells {u_meta.entry_0[22]$_DFFE_PP__4457}]\
            [get_cells {u_meta.entry_0[23]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[23]$_DFFE_PP__4514}]\
+           [get_cells {u_meta.entry_0[23]$_DFFE_PP__4458}]\
            [get_cells {u_meta.entry_0[24]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[24]$_DFFE_PP__4515}]\
+           [get_cells {u_meta.entry_0[24]$_DFFE_PP__4459}]\
            [get_cells {u_meta.entry_0[25]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[25]$_DFFE_PP__4516}]\
+           [get_cells {u_meta.entry_0[25]$_DFFE_PP__4460}]\
            [get_cells {u_meta.entry_0[26]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[26]$_DFFE_PP__4517}]\
+           [get_cells {u_meta.entry_0[26]$_DFFE_PP__4461}]\
            [get_cells {u_meta.entry_0[27]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[27]$_DFFE_PP__4518}]\
+           [get_cells {u_meta.entry_0[27]$_DFFE_PP__4462}]\
            [get_cells {u_meta.entry_0[28]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[28]$_DFFE_PP__4519}]\
+           [get_cells {u_meta.entry_0[28]$_DFFE_PP__4463}]\
            [get_cells {u_meta.entry_0[29]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[29]$_DFFE_PP__4520}]\
+           [get_cells {u_meta.entry_0[29]$_DFFE_PP__4464}]\
            [get_cells {u_meta.entry_0[2]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[2]$_DFFE_PP__4521}]\
+           [get_cells {u_meta.entry_0[2]$_DFFE_PP__4465}]\
            [get_cells {u_meta.entry_0[30]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[30]$_DFFE_PP__4522}]\
+           [get_cells {u_meta.entry_0[30]$_DFFE_PP__4466}]\
            [get_cells {u_meta.entry_0[31]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[31]$_DFFE_PP__4523}]\
+           [get_cells {u_meta.entry_0[31]$_DFFE_PP__4467}]\
            [get_cells {u_meta.entry_0[32]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[32]$_DFFE_PP__4524}]\
+           [get_cells {u_meta.entry_0[32]$_DFFE_PP__4468}]\
            [get_cells {u_meta.entry_0[33]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[33]$_DFFE_PP__4525}]\
+           [get_cells {u_meta.entry_0[33]$_DFFE_PP__4469}]\
            [get_cells {u_meta.entry_0[34]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[34]$_DFFE_PP__4526}]\
+           [get_cells {u_meta.entry_0[34]$_DFFE_PP__4470}]\
            [get_cells {u_meta.entry_0[35]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[35]$_DFFE_PP__4527}]\
+           [get_cells {u_meta.entry_0[35]$_DFFE_PP__4471}]\
            [get_cells {u_meta.entry_0[36]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[36]$_DFFE_PP__4528}]\
+           [get_cells {u_meta.entry_0[36]$_DFFE_PP__4472}]\
            [get_cells {u_meta.entry_0[37]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[37]$_DFFE_PP__4529}]\
+           [get_cells {u_meta.entry_0[37]$_DFFE_PP__4473}]\
            [get_cells {u_meta.entry_0[38]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[38]$_DFFE_PP__4530}]\
+           [get_cells {u_meta.entry_0[38]$_DFFE_PP__4474}]\
            [get_cells {u_meta.entry_0[39]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[39]$_DFFE_PP__4531}]\
+           [get_cells {u_meta.entry_0[39]$_DFFE_PP__4475}]\
            [get_cells {u_meta.entry_0[3]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[3]$_DFFE_PP__4532}]\
+           [get_cells {u_meta.entry_0[3]$_DFFE_PP__4476}]\
            [get_cells {u_meta.entry_0[40]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[40]$_DFFE_PP__4533}]\
+           [get_cells {u_meta.entry_0[40]$_DFFE_PP__4477}]\
            [get_cells {u_meta.entry_0[41]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[41]$_DFFE_PP__4534}]\
+           [get_cells {u_meta.entry_0[41]$_DFFE_PP__4478}]\
            [get_cells {u_meta.entry_0[42]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[42]$_DFFE_PP__4535}]\
+           [get_cells {u_meta.entry_0[42]$_DFFE_PP__4479}]\
            [get_cells {u_meta.entry_0[43]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[43]$_DFFE_PP__4536}]\
+           [get_cells {u_meta.entry_0[43]$_DFFE_PP__4480}]\
            [get_cells {u_meta.entry_0[47]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[47]$_DFFE_PP__4537}]\
+           [get_cells {u_meta.entry_0[47]$_DFFE_PP__4481}]\
            [get_cells {u_meta.entry_0[48]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[48]$_DFFE_PP__4538}]\
+           [get_cells {u_meta.entry_0[48]$_DFFE_PP__4482}]\
            [get_cells {u_meta.entry_0[49]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[49]$_DFFE_PP__4539}]\
+           [get_cells {u_meta.entry_0[49]$_DFFE_PP__4483}]\
            [get_cells {u_meta.entry_0[4]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[4]$_DFFE_PP__4540}]\
+           [get_cells {u_meta.entry_0[4]$_DFFE_PP__4484}]\
            [get_cells {u_meta.entry_0[50]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[50]$_DFFE_PP__4541}]\
+           [get_cells {u_meta.entry_0[50]$_DFFE_PP__4485}]\
            [get_cells {u_meta.entry_0[51]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[51]$_DFFE_PP__4542}]\
+           [get_cells {u_meta.entry_0[51]$_DFFE_PP__4486}]\
            [get_cells {u_meta.entry_0[52]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[52]$_DFFE_PP__4543}]\
+           [get_cells {u_meta.entry_0[52]$_DFFE_PP__4487}]\
            [get_cells {u_meta.entry_0[53]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[53]$_DFFE_PP__4544}]\
+           [get_cells {u_meta.entry_0[53]$_DFFE_PP__4488}]\
            [get_cells {u_meta.entry_0[54]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[54]$_DFFE_PP__4545}]\
+           [get_cells {u_meta.entry_0[54]$_DFFE_PP__4489}]\
            [get_cells {u_meta.entry_0[55]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[55]$_DFFE_PP__4546}]\
+           [get_cells {u_meta.entry_0[55]$_DFFE_PP__4490}]\
            [get_cells {u_meta.entry_0[56]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[56]$_DFFE_PP__4547}]\
+           [get_cells {u_meta.entry_0[56]$_DFFE_PP__4491}]\
            [get_cells {u_meta.entry_0[57]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[57]$_DFFE_PP__4548}]\
+           [get_cells {u_meta.entry_0[57]$_DFFE_PP__4492}]\
            [get_cells {u_meta.entry_0[58]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[58]$_DFFE_PP__4549}]\
+           [get_cells {u_meta.entry_0[58]$_DFFE_PP__4493}]\
            [get_cells {u_meta.entry_0[59]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[59]$_DFFE_PP__4550}]\
+           [get_cells {u_meta.entry_0[59]$_DFFE_PP__4494}]\
            [get_cells {u_meta.entry_0[5]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[5]$_DFFE_PP__4551}]\
+           [get_cells {u_meta.entry_0[5]$_DFFE_PP__4495}]\
            [get_cells {u_meta.entry_0[63]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[63]$_DFFE_PP__4552}]\
+           [get_cells {u_meta.entry_0[63]$_DFFE_PP__4496}]\
            [get_cells {u_meta.entry_0[64]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[64]$_DFFE_PP__4553}]\
+           [get_cells {u_meta.entry_0[64]$_DFFE_PP__4497}]\
            [get_cells {u_meta.entry_0[65]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[65]$_DFFE_PP__4554}]\
+           [get_cells {u_meta.entry_0[65]$_DFFE_PP__4498}]\
            [get_cells {u_meta.entry_0[66]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[66]$_DFFE_PP__4555}]\
+           [get_cells {u_meta.entry_0[66]$_DFFE_PP__4499}]\
            [get_cells {u_meta.entry_0[67]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[67]$_DFFE_PP__4556}]\
+           [get_cells {u_meta.entry_0[67]$_DFFE_PP__4500}]\
            [get_cells {u_meta.entry_0[68]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[68]$_DFFE_PP__4557}]\
+           [get_cells {u_meta.entry_0[68]$_DFFE_PP__4501}]\
            [get_cells {u_meta.entry_0[69]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[69]$_DFFE_PP__4558}]\
+           [get_cells {u_meta.entry_0[69]$_DFFE_PP__4502}]\
            [get_cells {u_meta.entry_0[6]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[6]$_DFFE_PP__4559}]\
+           [get_cells {u_meta.entry_0[6]$_DFFE_PP__4503}]\
            [get_cells {u_meta.entry_0[70]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[70]$_DFFE_PP__4560}]\
+           [get_cells {u_meta.entry_0[70]$_DFFE_PP__4504}]\
            [get_cells {u_meta.entry_0[79]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[79]$_DFFE_PP__4561}]\
+           [get_cells {u_meta.entry_0[79]$_DFFE_PP__4505}]\
            [get_cells {u_meta.entry_0[7]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[7]$_DFFE_PP__4562}]\
+           [get_cells {u_meta.entry_0[7]$_DFFE_PP__4506}]\
            [get_cells {u_meta.entry_0[80]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[80]$_DFFE_PP__4563}]\
+           [get_cells {u_meta.entry_0[80]$_DFFE_PP__4507}]\
            [get_cells {u_meta.entry_0[81]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[81]$_DFFE_PP__4564}]\
+           [get_cells {u_meta.entry_0[81]$_DFFE_PP__4508}]\
            [get_cells {u_meta.entry_0[82]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[82]$_DFFE_PP__4565}]\
+           [get_cells {u_meta.entry_0[82]$_DFFE_PP__4509}]\
            [get_cells {u_meta.entry_0[83]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[83]$_DFFE_PP__4566}]\
+           [get_cells {u_meta.entry_0[83]$_DFFE_PP__4510}]\
            [get_cells {u_meta.entry_0[84]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[84]$_DFFE_PP__4567}]\
+           [get_cells {u_meta.entry_0[84]$_DFFE_PP__4511}]\
            [get_cells {u_meta.entry_0[85]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[85]$_DFFE_PP__4568}]\
+           [get_cells {u_meta.entry_0[85]$_DFFE_PP__4512}]\
            [get_cells {u_meta.entry_0[86]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[86]$_DFFE_PP__4569}]\
+           [get_cells {u_meta.entry_0[86]$_DFFE_PP__4513}]\
            [get_cells {u_meta.entry_0[87]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[87]$_DFFE_PP__4570}]\
+           [get_cells {u_meta.entry_0[87]$_DFFE_PP__4514}]\
            [get_cells {u_meta.entry_0[88]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[88]$_DFFE_PP__4571}]\
+           [get_cells {u_meta.entry_0[88]$_DFFE_PP__4515}]\
            [get_cells {u_meta.entry_0[89]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[89]$_DFFE_PP__4572}]\
+           [get_cells {u_meta.entry_0[89]$_DFFE_PP__4516}]\
            [get_cells {u_meta.entry_0[8]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[8]$_DFFE_PP__4573}]\
+           [get_cells {u_meta.entry_0[8]$_DFFE_PP__4517}]\
            [get_cells {u_meta.entry_0[90]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[90]$_DFFE_PP__4574}]\
+           [get_cells {u_meta.entry_0[90]$_DFFE_PP__4518}]\
            [get_cells {u_meta.entry_0[95]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[95]$_DFFE_PP__4575}]\
+           [get_cells {u_meta.entry_0[95]$_DFFE_PP__4519}]\
            [get_cells {u_meta.entry_0[96]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[96]$_DFFE_PP__4576}]\
+           [get_cells {u_meta.entry_0[96]$_DFFE_PP__4520}]\
            [get_cells {u_meta.entry_0[97]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[97]$_DFFE_PP__4577}]\
+           [get_cells {u_meta.entry_0[97]$_DFFE_PP__4521}]\
            [get_cells {u_meta.entry_0[98]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[98]$_DFFE_PP__4578}]\
+           [get_cells {u_meta.entry_0[98]$_DFFE_PP__4522}]\
            [get_cells {u_meta.entry_0[99]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[99]$_DFFE_PP__4579}]\
+           [get_cells {u_meta.entry_0[99]$_DFFE_PP__4523}]\
            [get_cells {u_meta.entry_0[9]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_0[9]$_DFFE_PP__4580}]\
+           [get_cells {u_meta.entry_0[9]$_DFFE_PP__4524}]\
            [get_cells {u_meta.entry_1[0]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[0]$_DFFE_PP__4581}]\
+           [get_cells {u_meta.entry_1[0]$_DFFE_PP__4525}]\
            [get_cells {u_meta.entry_1[100]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[100]$_DFFE_PP__4582}]\
+           [get_cells {u_meta.entry_1[100]$_DFFE_PP__4526}]\
            [get_cells {u_meta.entry_1[101]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[101]$_DFFE_PP__4583}]\
+           [get_cells {u_meta.entry_1[101]$_DFFE_PP__4527}]\
            [get_cells {u_meta.entry_1[102]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[102]$_DFFE_PP__4584}]\
+           [get_cells {u_meta.entry_1[102]$_DFFE_PP__4528}]\
            [get_cells {u_meta.entry_1[103]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[103]$_DFFE_PP__4585}]\
+           [get_cells {u_meta.entry_1[103]$_DFFE_PP__4529}]\
            [get_cells {u_meta.entry_1[104]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[104]$_DFFE_PP__4586}]\
+           [get_cells {u_meta.entry_1[104]$_DFFE_PP__4530}]\
            [get_cells {u_meta.entry_1[105]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[105]$_DFFE_PP__4587}]\
+           [get_cells {u_meta.entry_1[105]$_DFFE_PP__4531}]\
            [get_cells {u_meta.entry_1[106]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[106]$_DFFE_PP__4588}]\
+           [get_cells {u_meta.entry_1[106]$_DFFE_PP__4532}]\
            [get_cells {u_meta.entry_1[107]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[107]$_DFFE_PP__4589}]\
+           [get_cells {u_meta.entry_1[107]$_DFFE_PP__4533}]\
            [get_cells {u_meta.entry_1[108]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[108]$_DFFE_PP__4590}]\
+           [get_cells {u_meta.entry_1[108]$_DFFE_PP__4534}]\
            [get_cells {u_meta.entry_1[10]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[10]$_DFFE_PP__4591}]\
+           [get_cells {u_meta.entry_1[10]$_DFFE_PP__4535}]\
            [get_cells {u_meta.entry_1[112]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[112]$_DFFE_PP__4592}]\
+           [get_cells {u_meta.entry_1[112]$_DFFE_PP__4536}]\
            [get_cells {u_meta.entry_1[113]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[113]$_DFFE_PP__4593}]\
+           [get_cells {u_meta.entry_1[113]$_DFFE_PP__4537}]\
            [get_cells {u_meta.entry_1[114]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[114]$_DFFE_PP__4594}]\
+           [get_cells {u_meta.entry_1[114]$_DFFE_PP__4538}]\
            [get_cells {u_meta.entry_1[115]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[115]$_DFFE_PP__4595}]\
+           [get_cells {u_meta.entry_1[115]$_DFFE_PP__4539}]\
            [get_cells {u_meta.entry_1[116]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[116]$_DFFE_PP__4596}]\
+           [get_cells {u_meta.entry_1[116]$_DFFE_PP__4540}]\
            [get_cells {u_meta.entry_1[117]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[117]$_DFFE_PP__4597}]\
+           [get_cells {u_meta.entry_1[117]$_DFFE_PP__4541}]\
            [get_cells {u_meta.entry_1[118]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[118]$_DFFE_PP__4598}]\
+           [get_cells {u_meta.entry_1[118]$_DFFE_PP__4542}]\
            [get_cells {u_meta.entry_1[119]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[119]$_DFFE_PP__4599}]\
+           [get_cells {u_meta.entry_1[119]$_DFFE_PP__4543}]\
            [get_cells {u_meta.entry_1[11]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[11]$_DFFE_PP__4600}]\
+           [get_cells {u_meta.entry_1[11]$_DFFE_PP__4544}]\
            [get_cells {u_meta.entry_1[120]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[120]$_DFFE_PP__4601}]\
+           [get_cells {u_meta.entry_1[120]$_DFFE_PP__4545}]\
            [get_cells {u_meta.entry_1[121]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[121]$_DFFE_PP__4602}]\
+           [get_cells {u_meta.entry_1[121]$_DFFE_PP__4546}]\
            [get_cells {u_meta.entry_1[122]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[122]$_DFFE_PP__4603}]\
+           [get_cells {u_meta.entry_1[122]$_DFFE_PP__4547}]\
            [get_cells {u_meta.entry_1[123]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[123]$_DFFE_PP__4604}]\
+           [get_cells {u_meta.entry_1[123]$_DFFE_PP__4548}]\
            [get_cells {u_meta.entry_1[124]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[124]$_DFFE_PP__4605}]\
+           [get_cells {u_meta.entry_1[124]$_DFFE_PP__4549}]\
            [get_cells {u_meta.entry_1[125]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[125]$_DFFE_PP__4606}]\
+           [get_cells {u_meta.entry_1[125]$_DFFE_PP__4550}]\
            [get_cells {u_meta.entry_1[126]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[126]$_DFFE_PP__4607}]\
+           [get_cells {u_meta.entry_1[126]$_DFFE_PP__4551}]\
            [get_cells {u_meta.entry_1[127]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[127]$_DFFE_PP__4608}]\
+           [get_cells {u_meta.entry_1[127]$_DFFE_PP__4552}]\
            [get_cells {u_meta.entry_1[12]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[12]$_DFFE_PP__4609}]\
+           [get_cells {u_meta.entry_1[12]$_DFFE_PP__4553}]\
            [get_cells {u_meta.entry_1[16]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[16]$_DFFE_PP__4610}]\
+           [get_cells {u_meta.entry_1[16]$_DFFE_PP__4554}]\
            [get_cells {u_meta.entry_1[17]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[17]$_DFFE_PP__4611}]\
+           [get_cells {u_meta.entry_1[17]$_DFFE_PP__4555}]\
            [get_cells {u_meta.entry_1[18]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[18]$_DFFE_PP__4612}]\
+           [get_cells {u_meta.entry_1[18]$_DFFE_PP__4556}]\
            [get_cells {u_meta.entry_1[19]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[19]$_DFFE_PP__4613}]\
+           [get_cells {u_meta.entry_1[19]$_DFFE_PP__4557}]\
            [get_cells {u_meta.entry_1[1]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[1]$_DFFE_PP__4614}]\
+           [get_cells {u_meta.entry_1[1]$_DFFE_PP__4558}]\
            [get_cells {u_meta.entry_1[20]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[20]$_DFFE_PP__4615}]\
+           [get_cells {u_meta.entry_1[20]$_DFFE_PP__4559}]\
            [get_cells {u_meta.entry_1[21]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[21]$_DFFE_PP__4616}]\
+           [get_cells {u_meta.entry_1[21]$_DFFE_PP__4560}]\
            [get_cells {u_meta.entry_1[22]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[22]$_DFFE_PP__4617}]\
+           [get_cells {u_meta.entry_1[22]$_DFFE_PP__4561}]\
            [get_cells {u_meta.entry_1[23]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[23]$_DFFE_PP__4618}]\
+           [get_cells {u_meta.entry_1[23]$_DFFE_PP__4562}]\
            [get_cells {u_meta.entry_1[24]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[24]$_DFFE_PP__4619}]\
+           [get_cells {u_meta.entry_1[24]$_DFFE_PP__4563}]\
            [get_cells {u_meta.entry_1[25]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[25]$_DFFE_PP__4620}]\
+           [get_cells {u_meta.entry_1[25]$_DFFE_PP__4564}]\
            [get_cells {u_meta.entry_1[26]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[26]$_DFFE_PP__4621}]\
+           [get_cells {u_meta.entry_1[26]$_DFFE_PP__4565}]\
            [get_cells {u_meta.entry_1[27]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[27]$_DFFE_PP__4622}]\
+           [get_cells {u_meta.entry_1[27]$_DFFE_PP__4566}]\
            [get_cells {u_meta.entry_1[28]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[28]$_DFFE_PP__4623}]\
+           [get_cells {u_meta.entry_1[28]$_DFFE_PP__4567}]\
            [get_cells {u_meta.entry_1[29]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[29]$_DFFE_PP__4624}]\
+           [get_cells {u_meta.entry_1[29]$_DFFE_PP__4568}]\
            [get_cells {u_meta.entry_1[2]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[2]$_DFFE_PP__4625}]\
+           [get_cells {u_meta.entry_1[2]$_DFFE_PP__4569}]\
            [get_cells {u_meta.entry_1[30]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[30]$_DFFE_PP__4626}]\
+           [get_cells {u_meta.entry_1[30]$_DFFE_PP__4570}]\
            [get_cells {u_meta.entry_1[31]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[31]$_DFFE_PP__4627}]\
+           [get_cells {u_meta.entry_1[31]$_DFFE_PP__4571}]\
            [get_cells {u_meta.entry_1[32]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[32]$_DFFE_PP__4628}]\
+           [get_cells {u_meta.entry_1[32]$_DFFE_PP__4572}]\
            [get_cells {u_meta.entry_1[33]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[33]$_DFFE_PP__4629}]\
+           [get_cells {u_meta.entry_1[33]$_DFFE_PP__4573}]\
            [get_cells {u_meta.entry_1[34]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[34]$_DFFE_PP__4630}]\
+           [get_cells {u_meta.entry_1[34]$_DFFE_PP__4574}]\
            [get_cells {u_meta.entry_1[35]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[35]$_DFFE_PP__4631}]\
+           [get_cells {u_meta.entry_1[35]$_DFFE_PP__4575}]\
            [get_cells {u_meta.entry_1[36]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[36]$_DFFE_PP__4632}]\
+           [get_cells {u_meta.entry_1[36]$_DFFE_PP__4576}]\
            [get_cells {u_meta.entry_1[37]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[37]$_DFFE_PP__4633}]\
+           [get_cells {u_meta.entry_1[37]$_DFFE_PP__4577}]\
            [get_cells {u_meta.entry_1[38]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[38]$_DFFE_PP__4634}]\
+           [get_cells {u_meta.entry_1[38]$_DFFE_PP__4578}]\
            [get_cells {u_meta.entry_1[39]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[39]$_DFFE_PP__4635}]\
+           [get_cells {u_meta.entry_1[39]$_DFFE_PP__4579}]\
            [get_cells {u_meta.entry_1[3]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[3]$_DFFE_PP__4636}]\
+           [get_cells {u_meta.entry_1[3]$_DFFE_PP__4580}]\
            [get_cells {u_meta.entry_1[40]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[40]$_DFFE_PP__4637}]\
+           [get_cells {u_meta.entry_1[40]$_DFFE_PP__4581}]\
            [get_cells {u_meta.entry_1[41]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[41]$_DFFE_PP__4638}]\
+           [get_cells {u_meta.entry_1[41]$_DFFE_PP__4582}]\
            [get_cells {u_meta.entry_1[42]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[42]$_DFFE_PP__4639}]\
+           [get_cells {u_meta.entry_1[42]$_DFFE_PP__4583}]\
            [get_cells {u_meta.entry_1[43]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[43]$_DFFE_PP__4640}]\
+           [get_cells {u_meta.entry_1[43]$_DFFE_PP__4584}]\
            [get_cells {u_meta.entry_1[47]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[47]$_DFFE_PP__4641}]\
+           [get_cells {u_meta.entry_1[47]$_DFFE_PP__4585}]\
            [get_cells {u_meta.entry_1[48]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[48]$_DFFE_PP__4642}]\
+           [get_cells {u_meta.entry_1[48]$_DFFE_PP__4586}]\
            [get_cells {u_meta.entry_1[49]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[49]$_DFFE_PP__4643}]\
+           [get_cells {u_meta.entry_1[49]$_DFFE_PP__4587}]\
            [get_cells {u_meta.entry_1[4]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[4]$_DFFE_PP__4644}]\
+           [get_cells {u_meta.entry_1[4]$_DFFE_PP__4588}]\
            [get_cells {u_meta.entry_1[50]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[50]$_DFFE_PP__4645}]\
+           [get_cells {u_meta.entry_1[50]$_DFFE_PP__4589}]\
            [get_cells {u_meta.entry_1[51]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[51]$_DFFE_PP__4646}]\
+           [get_cells {u_meta.entry_1[51]$_DFFE_PP__4590}]\
            [get_cells {u_meta.entry_1[52]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[52]$_DFFE_PP__4647}]\
+           [get_cells {u_meta.entry_1[52]$_DFFE_PP__4591}]\
            [get_cells {u_meta.entry_1[53]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[53]$_DFFE_PP__4648}]\
+           [get_cells {u_meta.entry_1[53]$_DFFE_PP__4592}]\
            [get_cells {u_meta.entry_1[54]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[54]$_DFFE_PP__4649}]\
+           [get_cells {u_meta.entry_1[54]$_DFFE_PP__4593}]\
            [get_cells {u_meta.entry_1[55]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[55]$_DFFE_PP__4650}]\
+           [get_cells {u_meta.entry_1[55]$_DFFE_PP__4594}]\
            [get_cells {u_meta.entry_1[56]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[56]$_DFFE_PP__4651}]\
+           [get_cells {u_meta.entry_1[56]$_DFFE_PP__4595}]\
            [get_cells {u_meta.entry_1[57]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[57]$_DFFE_PP__4652}]\
+           [get_cells {u_meta.entry_1[57]$_DFFE_PP__4596}]\
            [get_cells {u_meta.entry_1[58]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[58]$_DFFE_PP__4653}]\
+           [get_cells {u_meta.entry_1[58]$_DFFE_PP__4597}]\
            [get_cells {u_meta.entry_1[59]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[59]$_DFFE_PP__4654}]\
+           [get_cells {u_meta.entry_1[59]$_DFFE_PP__4598}]\
            [get_cells {u_meta.entry_1[5]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[5]$_DFFE_PP__4655}]\
+           [get_cells {u_meta.entry_1[5]$_DFFE_PP__4599}]\
            [get_cells {u_meta.entry_1[63]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[63]$_DFFE_PP__4656}]\
+           [get_cells {u_meta.entry_1[63]$_DFFE_PP__4600}]\
            [get_cells {u_meta.entry_1[64]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[64]$_DFFE_PP__4657}]\
+           [get_cells {u_meta.entry_1[64]$_DFFE_PP__4601}]\
            [get_cells {u_meta.entry_1[65]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[65]$_DFFE_PP__4658}]\
+           [get_cells {u_meta.entry_1[65]$_DFFE_PP__4602}]\
            [get_cells {u_meta.entry_1[66]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[66]$_DFFE_PP__4659}]\
+           [get_cells {u_meta.entry_1[66]$_DFFE_PP__4603}]\
            [get_cells {u_meta.entry_1[67]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[67]$_DFFE_PP__4660}]\
+           [get_cells {u_meta.entry_1[67]$_DFFE_PP__4604}]\
            [get_cells {u_meta.entry_1[68]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[68]$_DFFE_PP__4661}]\
+           [get_cells {u_meta.entry_1[68]$_DFFE_PP__4605}]\
            [get_cells {u_meta.entry_1[69]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[69]$_DFFE_PP__4662}]\
+           [get_cells {u_meta.entry_1[69]$_DFFE_PP__4606}]\
            [get_cells {u_meta.entry_1[6]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[6]$_DFFE_PP__4663}]\
+           [get_cells {u_meta.entry_1[6]$_DFFE_PP__4607}]\
            [get_cells {u_meta.entry_1[70]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[70]$_DFFE_PP__4664}]\
+           [get_cells {u_meta.entry_1[70]$_DFFE_PP__4608}]\
            [get_cells {u_meta.entry_1[79]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[79]$_DFFE_PP__4665}]\
+           [get_cells {u_meta.entry_1[79]$_DFFE_PP__4609}]\
            [get_cells {u_meta.entry_1[7]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[7]$_DFFE_PP__4666}]\
+           [get_cells {u_meta.entry_1[7]$_DFFE_PP__4610}]\
            [get_cells {u_meta.entry_1[80]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[80]$_DFFE_PP__4667}]\
+           [get_cells {u_meta.entry_1[80]$_DFFE_PP__4611}]\
            [get_cells {u_meta.entry_1[81]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[81]$_DFFE_PP__4668}]\
+           [get_cells {u_meta.entry_1[81]$_DFFE_PP__4612}]\
            [get_cells {u_meta.entry_1[82]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[82]$_DFFE_PP__4669}]\
+           [get_cells {u_meta.entry_1[82]$_DFFE_PP__4613}]\
            [get_cells {u_meta.entry_1[83]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[83]$_DFFE_PP__4670}]\
+           [get_cells {u_meta.entry_1[83]$_DFFE_PP__4614}]\
            [get_cells {u_meta.entry_1[84]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[84]$_DFFE_PP__4671}]\
+           [get_cells {u_meta.entry_1[84]$_DFFE_PP__4615}]\
            [get_cells {u_meta.entry_1[85]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[85]$_DFFE_PP__4672}]\
+           [get_cells {u_meta.entry_1[85]$_DFFE_PP__4616}]\
            [get_cells {u_meta.entry_1[86]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[86]$_DFFE_PP__4673}]\
+           [get_cells {u_meta.entry_1[86]$_DFFE_PP__4617}]\
            [get_cells {u_meta.entry_1[87]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[87]$_DFFE_PP__4674}]\
+           [get_cells {u_meta.entry_1[87]$_DFFE_PP__4618}]\
            [get_cells {u_meta.entry_1[88]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[88]$_DFFE_PP__4675}]\
+           [get_cells {u_meta.entry_1[88]$_DFFE_PP__4619}]\
            [get_cells {u_meta.entry_1[89]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[89]$_DFFE_PP__4676}]\
+           [get_cells {u_meta.entry_1[89]$_DFFE_PP__4620}]\
            [get_cells {u_meta.entry_1[8]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[8]$_DFFE_PP__4677}]\
+           [get_cells {u_meta.entry_1[8]$_DFFE_PP__4621}]\
            [get_cells {u_meta.entry_1[90]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[90]$_DFFE_PP__4678}]\
+           [get_cells {u_meta.entry_1[90]$_DFFE_PP__4622}]\
            [get_cells {u_meta.entry_1[95]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[95]$_DFFE_PP__4679}]\
+           [get_cells {u_meta.entry_1[95]$_DFFE_PP__4623}]\
            [get_cells {u_meta.entry_1[96]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[96]$_DFFE_PP__4680}]\
+           [get_cells {u_meta.entry_1[96]$_DFFE_PP__4624}]\
            [get_cells {u_meta.entry_1[97]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[97]$_DFFE_PP__4681}]\
+           [get_cells {u_meta.entry_1[97]$_DFFE_PP__4625}]\
            [get_cells {u_meta.entry_1[98]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[98]$_DFFE_PP__4682}]\
+           [get_cells {u_meta.entry_1[98]$_DFFE_PP__4626}]\
            [get_cells {u_meta.entry_1[99]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[99]$_DFFE_PP__4683}]\
+           [get_cells {u_meta.entry_1[99]$_DFFE_PP__4627}]\
            [get_cells {u_meta.entry_1[9]$_DFFE_PP_}]\
-           [get_cells {u_meta.entry_1[9]$_DFFE_PP__4684}]]\
+           [get_cells {u_meta.entry_1[9]$_DFFE_PP__4628}]]\
     -to [get_clocks {clk_meta}]
 set_false_path -hold\
     -from [list [get_ports {rst_meta_n}]\

@@ -1,0 +1,41 @@
+Run r27: release 1.4.2, the 2K block with the deferred band
+===========================================================
+
+Run r27 is a fresh clone of d7ff4b7 (the deferred band, the measurement's
+own settings, the declarations before use, the tree stage's spare rejoin),
+built from an empty build folder with ``make gds views NUM_CORES=8``,
+started at 22:27 beside trial k08 and CI rehearsals.
+
+Earlier starts
+--------------
+
+- f2ef67b (first start): the tree stage stopped with ``spare_px_059`` 9 ps
+  before the earliest register and ``spare_px_067`` at the latest; the tree
+  stage's rejoin (29b14f6) followed.
+- 29b14f6: stopped in detailed routing when the second pending correction
+  and the per-frame output settings were found to serve no legal stream and
+  were removed (4e12084).
+- 4e12084: stopped after global route, when the four-state check found
+  ``hold_write`` and ``band_counting`` named above their declarations; the
+  synthesis front end had built a netlist 159 cells smaller than the RTL
+  means (d7ff4b7).
+
+Stages of the run
+-----------------
+
+- Tree stage passed with no spare group outside the registers' spread;
+  setup +0.411 ns and hold after the tree, global route without overflow
+  (figures of the 4e12084 start, whose placement the logic change moved).
+- Detailed routing ended with no violation; the first ECO pass read setup
+  +0.227 ns and hold +0.062 ns on the routed wires (4e12084 start).
+- The final stage, the GDS and the views ended with rc=0, and the views rule
+  passed the view SDC check::
+
+      VIEW SDC PASS: stab_top_func.sdc carries the 6 exceptions of stab_func.sdc
+      VIEW SDC PASS: stab_top_shift.sdc carries the 6 exceptions of stab_shift.sdc
+
+Sign-off
+--------
+
+``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` in the same clone was
+started after the views were committed; its result is not in this record.

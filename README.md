@@ -12,29 +12,39 @@ RTL and flow build a second level, the 4K derivative `stab4k` (top
 `stab4k_top`), for 4,096-sample lines on eight 1024x64 line banks, which is
 release 1.5's work and is not released yet (section The 4K derivative).
 
-**Version 1.4.1** closes the clock tree of the 7.40 ns speed grade in the
-flow. Release 1.4 made `clk_px` run at 7.40 ns (135.1 MHz) instead of the
-specification's 8.47 ns (118 MHz), so that a 2K color pass runs at about
-12.6 frames per second instead of 11, with release 1.3's function in the
-RTL (`CTRL` resets to 2, flag bit 12 of every record is the frame's
-`STAB_EN`). Release 1.4.1 changes only the flow's tree stage, the antenna
-stage's repair and the spare stage's bridge strips. The RTL (frozen at
-322b1ab), ports, pins, pin shapes, outline, port budgets and the cycle
-behaviour at every port (the 2,200-cycle line period, the output latency of
-4 lines and 64 cycles, the vector records) are release 1.4's.
+**Version 1.4.2** repairs a fault of release 1.4.1 that lost every vector
+of some legal streams. Frames back to back with one picture line (or two,
+with a 128-line band) bring the next `px_in_sof` while the previous frame is
+still being scored. That start of frame aborted the measurement and cleared
+the reference, and a frame without a reference was aborted the same way, so
+no frame of such a stream was ever measured. The next band is now
+accumulated in the profile memories' spare words, on the ports that the
+scoring leaves free, and copied into its own memory once the previous
+correction has loaded; the running measurement keeps its own copy of the
+frame's settings (specification, sections Projection accumulator and Path
+smoother). Such frames are loaded up to 5,396 cycles after their band, inside
+the 6,600-cycle limit. The views of every level are now written from that
+level's own constraint files, and a check holds each written view SDC to
+them. The RTL changed, so the 2K block was laid out again (run r27) with
+release 1.4.1's flow, outline, pins and budgets, and the tree stage rejoins a
+spare group that the last legalisation leaves outside the registers' spread.
+Ports, pins, pin shapes, outline, port budgets, the 2,200-cycle line period,
+the output latency of 4 lines and 64 cycles and the record format are
+release 1.4.1's.
 
 **The block is not signed off.** The requirements (section Verification
 and sign-off) count it as signed off when one run gives SIGNOFF PASS at
-every level and the project's own scripts pass. The closing run r25, a
-fresh clone of 6418cf3 built from an empty build folder, gives SIGNOFF PASS
-(31 checks) in its record run and SIGNOFF PASS in the release run on that
-record, with `clk_px` at 7.40 ns and the period goal judged. Every own
-check passes but one: the extraction correlation (50.2% of long nets
-within 10% against 90%), which stands in `signoff/pending` with its
-figure and cause, so `make signoff` ends `failed: rc_correlation`. The
-clock-tree check, which release 1.4 failed, passes all 168 budgets on the
-routed tree: `clk_px` register skew 0.304, 0.228 and 0.181 ns at slow,
-typical and fast against the grade's 0.50, 0.31 and 0.21 ns.
+every level and the project's own scripts pass. Release 1.4.2's layout run
+r27, a fresh clone of d7ff4b7 built from an empty build folder with
+`make gds views NUM_CORES=8`, reached the views (committed in
+`release/views/`, which held release 1.4.1's until then): detailed routing
+with no violation, setup +0.227 ns and hold +0.062 ns on the routed wires
+before the ECO passes, the view SDCs checked against the constraints. Its
+sign-off run (`make signoff SIGNOFF_ARGS=--record` in that clone) had not
+finished when this README was written; runs/r27_release.rst holds what was
+run. The stab4k derivative has no sign-off. Release 1.4.1's closing run r25
+(SIGNOFF PASS, every own check but the extraction correlation passing)
+describes the RTL of 322b1ab, which lost the vectors of back-to-back frames.
 
 ![Routed layout of release 1.4.1 (run r25): macros named, standard cells coloured by unit, the 83 spare groups marked, clock gates and tree buffers by level (15 levels), pin edges marked](runs/routed.png)
 
@@ -70,22 +80,20 @@ the constraints, with an assertion in the line-bank wrapper's RTL), and a
 frames per second. The specification's section Derivative stab4k gives the
 differences, and `LEVEL=stab4k` selects the level on every make target.
 
-**`stab4k` is not signed off and has no routed layout yet.** What stands at
-the head of main:
+**`stab4k` is not signed off.** What stands at the head of main:
 
 | Item | `stab4k` | Where |
 |---|---|---|
-| RTL | one RTL for both levels; the units take the line length, `stab4k_top` sets 4,096; 4K-only registers in the horizontal filter, the correlator, the divider, the peak search, the smoother and the read words | specification, section RTL changes at 4K |
-| 2K block at the head | synthesized netlist byte for byte run r25's (built at r25's checkout path); floorplan, grid, spare, placed and tree databases equal r25's | runs/r26_2k_equality.rst |
-| Bench (`tb/stab4k_tb.sv`) | every 2K test at 4K and the new field tops and clamps: PASS, 14 of 14; line 4,400 cycles, vector latency 5,158 cycles; its ten runs take 33 to 35 s on an idle machine and 47 s on a loaded one, against sign-off's budget of 40 s | `make bench LEVEL=stab4k` |
-| Long frame, 3,800 picture lines (own check, `make long_frame_sim`) | PASS, every output sample and record against the model, 87 s | run by `make signoff LEVEL=stab4k` |
-| Mutants, coverage | PASS: 28 of 30 and 16 of 20 mutants caught (bars 85% and 70%), lines 100%, branches 98.6%; the six survivors are the 2K block's; the 4K divider's inverted setup carry survived until the 4K `grain` run's vertical window moved to column 1,202, where frame 2's fit sits on a quotient boundary | CI |
+| RTL | one RTL for both levels; the units take the line length, `stab4k_top` sets 4,096; the deferred band of release 1.4.2; 4K-only registers in the horizontal filter, the correlator, the divider, the peak search, the smoother, the read words, the accumulator's vertical sum and the weight unit | specification, sections Projection accumulator and RTL changes at 4K |
+| Bench (`tb/stab4k_tb.sv`) | every 2K test at 4K, the new field tops and clamps, and back-to-back frames with a 128-line band and one picture line: PASS, 15 of 15; line 4,400 cycles, vector latency 5,158 cycles (5,420 for a deferred band at most); the eleven runs take about 32 s of processor time on an idle machine against sign-off's budget of 40 s | `make bench LEVEL=stab4k` |
+| Long frame, 3,800 picture lines (own check, `make long_frame_sim`) | PASS on an earlier RTL (87 s); not run at the head | run by `make signoff LEVEL=stab4k` |
+| Mutants, coverage | PASS: 28 of 30 and 19 of 20 mutants caught (bars 85% and 70%), lines 99.3%, branches 97.9% | CI |
 | Four-state check with 4K lines | PASS | `make xprop_sim LEVEL=stab4k` |
-| Outline | die 3,046.08 x 2,041.20 um (6.218 mm2, locked band 6.10 to 6.35) | specification, section Floorplan of the derivative |
-| Synthesis at 7.40 ns | 88,614 cells, 7,516 flops; starting utilization 54.92% on the fixed outline (the grade's bound 55.0%) | `make synth floorplan LEVEL=stab4k` |
-| Placement | flow checks, floorplan, pin (on tracks) and spare checks and `--early` pass | CI |
-| Clock tree | tree stage passes (trial k04); at global route the latest sink is 2.894 ns against 2.84 ns, register skew 0.506 / 0.368 / 0.300 ns; `S` on the head's RTL is 0.626 ns (the accumulator's vertical sum), under the 0.75 ns that the 2K grade's 0.50 ns skew budget needs | runs/k04_tree.rst, runs/k06_placement.rst |
-| Routing, sign-off | first routed trial (k05, RTL of 4adf69d): router finished with no violation; routed tree 0.514 / 0.275 ns skew at slow / fast, latest sink 2.703 ns at slow, SRAM leads 0.356 to 0.778 ns; setup -0.33 ns on the routed wires after four ECO passes; stopped in the strict antenna stage, so no views and no sign-off | runs/k05_routed.rst |
+| Outline | die 3,068.16 x 2,056.32 um (6.309 mm2, locked band 6.10 to 6.35), grown from 6.218 mm2 for the deferred band's cells | specification, section Floorplan of the derivative |
+| Synthesis at 7.40 ns | 91,328 cells; starting utilization 54.59% (the grade's bound 55.0%) | `make synth floorplan LEVEL=stab4k` |
+| Placement | flow checks, floorplan, pin (on tracks) and spare checks and `--early` pass; `S` 0.97 ns (trial k08, six threads), above the 0.75 ns that a 0.50 ns skew budget needs | CI, runs/k08_routed.rst |
+| Routed trial | k08 (6707e81 with an earlier form of the spare rejoin): routed with no violation, setup +0.050 ns and hold +0.060 ns on the routed wires after the ECO passes, strict antennas pass, views written; routed register skew 0.434 / 0.272 / 0.194 ns at slow / typical / fast, latest sink 2.554 ns, SRAM leads 0.347 to 0.812 ns | runs/k08_routed.rst |
+| Sign-off | no closing run from a committed state, no views, no sign-off; no clock budgets of its own yet | |
 
 ## Targets and results
 
