@@ -106,3 +106,8 @@ Not done: a closing run of the derivative from a committed state (this
 clone's tree stage and RTL differ from the head's), its sign-off, its own
 clock budgets (``flow/clock_budgets_stab4k.txt``), and the derivative's
 views.
+
+Trial k09 (``make global_route LEVEL=stab4k NUM_CORES=6`` in a fresh clone
+of 00a0c5b, the head's RTL and the committed rejoin) stopped in the tree
+stage: ``spare_px_101`` and ``spare_px_092`` arrived at 2.818 and 2.822 ns
+against the latest register's 2.817 ns after both rejoins.

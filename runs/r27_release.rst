@@ -24,10 +24,13 @@ Stages of the run
 -----------------
 
 - Tree stage passed with no spare group outside the registers' spread;
-  setup +0.411 ns and hold after the tree, global route without overflow
-  (figures of the 4e12084 start, whose placement the logic change moved).
+  setup +0.382 ns after the tree, +0.165 ns after global route (no
+  overflow).
 - Detailed routing ended with no violation; the first ECO pass read setup
-  +0.227 ns and hold +0.062 ns on the routed wires (4e12084 start).
+  +0.234 ns and hold +0.054 ns on the routed wires.
+- The strict antenna stage found 8 items on 2 gate shapes, repaired them and
+  read no item after its ECO pass; the final stage reads setup +0.368 ns and
+  hold +0.033 ns.
 - The final stage, the GDS and the views ended with rc=0, and the views rule
   passed the view SDC check::
 

@@ -38,8 +38,8 @@ every level and the project's own scripts pass. Release 1.4.2's layout run
 r27, a fresh clone of d7ff4b7 built from an empty build folder with
 `make gds views NUM_CORES=8`, reached the views (committed in
 `release/views/`, which held release 1.4.1's until then): detailed routing
-with no violation, setup +0.227 ns and hold +0.062 ns on the routed wires
-before the ECO passes, the view SDCs checked against the constraints. Its
+with no violation, setup +0.234 ns and hold +0.054 ns on the routed wires
+before the ECO passes, +0.368 ns and +0.033 ns after the final stage, the view SDCs checked against the constraints. Its
 sign-off run (`make signoff SIGNOFF_ARGS=--record` in that clone) had not
 finished when this README was written; runs/r27_release.rst holds what was
 run. The stab4k derivative has no sign-off. Release 1.4.1's closing run r25
@@ -93,7 +93,7 @@ differences, and `LEVEL=stab4k` selects the level on every make target.
 | Synthesis at 7.40 ns | 91,328 cells; starting utilization 54.59% (the grade's bound 55.0%) | `make synth floorplan LEVEL=stab4k` |
 | Placement | flow checks, floorplan, pin (on tracks) and spare checks and `--early` pass; `S` 0.97 ns (trial k08, six threads), above the 0.75 ns that a 0.50 ns skew budget needs | CI, runs/k08_routed.rst |
 | Routed trial | k08 (6707e81 with an earlier form of the spare rejoin): routed with no violation, setup +0.050 ns and hold +0.060 ns on the routed wires after the ECO passes, strict antennas pass, views written; routed register skew 0.434 / 0.272 / 0.194 ns at slow / typical / fast, latest sink 2.554 ns, SRAM leads 0.347 to 0.812 ns | runs/k08_routed.rst |
-| Sign-off | no closing run from a committed state, no views, no sign-off; no clock budgets of its own yet | |
+| Sign-off | no closing run from a committed state, no views, no sign-off; no clock budgets of its own yet. Trial k09 (a53208a's parent 00a0c5b, six threads) stopped in the tree stage with two spare groups 1 and 5 ps after the latest register after both rejoins | runs/k08_routed.rst |
 
 ## Targets and results
 
