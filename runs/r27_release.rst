@@ -40,5 +40,12 @@ Stages of the run
 Sign-off
 --------
 
-``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` in the same clone was
-started after the views were committed; its result is not in this record.
+``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` in the same clone at
+a53208a (views committed, no stage rerun) gave::
+
+    SIGNOFF PASS stab: 31 passed; not applicable: frozen, levels, record
+    make signoff: failed: rc_correlation
+
+Every own check passed but the extraction correlation, which stays in
+``signoff/pending``. The renewed ``runs/signoff.csv`` is committed. The
+release run (``signoff run signoff/stab.toml --release``) was not run.

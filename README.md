@@ -40,9 +40,11 @@ r27, a fresh clone of d7ff4b7 built from an empty build folder with
 `release/views/`, which held release 1.4.1's until then): detailed routing
 with no violation, setup +0.234 ns and hold +0.054 ns on the routed wires
 before the ECO passes, +0.368 ns and +0.033 ns after the final stage, the view SDCs checked against the constraints. Its
-sign-off run (`make signoff SIGNOFF_ARGS=--record` in that clone) had not
-finished when this README was written; runs/r27_release.rst holds what was
-run. The stab4k derivative has no sign-off. Release 1.4.1's closing run r25
+sign-off run (`make signoff SIGNOFF_ARGS=--record` in that clone at
+a53208a, no stage rerun) gave SIGNOFF PASS (31 checks), and every own
+check passed but the extraction correlation, listed in `signoff/pending`, so
+`make signoff` ends `failed: rc_correlation`; the release run was not run
+(runs/r27_release.rst). The stab4k derivative has no sign-off. Release 1.4.1's closing run r25
 (SIGNOFF PASS, every own check but the extraction correlation passing)
 describes the RTL of 322b1ab, which lost the vectors of back-to-back frames.
 
