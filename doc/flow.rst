@@ -1336,6 +1336,12 @@ specification, section Spare cells). It runs ``spares.tcl`` twice:
      - Farthest direct join of a spare group, by clock; the buffer at a far
        group's tap net, and the length from which it takes the larger size;
        the arrival allowed for each buffer stage (tree stage)
+   * - ``CTS_SPARE_GUARD``
+     - 0 ns (2K), 0.02 ns (``stab4k``)
+     - After the padding, a spare group that arrives within this distance
+       of the registers' spread at slow joins again with the groups outside
+       it, in up to six rounds on windows narrowed about their centre (tree
+       stage)
    * - ``CTS_SRAM_LEAD_MIN``, ``CTS_SRAM_LEAD_MAX``, ``CTS_SRAM_BUF``,
        ``CTS_SRAM_BUF_DELAY``
      - 0.35 ns, 0.90 ns, ``sg13g2_buf_8 sg13g2_buf_16``, 0.2 ns

@@ -30,6 +30,12 @@ export PIN_PLACEMENT = edges
 # was about 4,700 um, and its latest register 3.229 ns at slow (run k02); centred, about 3,700 um
 export PIN_CLOCK_CENTRE = clk_px
 
+# CLOCK TREE
+# Spare groups that arrive within 20 ps of the registers' spread after the padding join again nearer its centre:
+# in trial k09 two groups joined before the padding, 21 and 17 ps under the latest register then, ended 1 and 5 ps
+# above it once later rejoins had unloaded the latest register's net (2.839 to 2.817 ns)
+export CTS_SPARE_GUARD = 0.02
+
 # CHECKS
 # The four-state bench drives 2K lines unless told the derivative's
 export XPROP_LINE = 4096:4400

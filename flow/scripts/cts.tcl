@@ -1032,7 +1032,7 @@ proc pad_early_branches {port ceiling band buffer passes allowance} {
 
 # Spare groups whose flops arrive outside the spread of the other registers of their clock at slow, widened to the
 # clock's band where it has one (by port, {floor ceiling})
-proc spare_groups_outside {spare_flops {bands {}}} {
+proc spare_groups_outside {spare_flops {bands {}} {guard 0.0}} {
   sta::redirect_string_begin
   report_worst_slack -max
   sta::redirect_string_end
@@ -1059,7 +1059,7 @@ proc spare_groups_outside {spare_flops {bands {}}} {
     }
     dict for {inst flop_port} $spare_flops {
       set arrival [latest_clock_arrival [$inst findITerm CLK]]
-      if {$flop_port eq $port && ($arrival < $earliest || $arrival > $latest)} {
+      if {$flop_port eq $port && ($arrival < $earliest + $guard || $arrival > $latest - $guard)} {
         regexp {^(spare_[a-z]+_\d+)_} [$inst getName] -> group
         dict set outside $group [list $arrival $earliest $latest]
       }
@@ -1069,8 +1069,8 @@ proc spare_groups_outside {spare_flops {bands {}}} {
 }
 
 # A group outside the spread leaves its net and its own buffers and is joined again by the same rule
-proc rejoin_spare_groups {spare_flops bands args} {
-  set outside [spare_groups_outside $spare_flops $bands]
+proc rejoin_spare_groups {spare_flops bands guard args} {
+  set outside [spare_groups_outside $spare_flops $bands $guard]
   if {![dict size $outside]} {
     puts "spare groups outside the registers' spread: 0"
     return
@@ -1078,7 +1078,7 @@ proc rejoin_spare_groups {spare_flops bands args} {
   set block [ord::get_db_block]
   dict for {group times} $outside {
     lassign $times arrival earliest latest
-    puts [format "%s: a flop arrives at %.3f ns, outside the registers' %.3f to %.3f ns, joined again" $group \
+    puts [format "%s: a flop arrives at %.3f ns, outside the registers' %.3f to %.3f ns less the guard, joined again" $group \
       $arrival $earliest $latest]
     foreach stage {1 0} {
       set buffer [$block findInst clkbuf_${group}_$stage]
@@ -1175,20 +1175,24 @@ pad_early_branches clk_px $ceiling $::env(CTS_ARRIVAL_BAND) $::env(CTS_SINK_BUF)
   $::env(CTS_PAD_DELAY)
 set sram_nets [rejoin_sram_clocks $sram_nets $sram_clocks $::env(CTS_SRAM_LEAD_MIN) $::env(CTS_SRAM_LEAD_MAX) 8 \
   $::env(CTS_SRAM_BUF) $::env(CTS_SPARE_LONG) $::env(CTS_SRAM_BUF_DELAY)]
-rejoin_spare_groups $spare_flops {} $::env(CTS_SPARE_INSIDE) 8 [string map {: " "} $::env(CTS_SPARE_REACH)] \
-  $::env(CTS_SPARE_BUF) $::env(CTS_SPARE_LONG) $::env(CTS_SINK_BUF) $::env(CTS_SPARE_BUF_DELAY)
+rejoin_spare_groups $spare_flops {} $::env(CTS_SPARE_GUARD) $::env(CTS_SPARE_INSIDE) 8 \
+  [string map {: " "} $::env(CTS_SPARE_REACH)] $::env(CTS_SPARE_BUF) $::env(CTS_SPARE_LONG) $::env(CTS_SINK_BUF) \
+  $::env(CTS_SPARE_BUF_DELAY)
 detailed_placement
 estimate_parasitics -placement
 
-# A group that the legalisation leaves just outside the spread joins again on nets nearer the window's centre, which
-# narrows by half and then by three quarters. Runs r27 and k08 stopped here on groups up to 9 ps before the earliest
-# register and 36 ps after the latest.
-foreach squeeze {0.5 0.75} {
-  if {![dict size [spare_groups_outside $spare_flops {}]]} {
+# A group that the legalisation leaves outside the spread, or within CTS_SPARE_GUARD of its edges, joins again on
+# nets nearer the window's centre, which narrows by half and then by three quarters, for up to five rounds. A group
+# leaving a net moves the registers on it as well: in trial k09 the latest register fell from 2.839 to 2.817 ns over
+# three rounds, and two groups joined before the padding, 21 and 17 ps under the first latest, ended 1 and 5 ps above
+# the last. Runs r27 and k08 stopped here on groups up to 9 ps before the earliest register and 36 ps after the latest.
+foreach squeeze {0.5 0.75 0.75 0.75 0.75} {
+  if {![dict size [spare_groups_outside $spare_flops {} $::env(CTS_SPARE_GUARD)]]} {
     break
   }
-  rejoin_spare_groups $spare_flops {} $::env(CTS_SPARE_INSIDE) 8 [string map {: " "} $::env(CTS_SPARE_REACH)] \
-    $::env(CTS_SPARE_BUF) $::env(CTS_SPARE_LONG) $::env(CTS_SINK_BUF) $::env(CTS_SPARE_BUF_DELAY) $squeeze
+  rejoin_spare_groups $spare_flops {} $::env(CTS_SPARE_GUARD) $::env(CTS_SPARE_INSIDE) 8 \
+    [string map {: " "} $::env(CTS_SPARE_REACH)] $::env(CTS_SPARE_BUF) $::env(CTS_SPARE_LONG) $::env(CTS_SINK_BUF) \
+    $::env(CTS_SPARE_BUF_DELAY) $squeeze
   detailed_placement
   estimate_parasitics -placement
 }
