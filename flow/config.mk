@@ -129,8 +129,9 @@ export CTS_SPARE_REACH = clk_px:150
 export CTS_SPARE_BUF = sg13g2_buf_8 sg13g2_buf_16
 export CTS_SPARE_LONG = 500
 export CTS_SPARE_BUF_DELAY = 0.2
-# After the padding, a group that arrives within CTS_SPARE_GUARD ns of the registers' spread at slow joins again with
-# those outside it; none at 2K, where run r27's groups kept 1 ps and more after one rejoin
+# After the padding, a group that arrives within CTS_SPARE_GUARD ns (at most a quarter of the spread) of the edges
+# of the registers' spread at slow joins again with those outside it; none at 2K, where run r27's groups all lay
+# inside the spread after one rejoin
 export CTS_SPARE_GUARD = 0.0
 # After the tree, setup is repaired to the grade's setup reserve and routing share (0.15 + 0.10 ns, specification,
 # section Speed grade), and at global route to the routing share that detailed routing may still take

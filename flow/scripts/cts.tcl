@@ -1031,7 +1031,7 @@ proc pad_early_branches {port ceiling band buffer passes allowance} {
 }
 
 # Spare groups whose flops arrive outside the spread of the other registers of their clock at slow, widened to the
-# clock's band where it has one (by port, {floor ceiling})
+# clock's band where it has one (by port, {floor ceiling}), or within the guard of its edges
 proc spare_groups_outside {spare_flops {bands {}} {guard 0.0}} {
   sta::redirect_string_begin
   report_worst_slack -max
@@ -1057,9 +1057,11 @@ proc spare_groups_outside {spare_flops {bands {}} {guard 0.0}} {
       set earliest [expr {min($earliest, $floor)}]
       set latest [expr {max($latest, $ceiling)}]
     }
+    # The guard takes at most a quarter of a narrow spread, such as the metadata clock's 40 ps
+    set edge [expr {min($guard, ($latest - $earliest) / 4)}]
     dict for {inst flop_port} $spare_flops {
       set arrival [latest_clock_arrival [$inst findITerm CLK]]
-      if {$flop_port eq $port && ($arrival < $earliest + $guard || $arrival > $latest - $guard)} {
+      if {$flop_port eq $port && ($arrival < $earliest + $edge || $arrival > $latest - $edge)} {
         regexp {^(spare_[a-z]+_\d+)_} [$inst getName] -> group
         dict set outside $group [list $arrival $earliest $latest]
       }
