@@ -343,7 +343,9 @@ Vector record
 -------------
 
 Every frame produces exactly one record of four 32-bit beats, sent in order
-with ``meta_last`` on beat 3. A beat moves on each ``clk_meta`` edge where
+with ``meta_last`` on beat 3, except a frame whose band is still held in the
+spare words when a further ``px_in_sof`` cuts it short, which has none
+(section Requests that meet). A beat moves on each ``clk_meta`` edge where
 ``meta_valid`` and ``meta_ready`` are both high. ``meta_data`` and
 ``meta_last`` hold while ``meta_valid`` is high and ``meta_ready`` is low.
 Displacements and corrections are in 1/64 of a sample (x) or a line (y),
@@ -459,7 +461,21 @@ Requests that meet
      - The measurement is aborted, and the record is that of an aborted
        frame (section Vector record). The reference is cleared, so the next
        frame has no reference. The raw path ``P``, the filter state ``F``,
-       the failure count and the pending correction are kept.
+       the failure count and the pending correction are kept. A band held
+       in the spare words is the next row's case.
+   * - ``px_in_sof`` during a band held in the spare words, before the
+       previous frame's correction loads (a frame cut short, outside the
+       stream rules)
+     - The held band is dropped without a record, and its frame count is
+       never sent, so the records' counts skip it. Nothing is aborted: the
+       reference, the raw path ``P``, the filter state ``F``, the failure
+       count and the pending correction are kept, and the previous frame's
+       measurement and record finish as usual. The new frame's band is held
+       in the spare words in its place. The cut must come before the
+       previous correction loads, at most 5,396 cycles after the previous
+       band's last sample, which frames of one or two lines reach with four
+       lanes at 2K. On six lanes and at 4K the previous correction has
+       loaded by then, and the frame is aborted as the row above says.
    * - ``px_in_sof`` during the scoring (frames back to back)
      - No abort. Both frames are measured, each with its own settings, their
        records leave in frame order, and every picture line takes its own

@@ -44,6 +44,99 @@ What changed and why
   model (``eco_abort`` now cuts two bands short at band line 12 to keep its
   aborts).
 
+Status
+~~~~~~
+
+Run r27 is a fresh clone of commit d7ff4b7, built from an empty build
+folder with ``make gds views NUM_CORES=8``. Its views were committed
+(a53208a), and in the same clone at that commit, with no stage rerun,
+``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` gave::
+
+    SIGNOFF PASS stab: 31 passed; not applicable: frozen, levels, record
+    make signoff: failed: rc_correlation
+
+- Setup +0.251 ns at slow, hold +0.037 ns at fast, every mode and corner
+  met, 19 of 19 electrical items, port skew 0.205 ns.
+- ``make clock_tree``: 168 of 168 budgets. ``clk_px`` register skew 0.390,
+  0.239 and 0.177 ns at slow, typical and fast (budgets 0.50, 0.31 and
+  0.21 ns), the latest sink at 2.266 ns at slow (budget 2.84 ns), every
+  SRAM clock pin leading its port registers by 0.472 to 0.606 ns at slow.
+- Power 25.65 mW and clock power 9.44 mW on the workload run at 7.40 ns
+  (goals 38.0 and 11.4 mW), IR drop 0.057%, DRC clean, LVS matched,
+  all 9 planted faults caught, mutants 28 of 30 and 18 of 20.
+- Own checks passing: scan shift through all eight chains, spare check (84
+  groups), four-state, the bench cases at five and six lanes, TopMetal2,
+  pins equal to release 1.3's abstract (97 of 97), strict antennas, clock
+  tree, stage margins (-0.086 ns against a window of 0.25 ns), timing
+  models, power report, view checksums.
+- Own check failing, listed in ``signoff/pending``: the extraction
+  correlation (49.8% of long nets within 10% against 90%; 200 of 200
+  endpoints within 5%).
+
+The record was committed (141543d). The release run (``signoff run
+signoff/stab.toml --release``) was not run on it. The release is not signed
+off by the requirements' definition, since one own check fails.
+
+Views of run r27 in ``release/views/`` (``make view_checksums``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Bytes
+     - SHA-256
+   * - ``stab_top.gds``
+     - 63,715,100
+     - ``0bc8ae5ec111860207391492aa45d962e757e154a431d85847f8d3b9a3c261fa``
+   * - ``stab_top.v``
+     - 6,913,138
+     - ``c8ad9dedcf9e2cbcf96966cdfed91dc17fc724a361d6ebbedc57fbd2216843b4``
+   * - ``stab_top_pg.v``
+     - 16,779,160
+     - ``465180a541cc222cbd173411d16c56141e73933c4ff84f260736f97ccb985c7f``
+   * - ``stab_top_slow.spef``
+     - 52,781,129
+     - ``04b092d6081de03fb7c5ba052ce4ee53669018ce75c3bad67527f819454eed44`` (without ``*DATE``)
+   * - ``stab_top_typ.spef``
+     - 52,781,129
+     - ``353764707fc3d53d08dcdb8df8c8bbd3f85d7c33d75d116aa695ba0b897f7805`` (without ``*DATE``)
+   * - ``stab_top_fast.spef``
+     - 52,781,129
+     - ``3c56b4149a9cd916a1336f9405004c60cdcac2aa4ddc07019e886b31b5eca9c2`` (without ``*DATE``)
+   * - ``stab_top.lef``
+     - 31,857
+     - ``914bf7a95e6963935ab7e8309db9efc6748c4b0dcc65d2f10aa4204831dff868``
+   * - ``stab_top_slow.lib``
+     - 83,490
+     - ``442d00f2072778a270ff79208b7c44dc0095c569e5b547fe6cd28bf073d9c6af``
+   * - ``stab_top_typ.lib``
+     - 83,489
+     - ``fb3704ea66aa9d34538639bace2caf8a1b4ec4687c83c378d43760181658644b``
+   * - ``stab_top_fast.lib``
+     - 83,492
+     - ``c834534cecc7f9d3dea424dd7347df493d43d70a9e1262956c51952440230dde``
+   * - ``stab_top_func.sdc``
+     - 88,013
+     - ``539a02f1ce4e87f12e410d552b1ca89fdaf1f97804caccd8a82a97609776593f``
+   * - ``stab_top_shift.sdc``
+     - 88,033
+     - ``18516fb9074e3a380e3d84a73ddba12d8367aad57ee07f8a2a5dc5446227287c``
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+- A band held in the spare words that a further ``px_in_sof`` cuts short
+  before the previous correction loads is dropped without a record (a
+  stream outside the interface's rules; Japura-STAB interface, section
+  Requests that meet).
+- The comment above the smoother's latency counters in the RTL gives an
+  untrue reason for the band's own count (that a deferred band can end
+  while the previous measurement still counts); the specification, section
+  Path smoother, gives the true one. The RTL file is left as release
+  1.4.2's layout was built from it.
+- The extraction correlation own check fails, as in every release since
+  1.0.
+
 Release 1.4.1
 -------------
 

@@ -162,8 +162,9 @@ therefore deferred:
   the frame's memory, and writes the held vertical entry, in 262 cycles.
   The frame is then measured like any other.
 
-A deferred band that a further ``px_in_sof`` cuts short is dropped without a
-record, since such a stream is outside the interface's rules.
+A deferred band that a further ``px_in_sof`` cuts short before the previous
+correction loads is dropped without a record, since such a stream is outside
+the interface's rules (Japura-STAB interface, section Requests that meet).
 
 A frame with a tall band is mostly band (the workload's first two frames have
 128 band lines and 3 picture lines), so the band gate alone is open for 93% of
@@ -220,9 +221,11 @@ live set before the correction loads. The record's flag bits 12 and 11 are
 the copies of ``STAB_EN`` and ``FIRST_PASS``.
 
 The latency field counts from the last band sample to the correction load.
-A deferred band can end while the previous measurement still runs, so the
-band's count runs on its own from that sample, and the measurement takes it
-over when it starts. Bit 12 is ``rec_flags[12]``, loaded with the other flags (section Reset
+The measurement starts once the band's entries are all in the frame's
+memory: two cycles after the last band sample, or at the end of a deferred
+band's copy of 262 cycles. The band therefore has a count of its own that
+runs from its last sample, and the measurement takes it over when it
+starts. Bit 12 is ``rec_flags[12]``, loaded with the other flags (section Reset
 value of STAB_EN and record bit 12). In release 1.2.1 bit 12 is 0.
 
 Warp engine

@@ -46,6 +46,18 @@ a53208a (views committed, no stage rerun) gave::
     SIGNOFF PASS stab: 31 passed; not applicable: frozen, levels, record
     make signoff: failed: rc_correlation
 
+Sign-off's figures: setup +0.251 ns (func, slow), hold +0.037 ns (fast),
+port skew 0.205 ns, 25.65 mW on the workload with 9.44 mW of clock power,
+IR drop 0.057%, 39,754 logic cells and 53,638 placed, mutants 28 of 30 and
+18 of 20, lines 100% and branches 98.9%. The own checks' output in the same
+run: ``make clock_tree`` 168 of 168 budgets (``clk_px`` register skew
+0.390 / 0.239 / 0.177 ns at slow / typical / fast, latest sink 2.266 ns at
+slow, SRAM leads 0.472 to 0.606 ns at slow), spare check 84 groups, pins 97
+of 97 equal to release 1.3's abstract with 95 signal pins on their tracks,
+strict antennas no item, stage margins -0.086 ns (pass), extraction
+correlation 49.8% of long nets within 10% and 200 of 200 endpoints within
+5% (fail).
+
 Every own check passed but the extraction correlation, which stays in
 ``signoff/pending``. The renewed ``runs/signoff.csv`` is committed. The
 release run (``signoff run signoff/stab.toml --release``) was not run.

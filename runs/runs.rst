@@ -408,6 +408,16 @@ standard-cell area without macros.
      - kit deck clean; LVS passed
      - 0.89
      - r25_release.rst
+   * - r27
+     - d7ff4b7 (layout), a53208a (sign-off)
+     - release 1.4.2 (the deferred band): fresh clone from an empty build; strict antennas repaired (8 items on 2 gates); ``make clock_tree`` 168 of 168 (0.390 / 0.239 / 0.177 ns); SIGNOFF PASS (31 checks); own checks pass but the correlation (49.8%); release run not run
+     - +0.251
+     - 0
+     - +0.037
+     - 0
+     - kit deck clean; LVS passed
+     - 0.91
+     - r27_release.rst
    * - r26
      - bc2239d to dea19ef (RTL), c6a8c78 (tree)
      - the 2K block at the head of release 1.5's work: synthesized netlist at r25's checkout path equal to r25's byte for byte; floorplan to tree databases equal to r25's (``make cts`` at eight threads)

@@ -41,7 +41,8 @@ r27, a fresh clone of d7ff4b7 built from an empty build folder with
 with no violation, setup +0.234 ns and hold +0.054 ns on the routed wires
 before the ECO passes, +0.368 ns and +0.033 ns after the final stage, the view SDCs checked against the constraints. Its
 sign-off run (`make signoff SIGNOFF_ARGS=--record` in that clone at
-a53208a, no stage rerun) gave SIGNOFF PASS (31 checks), and every own
+a53208a, no stage rerun) gave SIGNOFF PASS (31 checks; setup +0.251 ns at
+slow, hold +0.037 ns at fast, 25.65 mW on the workload), and every own
 check passed but the extraction correlation, listed in `signoff/pending`, so
 `make signoff` ends `failed: rc_correlation`; the release run was not run
 (runs/r27_release.rst). The stab4k derivative has no sign-off. Release 1.4.1's closing run r25
@@ -66,8 +67,10 @@ rerun, `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` gave
     SIGNOFF PASS stab: 31 passed; not applicable: frozen, levels, record
 
 The record was committed (0d45912), and the release run on it gave
-`SIGNOFF PASS stab: 32 passed; not applicable: frozen, levels` (runs/r25_release.rst). Every figure in the 1.4.1 column
-below is from run r25, and the 1.4 column is run r22's.
+`SIGNOFF PASS stab: 32 passed; not applicable: frozen, levels` (runs/r25_release.rst). In the table
+below, the 1.4.2 column is run r27's (sign-off's figures and the own
+checks' output of its sign-off run at a53208a; the run kept no count of the
+tree's levels), the 1.4.1 column run r25's and the 1.4 column run r22's.
 
 ## The 4K derivative
 
@@ -101,34 +104,34 @@ differences, and `LEVEL=stab4k` selects the level on every make target.
 
 Sign-off's figures unless marked as an own check's.
 
-| Target | Specification (8.47 ns) | Speed grade (7.40 ns) | 1.4.1 (r25) | 1.4 (r22) |
-|---|---|---|---|---|
-| Signed off (requirements, section Verification and sign-off) | SIGNOFF PASS and every own script passing | the same | **No**: SIGNOFF PASS; the correlation fails | **No**: SIGNOFF PASS; the correlation and the clock-tree skew fail |
-| `clk_px` period (goal `period_clk_px_ns`) | 8.47 ns | at most 7.40 ns | 7.40 ns, judged | 7.40 ns, judged |
-| `clk_px` setup, slow corner, 5% OCV, max RC | WNS >= 0 | WNS >= 0 | **+0.309 ns** | +0.245 ns |
-| Hold, all corners, min RC at fast | >= 0 | >= 0 | +0.024 ns (fast) | +0.019 ns (fast) |
-| `clk_meta`, scan shift | 20 ns, 40 ns | unchanged | met in both modes at every corner | met |
-| Port budgets | px_in 3.4, px_out 3.8, meta 9 ns | the same, in ns | met; port skew 0.126 ns | met; port skew 0.279 ns |
-| Slew, capacitance, fanout | Liberty and SDC limits | the same | met (19 of 19 electrical items) | met (19 of 19) |
-| Clock-pin slew at typical | <= 150 ps | the same | 126.9 ps | 124.3 ps |
-| Power on the workload run, typical corner (goal) | at most 38.0 mW | at most 38.0 mW | **25.13 mW** | 24.82 mW |
-| Clock power on the workload run (goal) | at most 10.0 mW | at most 11.4 mW | **9.29 mW** | 8.96 mW |
-| Clock tree, `clk_px` register skew slow / typical / fast (own check) | 0.87 / 0.54 / 0.36 ns | 0.50 / 0.31 / 0.21 ns | **0.304 / 0.228 / 0.181 ns**, 168 of 168 budgets | 0.633 / 0.400 / 0.266 ns, 162 of 168 |
-| Clock tree, latest arrival at slow (own check) | 3.85 ns | 2.84 ns | 2.348 ns, 15 levels | 2.498 ns, 15 levels |
-| SRAM clock pins against their port registers, slow (own check) | -0.30 to +0.35 ns | lead 0.25 to 0.90 ns | lead 0.513 to 0.726 ns | lead 0.444 to 0.686 ns |
-| Kit DRC deck, LVS | clean | clean | clean, matched | clean, matched |
-| Antenna ratios, including the strict check read layer by layer (own) | kit's rules (cumulative 200) | the same | pass, no item | pass, no item |
-| Static IR drop, fed at the assumed TopMetal2 crossings | 3% per rail | the same | 0.068% | 0.064% |
-| Line period, band end to vector, sample latency | 2,200 cycles; <= 6,600; C < 120 | the same | 2,200; 5,134; C = 64 | 2,200; 5,134; C = 64 |
-| Outline | 1.5:1 at 53%, fixed at RTL freeze | the same outline, start at most 55.0% | die 2,544.48 x 1,708.56 um; start 54.35% | the same |
-| Pins against release 1.3's abstract (own check) | | every pin equal | 97 of 97 equal | 97 of 97 equal |
-| Cells | about 37,000 logic cells at `LANES` = 4 | | 39,110 logic cells, 52,905 placed | 39,110 logic cells, 52,980 placed |
-| Spare cells (own check) | every register within 195 um (`clk_px`) or 900 um (`clk_meta`) of a group | 190 um (`clk_px`) | pass, 83 groups | pass, 83 groups |
-| Mutants, coverage | 26 of 30 and 14 of 20; 90% lines and branches | the same | 27 of 30, 17 of 20; 100%, 98.7% | the same |
-| Extraction correlation (own check) | 90% of long nets within 10%; 200 worst endpoints within 5% | the same | **50.2%**; 200 of 200 | **50.4%**; 200 of 200 |
-| Stage margins (own check) | global route within 0.25 ns of sign-off | the same | +0.107 ns, pass | -0.000 ns, pass |
-| Scan shift, four-state, TopMetal2, timing models, power report, view checksums (own checks) | pass | pass | pass | pass |
-| Sign-off run | SIGNOFF PASS | SIGNOFF PASS | **SIGNOFF PASS** (31 checks; release run 32) | SIGNOFF PASS (31 checks; release run 32) |
+| Target | Specification (8.47 ns) | Speed grade (7.40 ns) | 1.4.2 (r27) | 1.4.1 (r25) | 1.4 (r22) |
+|---|---|---|---|---|---|
+| Signed off (requirements, section Verification and sign-off) | SIGNOFF PASS and every own script passing | the same | **No**: SIGNOFF PASS; the correlation fails | **No**: SIGNOFF PASS; the correlation fails | **No**: SIGNOFF PASS; the correlation and the clock-tree skew fail |
+| `clk_px` period (goal `period_clk_px_ns`) | 8.47 ns | at most 7.40 ns | 7.40 ns, judged | 7.40 ns, judged | 7.40 ns, judged |
+| `clk_px` setup, slow corner, 5% OCV, max RC | WNS >= 0 | WNS >= 0 | **+0.251 ns** | **+0.309 ns** | +0.245 ns |
+| Hold, all corners, min RC at fast | >= 0 | >= 0 | +0.037 ns (fast) | +0.024 ns (fast) | +0.019 ns (fast) |
+| `clk_meta`, scan shift | 20 ns, 40 ns | unchanged | met in both modes at every corner | met in both modes at every corner | met |
+| Port budgets | px_in 3.4, px_out 3.8, meta 9 ns | the same, in ns | met; port skew 0.205 ns | met; port skew 0.126 ns | met; port skew 0.279 ns |
+| Slew, capacitance, fanout | Liberty and SDC limits | the same | met (19 of 19 electrical items) | met (19 of 19 electrical items) | met (19 of 19) |
+| Clock-pin slew at typical | <= 150 ps | the same | 112.3 ps | 126.9 ps | 124.3 ps |
+| Power on the workload run, typical corner (goal) | at most 38.0 mW | at most 38.0 mW | **25.65 mW** | **25.13 mW** | 24.82 mW |
+| Clock power on the workload run (goal) | at most 10.0 mW | at most 11.4 mW | **9.44 mW** | **9.29 mW** | 8.96 mW |
+| Clock tree, `clk_px` register skew slow / typical / fast (own check) | 0.87 / 0.54 / 0.36 ns | 0.50 / 0.31 / 0.21 ns | **0.390 / 0.239 / 0.177 ns**, 168 of 168 budgets | **0.304 / 0.228 / 0.181 ns**, 168 of 168 budgets | 0.633 / 0.400 / 0.266 ns, 162 of 168 |
+| Clock tree, latest arrival at slow (own check) | 3.85 ns | 2.84 ns | 2.266 ns; levels not kept by the run | 2.348 ns, 15 levels | 2.498 ns, 15 levels |
+| SRAM clock pins against their port registers, slow (own check) | -0.30 to +0.35 ns | lead 0.25 to 0.90 ns | lead 0.472 to 0.606 ns | lead 0.513 to 0.726 ns | lead 0.444 to 0.686 ns |
+| Kit DRC deck, LVS | clean | clean | clean, matched | clean, matched | clean, matched |
+| Antenna ratios, including the strict check read layer by layer (own) | kit's rules (cumulative 200) | the same | pass, no item | pass, no item | pass, no item |
+| Static IR drop, fed at the assumed TopMetal2 crossings | 3% per rail | the same | 0.057% | 0.068% | 0.064% |
+| Line period, band end to vector, sample latency | 2,200 cycles; <= 6,600; C < 120 | the same | 2,200; 5,396 (a deferred band's frame; 5,134 otherwise); C = 64 | 2,200; 5,134; C = 64 | 2,200; 5,134; C = 64 |
+| Outline | 1.5:1 at 53%, fixed at RTL freeze | the same outline, start at most 55.0% | the same; start 54.64% | die 2,544.48 x 1,708.56 um; start 54.35% | the same |
+| Pins against release 1.3's abstract (own check) | | every pin equal | 97 of 97 equal, 95 signal pins on their tracks | 97 of 97 equal | 97 of 97 equal |
+| Cells | about 37,000 logic cells at `LANES` = 4 | | 39,754 logic cells, 53,638 placed | 39,110 logic cells, 52,905 placed | 39,110 logic cells, 52,980 placed |
+| Spare cells (own check) | every register within 195 um (`clk_px`) or 900 um (`clk_meta`) of a group | 190 um (`clk_px`) | pass, 84 groups | pass, 83 groups | pass, 83 groups |
+| Mutants, coverage | 26 of 30 and 14 of 20; 90% lines and branches | the same | 28 of 30, 18 of 20; 100%, 98.9% | 27 of 30, 17 of 20; 100%, 98.7% | the same |
+| Extraction correlation (own check) | 90% of long nets within 10%; 200 worst endpoints within 5% | the same | **49.8%**; 200 of 200 | **50.2%**; 200 of 200 | **50.4%**; 200 of 200 |
+| Stage margins (own check) | global route within 0.25 ns of sign-off | the same | -0.086 ns, pass | +0.107 ns, pass | -0.000 ns, pass |
+| Scan shift, four-state, TopMetal2, timing models, power report, view checksums (own checks) | pass | pass | pass | pass | pass |
+| Sign-off run | SIGNOFF PASS | SIGNOFF PASS | **SIGNOFF PASS** (31 checks); release run not run | **SIGNOFF PASS** (31 checks; release run 32) | SIGNOFF PASS (31 checks; release run 32) |
 
 Power of release 1.4.1 by class at 7.40 ns (`make power_report` on run r25's sign-off table):
 
@@ -147,7 +150,8 @@ Power of release 1.4.1 by class at 7.40 ns (`make power_report` on run r25's sig
 | Total | 193,860 with fill and taps | 25.129 |
 
 runs/ holds the run table and a record of each run that decided something;
-runs/r25_release.rst is release 1.4.1's closing run, runs/r24_closing.rst
+runs/r27_release.rst is release 1.4.2's layout and sign-off run,
+runs/r25_release.rst release 1.4.1's closing run, runs/r24_closing.rst
 its first closing run (SIGNOFF FAIL on one pin's capacitance after an
 antenna repair), runs/t29_clock_tree.rst and runs/t30_clock_tree.rst the
 two attempts at the tree, and runs/r23_rebuild.rst the rebuild of release
