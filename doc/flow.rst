@@ -1341,7 +1341,9 @@ specification, section Spare cells). It runs ``spares.tcl`` twice:
      - After the padding, a spare group that arrives within this distance
        (at most a quarter of the spread) of the edges of the registers'
        spread at slow joins again with the groups outside it, in up to six
-       rounds on windows narrowed about their centre (tree stage)
+       rounds on windows narrowed about their centre (tree stage). No group
+       joins a net that drives an SRAM clock pin, whose lead it would
+       shrink.
    * - ``CTS_SRAM_LEAD_MIN``, ``CTS_SRAM_LEAD_MAX``, ``CTS_SRAM_BUF``,
        ``CTS_SRAM_BUF_DELAY``
      - 0.35 ns, 0.90 ns, ``sg13g2_buf_8 sg13g2_buf_16``, 0.2 ns

@@ -422,6 +422,17 @@ proc place_clock_buffer {master name input output x y} {
   return $net
 }
 
+# A spare group's wire on an SRAM's own clock net would delay that pin and shrink its lead: in trial k09 the
+# rejoined groups took line bank 1's lead from 0.367 to 0.328 ns
+proc drives_macro {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc attach_spare_flops {spare_flops inside fanout reaches first_buffer long second_buffer stage_delay {squeeze 0.0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -458,7 +469,7 @@ proc attach_spare_flops {spare_flops inside fanout reaches first_buffer long sec
     set windows {0 {} 1 {} 2 {}}
     foreach net [free_tree_nets $port] {
       set driver [$net getFirstOutput]
-      if {$driver eq "NULL" || [string match delaybuf_* [[$driver getInst] getName]]} {
+      if {$driver eq "NULL" || [string match delaybuf_* [[$driver getInst] getName]] || [drives_macro $net]} {
         continue
       }
       set arrival [latest_clock_arrival $driver]
