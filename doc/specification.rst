@@ -2464,38 +2464,117 @@ padded tree of run r25 read 0.304, 0.228 and 0.181 ns, ratios of 0.75 and
 0.60, which left 29 ps at fast, and on a die 1.2 times wider the old ratios
 would fail a tree that meets its slow budget.
 
-Where the derivation stands:
+The budgets are fixed from trial k08, the derivative's first routed trial
+with all three corners (the deferred band, the split vertical sum and
+weights, the grown outline). ``make clock_tree LEVEL=stab4k`` reads them
+from flow/clock_budgets_stab4k.txt.
 
-- Insertion. With the 2K block's ``t_out`` (0.35, 0.23 and 0.16 ns) the
-  output budget gives 2.84, 2.96 and 3.03 ns at slow, typical and fast, as
-  for the 2K block. The derivative's own hand-off models come from its
-  first routed trial. With ``clk_px`` at the north-west corner the tree's
-  latest register reached 3.229 ns at slow (trial k02), so the west pins
-  centre ``clk_px`` on the core's height. The tree stage then held every
-  register under its ceiling (2.827 ns with OCV, trial k04), and global
-  routing took the latest sink to 2.894 ns without OCV, over 2.84 ns,
-  through tree nets that cross the east bank column.
-- Register skew at slow. ``S`` read 0.633, 0.370 and 0.202 ns on three
-  placements of this die (trials k02 to k04, before the RTL changes at 4K
-  answered their paths), so the budget is not fixed yet. The 2K grade's
-  0.50 ns needs ``S`` of 0.75 ns.
-- Corner ratios. On trial k04's global routes the register skew read
-  0.506, 0.368 and 0.300 ns, ratios of 0.73 and 0.59, close to run r25's.
-  The first routed trial (k05, the same tree after detailed routing and
-  extraction) read 0.514 ns at slow and 0.275 ns at fast, a ratio of
-  0.535, and its latest sink at 2.703 ns at slow, inside the 2.84 ns that
-  the estimate had missed. Its typical corner and the derivative's own
-  ``t_out`` come with that trial's views, and the ratios are fixed then.
-- SRAM window. The line banks' lower bound no longer comes from the capture
-  setup, but the tree stage and the clock-tree check keep one window, 0.25
-  to 0.90 ns at slow, for every SRAM. Trial k04's tree put every pin inside
-  it (line banks 0.361 to 0.648 ns, profile memories 0.672 to 0.833 ns).
-- Spare distance. The spare plan keeps the 2K block's 190 um on ``clk_px``
-  and 900 um on ``clk_meta``. The ``clk_meta`` groups stand on the bridge's
-  registers as the spare stage's estimate places them, and in trial k03
-  the bridge landed 560 um from its estimate, which left the groups'
-  flops outside the ``clk_meta`` registers' 33 ps spread and stopped the
-  tree stage.
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Skew
+     - Insertion delay
+     - SRAM lead
+   * - ``clk_px``
+     - slow
+     - 0.72 ns
+     - 1.95 ns
+     - 0.25 to 0.90 ns
+   * - ``clk_px``
+     - typical
+     - 0.45 ns
+     - 2.43 ns
+     - 0 to 0.90 ns
+   * - ``clk_px``
+     - fast
+     - 0.32 ns
+     - 2.69 ns
+     - 0 to 0.90 ns
+   * - ``clk_meta``
+     - slow, typical, fast
+     - 0.10, 0.07, 0.05 ns
+     - 1.00, 0.70, 0.50 ns
+     - none
+
+- Register skew at slow. Trial k08's placement read ``S`` = 0.97 ns
+  (``u_warp.u_hfilter`` tap 3 multiplier), so the budget is
+  0.97 - 0.25 = 0.72 ns.
+- Typical and fast skew. Trial k08's routed tree read a register skew of
+  0.434, 0.272 and 0.194 ns at slow, typical and fast, ratios of 0.627 and
+  0.447. We take 0.63 and 0.45 and keep them from now on, which gives
+  0.72 x 0.63 = 0.45 ns and 0.72 x 0.45 = 0.32 ns.
+- Insertion. The formula of section Timing plan,
+  (7.40 - 0.25 - 3.8) / 1.05 - t_out = 3.19 ns - t_out, with ``t_out`` from
+  trial k08's own views. ``scripts/output_budget.py`` (``make
+  output_budget``) takes each ``px_out_data`` bit's clock-to-output arc at
+  10 fF (the arcs are indexed by load only), the worse of rise and fall,
+  less the arrival at that bit's register on the routed tree, and keeps the
+  worst bit. It stops with an error when a file, an arc or a register is
+  missing, which was seen once on a copy of the slow model with the
+  ``px_out_data`` arcs removed.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Corner
+       - Arc at 10 fF
+       - Register arrival
+       - ``t_out``
+       - Insertion budget
+     * - slow
+       - 3.486 ns
+       - 2.250 ns
+       - 1.236 ns
+       - 1.95 ns
+     * - typical
+       - 2.145 ns
+       - 1.388 ns
+       - 0.757 ns
+       - 2.43 ns
+     * - fast
+       - 1.414 ns
+       - 0.918 ns
+       - 0.496 ns
+       - 2.69 ns
+
+  The worst bit is ``px_out_data[5]`` at every corner. In trial k08, 13 of
+  the 16 bits have a hold delay cell (``sg13g2_dlygate4sd3_1``, 0.77 ns at
+  slow on bit 5) between the register and the output buffer, which hold
+  repair put on the path to the port. The three bits without one (2, 14
+  and 15) read 0.39 to 0.59 ns at slow, near the 2K block's 0.35 ns. The register arrivals come from the clock-tree check,
+  which drives ``clk_px`` through the SDC's ``sg13g2_buf_4``, while the
+  model is written without a driving cell. On bit 5 at slow,
+  ``report_checks`` on trial k08's routed database with its SPEF gives
+  1.356 ns from the register's clock pin to the port without OCV, so
+  ``t_out`` from the model is about 0.12 ns short.
+- SRAM lead. One window for every SRAM, 0.25 to 0.90 ns at slow and at most
+  0.90 ns at typical and fast, as in the 2K block. The two-cycle read of
+  the line banks (section Two-cycle read of the line banks) keeps that
+  single window, and the profile memories' single-cycle read still needs
+  the lower bound of section Timing plan.
+- ``clk_meta``. The 2K budgets stand, since the derivative keeps the 20 ns
+  period and the 9 ns port budgets. Trial k08 read 0.034, 0.024 and
+  0.018 ns of skew and a latest sink of 0.580, 0.360 and 0.236 ns.
+
+On trial k08's routed database, ``make clock_tree LEVEL=stab4k`` with these
+budgets, on the views' SPEF at every corner and in both modes, passes
+166 of 168 checks. Every skew, every SRAM lead (0.347 to 0.812 ns at slow,
+0.130 to 0.505 ns at typical and fast) and every ``clk_meta`` figure is
+inside its budget, and so is the insertion at typical (1.605 ns) and fast
+(1.083 ns). The latest ``clk_px`` sink at slow, 2.554 ns, is 0.60 ns over
+the 1.95 ns budget in both modes, so a tree like trial k08's cannot meet
+the slow insertion while the output paths carry their hold delay cells.
+Trial k08 is not the closing layout, and the tree stage at this level
+still takes the 2K block's aim and band (``CTS_INSERTION_AIM`` 2.74 ns,
+``CTS_ARRIVAL_BAND`` 0.40 ns).
+
+The spare plan keeps the 2K block's 190 um on ``clk_px`` and 900 um on
+``clk_meta``. The ``clk_meta`` groups stand on the bridge's registers as
+the spare stage's estimate places them, and in trial k03 the bridge landed
+560 um from its estimate, which left the groups' flops outside the
+``clk_meta`` registers' 33 ps spread and stopped the tree stage.
 
 Verification of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -59,6 +59,18 @@ clock_tree:
 	  --macros "$(MACRO_NAMES)" --design $(DESIGN_NAME) --level $(LEVEL) --views $(VIEWS_DIR) --out $(CHECKS_BUILD)/clock_tree \
 	  $(foreach budget,$(CLOCK_TREE_BUDGETS),--budget $(budget)) $(CLOCK_TREE_ARGS)
 
+# OUTPUT BUDGET
+# t_out of px_out_data from the views' models at 10 fF, less the register arrivals of a clock_tree run, and the
+# insertion budget that it leaves at each corner
+OUTPUT_BUDGET_VIEWS ?= $(VIEWS_DIR)
+OUTPUT_BUDGET_CLOCK_TREE ?= $(CHECKS_BUILD)/clock_tree
+
+.PHONY: output_budget
+
+output_budget:
+	$(PYTHON_EXE) $(CHECKS_ROOT)/scripts/output_budget.py $(OUTPUT_BUDGET_VIEWS) $(OUTPUT_BUDGET_CLOCK_TREE) \
+	  --design $(DESIGN_NAME)
+
 # CLOCK ESTIMATE AGAINST ROUTE
 # The latest and earliest clk_px sinks' paths, net by net, on the global-route estimates against the routed SPEF of
 # each corner, with each net's difference split into route length and capacitance per micron
