@@ -433,7 +433,8 @@ proc drives_macro {net} {
   return 0
 }
 
-proc attach_spare_flops {spare_flops inside fanout reaches first_buffer long second_buffer stage_delay {squeeze 0.0}} {
+proc attach_spare_flops {spare_flops inside fanout reaches first_buffer long second_buffer stage_delay {squeeze 0.0} \
+  {measured {}}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   sta::redirect_string_begin
@@ -467,12 +468,14 @@ proc attach_spare_flops {spare_flops inside fanout reaches first_buffer long sec
     set reach [expr {[dict exists $reaches $port] ? [dict get $reaches $port] * $dbu : -1}]
     # Nets whose arrival lands in the window with no, one or two buffer stages
     set windows {0 {} 1 {} 2 {}}
+    set net_arrivals {}
     foreach net [free_tree_nets $port] {
       set driver [$net getFirstOutput]
       if {$driver eq "NULL" || [string match delaybuf_* [[$driver getInst] getName]] || [drives_macro $net]} {
         continue
       }
       set arrival [latest_clock_arrival $driver]
+      dict set net_arrivals $net $arrival
       foreach stages {0 1 2} {
         set shift [expr {$stages * $stage_delay}]
         if {$arrival >= $low - $shift && $arrival <= $high - $shift} {
@@ -494,14 +497,29 @@ proc attach_spare_flops {spare_flops inside fanout reaches first_buffer long sec
       }
       set centre_x [expr {$sum_x / [llength $flops]}]
       set centre_y [expr {$sum_y / [llength $flops]}]
-      set join [nearest_net [dict get $windows 0] $centre_x $centre_y [llength $flops] $fanout]
-      set stages 0
-      if {$reach >= 0 && (![llength $join] || [lindex $join 1] > $reach)} {
-        foreach count {1 2} {
-          set tap [nearest_net [dict get $windows $count] $centre_x $centre_y 1 $fanout]
-          if {[llength $tap] && ($stages == 0 || [lindex $tap 1] < [lindex $join 1])} {
-            set join $tap
-            set stages $count
+
+      # A group joined before keeps its stages, and its tap net's arrival comes from the delay measured behind it
+      set join {}
+      if {[dict exists $measured $group]} {
+        lassign [dict get $measured $group] stages delay
+        set candidates {}
+        dict for {net arrival} $net_arrivals {
+          if {$arrival >= $low - $delay && $arrival <= $high - $delay} {
+            lappend candidates $net
+          }
+        }
+        set join [nearest_net $candidates $centre_x $centre_y [expr {$stages ? 1 : [llength $flops]}] $fanout]
+      }
+      if {![llength $join]} {
+        set join [nearest_net [dict get $windows 0] $centre_x $centre_y [llength $flops] $fanout]
+        set stages 0
+        if {$reach >= 0 && (![llength $join] || [lindex $join 1] > $reach)} {
+          foreach count {1 2} {
+            set tap [nearest_net [dict get $windows $count] $centre_x $centre_y 1 $fanout]
+            if {[llength $tap] && ($stages == 0 || [lindex $tap 1] < [lindex $join 1])} {
+              set join $tap
+              set stages $count
+            }
           }
         }
       }
@@ -1082,15 +1100,39 @@ proc spare_groups_outside {spare_flops {bands {}} {guard 0.0}} {
 }
 
 # A group outside the spread leaves its net and its own buffers and is joined again by the same rule
-proc rejoin_spare_groups {spare_flops bands guard args} {
+proc rejoin_spare_groups {spare_flops bands guard measure args} {
   set outside [spare_groups_outside $spare_flops $bands $guard]
   if {![dict size $outside]} {
     puts "spare groups outside the registers' spread: 0"
     return
   }
   set block [ord::get_db_block]
+  set taps {}
+  dict for {inst port} $spare_flops {
+    regexp {^(spare_[a-z]+_\d+)_} [$inst getName] -> group
+    if {![dict exists $taps $group]} {
+      dict set taps $group [[$inst findITerm CLK] getNet]
+    }
+  }
+  set measured {}
   dict for {group times} $outside {
     lassign $times arrival earliest latest
+    set stages 0
+    set tap [dict get $taps $group]
+    foreach stage {0 1} {
+      set buffer [$block findInst clkbuf_${group}_$stage]
+      if {$buffer ne "NULL"} {
+        incr stages
+        if {$stage == 0} {
+          set tap [[$buffer findITerm A] getNet]
+        }
+      }
+    }
+    set delay [expr {$arrival - [latest_clock_arrival [$tap getFirstOutput]]}]
+    dict set measured $group [list $stages $delay]
+    if {$measure} {
+      puts [format "%s: %d buffer stages took %.3f ns from %s" $group $stages $delay [$tap getName]]
+    }
     puts [format "%s: a flop arrives at %.3f ns, outside the registers' %.3f to %.3f ns less the guard, joined again" $group \
       $arrival $earliest $latest]
     foreach stage {1 0} {
@@ -1110,7 +1152,11 @@ proc rejoin_spare_groups {spare_flops bands guard args} {
       dict set again $inst $port
     }
   }
-  attach_spare_flops $again {*}$args
+  if {$measure} {
+    attach_spare_flops $again {*}$args $measured
+  } else {
+    attach_spare_flops $again {*}$args
+  }
 }
 
 # Stops on a spare group outside the spread
@@ -1188,7 +1234,7 @@ pad_early_branches clk_px $ceiling $::env(CTS_ARRIVAL_BAND) $::env(CTS_SINK_BUF)
   $::env(CTS_PAD_DELAY)
 set sram_nets [rejoin_sram_clocks $sram_nets $sram_clocks $::env(CTS_SRAM_LEAD_MIN) $::env(CTS_SRAM_LEAD_MAX) 8 \
   $::env(CTS_SRAM_BUF) $::env(CTS_SPARE_LONG) $::env(CTS_SRAM_BUF_DELAY)]
-rejoin_spare_groups $spare_flops {} $::env(CTS_SPARE_GUARD) $::env(CTS_SPARE_INSIDE) 8 \
+rejoin_spare_groups $spare_flops {} $::env(CTS_SPARE_GUARD) 0 $::env(CTS_SPARE_INSIDE) 8 \
   [string map {: " "} $::env(CTS_SPARE_REACH)] $::env(CTS_SPARE_BUF) $::env(CTS_SPARE_LONG) $::env(CTS_SINK_BUF) \
   $::env(CTS_SPARE_BUF_DELAY)
 detailed_placement
@@ -1198,12 +1244,14 @@ estimate_parasitics -placement
 # nets nearer the window's centre, which narrows by half and then by three quarters, for up to five rounds. A group
 # leaving a net moves the registers on it as well: in trial k09 the latest register fell from 2.839 to 2.817 ns over
 # three rounds, and two groups joined before the padding, 21 and 17 ps under the first latest, ended 1 and 5 ps above
-# the last. Runs r27 and k08 stopped here on groups up to 9 ps before the earliest register and 36 ps after the latest.
+# the last. In these rounds a group keeps its buffer stages and takes the delay measured behind its last tap in place
+# of CTS_SPARE_BUF_DELAY a stage: at 4K, groups 1,300 to 2,400 um from their tap arrived up to 0.36 ns later than
+# that allowance (closing start of run k10).
 foreach squeeze {0.5 0.75 0.75 0.75 0.75} {
   if {![dict size [spare_groups_outside $spare_flops {} $::env(CTS_SPARE_GUARD)]]} {
     break
   }
-  rejoin_spare_groups $spare_flops {} $::env(CTS_SPARE_GUARD) $::env(CTS_SPARE_INSIDE) 8 \
+  rejoin_spare_groups $spare_flops {} $::env(CTS_SPARE_GUARD) 1 $::env(CTS_SPARE_INSIDE) 8 \
     [string map {: " "} $::env(CTS_SPARE_REACH)] $::env(CTS_SPARE_BUF) $::env(CTS_SPARE_LONG) $::env(CTS_SINK_BUF) \
     $::env(CTS_SPARE_BUF_DELAY) $squeeze
   detailed_placement
