@@ -73,8 +73,10 @@ folder with ``make gds views NUM_CORES=8``. Its views were committed
   correlation (49.8% of long nets within 10% against 90%; 200 of 200
   endpoints within 5%).
 
-The record was committed (141543d). The release run (``signoff run
-signoff/stab.toml --release``) was not run on it. The release is not signed
+The record was committed (141543d), and ``signoff run signoff/stab.toml
+--release`` on it, in a clone of 9e2e9c0 reading r27's build folder, gave
+``SIGNOFF PASS stab: 32 passed; not applicable: frozen, levels`` (record 18
+of 18). The release is not signed
 off by the requirements' definition, since one own check fails.
 
 Views of run r27 in ``release/views/`` (``make view_checksums``):

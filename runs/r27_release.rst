@@ -60,4 +60,11 @@ correlation 49.8% of long nets within 10% and 200 of 200 endpoints within
 
 Every own check passed but the extraction correlation, which stays in
 ``signoff/pending``. The renewed ``runs/signoff.csv`` is committed. The
-release run (``signoff run signoff/stab.toml --release``) was not run.
+release run followed in a clone of 9e2e9c0, on r27's build folder with no
+stage rerun. After 141543d only the tree stage's script, the flow settings
+of the tree stage and documents had changed, none of which sign-off reads::
+
+    signoff run signoff/stab.toml --release -j 4 --out build/signoff/release
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS stab: 32 passed; not applicable: frozen, levels
+

@@ -410,7 +410,7 @@ standard-cell area without macros.
      - r25_release.rst
    * - r27
      - d7ff4b7 (layout), a53208a (sign-off)
-     - release 1.4.2 (the deferred band): fresh clone from an empty build; strict antennas repaired (8 items on 2 gates); ``make clock_tree`` 168 of 168 (0.390 / 0.239 / 0.177 ns); SIGNOFF PASS (31 checks); own checks pass but the correlation (49.8%); release run not run
+     - release 1.4.2 (the deferred band): fresh clone from an empty build; strict antennas repaired (8 items on 2 gates); ``make clock_tree`` 168 of 168 (0.390 / 0.239 / 0.177 ns); SIGNOFF PASS (31 checks); own checks pass but the correlation (49.8%); release run SIGNOFF PASS (32 checks, record 18 of 18)
      - +0.251
      - 0
      - +0.037

@@ -44,8 +44,10 @@ sign-off run (`make signoff SIGNOFF_ARGS=--record` in that clone at
 a53208a, no stage rerun) gave SIGNOFF PASS (31 checks; setup +0.251 ns at
 slow, hold +0.037 ns at fast, 25.65 mW on the workload), and every own
 check passed but the extraction correlation, listed in `signoff/pending`, so
-`make signoff` ends `failed: rc_correlation`; the release run was not run
-(runs/r27_release.rst). The stab4k derivative has no sign-off. Release 1.4.1's closing run r25
+`make signoff` ends `failed: rc_correlation`. With the record committed
+(141543d), `signoff run signoff/stab.toml --release` on r27's build folder in
+a clone of 9e2e9c0 gave `SIGNOFF PASS stab: 32 passed; not applicable:
+frozen, levels` (runs/r27_release.rst). The stab4k derivative has no sign-off. Release 1.4.1's closing run r25
 (SIGNOFF PASS, every own check but the extraction correlation passing)
 describes the RTL of 322b1ab, which lost the vectors of back-to-back frames.
 
@@ -131,7 +133,7 @@ Sign-off's figures unless marked as an own check's.
 | Extraction correlation (own check) | 90% of long nets within 10%; 200 worst endpoints within 5% | the same | **49.8%**; 200 of 200 | **50.2%**; 200 of 200 | **50.4%**; 200 of 200 |
 | Stage margins (own check) | global route within 0.25 ns of sign-off | the same | -0.086 ns, pass | +0.107 ns, pass | -0.000 ns, pass |
 | Scan shift, four-state, TopMetal2, timing models, power report, view checksums (own checks) | pass | pass | pass | pass | pass |
-| Sign-off run | SIGNOFF PASS | SIGNOFF PASS | **SIGNOFF PASS** (31 checks); release run not run | **SIGNOFF PASS** (31 checks; release run 32) | SIGNOFF PASS (31 checks; release run 32) |
+| Sign-off run | SIGNOFF PASS | SIGNOFF PASS | **SIGNOFF PASS** (31 checks; release run 32) | **SIGNOFF PASS** (31 checks; release run 32) | SIGNOFF PASS (31 checks; release run 32) |
 
 Power of release 1.4.1 by class at 7.40 ns (`make power_report` on run r25's sign-off table):
 
