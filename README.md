@@ -51,7 +51,7 @@ frozen, levels` (runs/r27_release.rst). The stab4k derivative has no sign-off. R
 (SIGNOFF PASS, every own check but the extraction correlation passing)
 describes the RTL of 322b1ab, which lost the vectors of back-to-back frames.
 
-![Routed layout of release 1.4.1 (run r25): macros named, standard cells coloured by unit, the 83 spare groups marked, clock gates and tree buffers by level (15 levels), pin edges marked](runs/routed.png)
+![Routed layout of release 1.4.2 (run r27, drawn by make pictures): macros named, standard cells coloured by unit, the 84 spare groups marked, clock gates and tree buffers by level (14 levels), pin edges marked](runs/routed.png)
 
 **Earlier releases.** Release 1.4 is commit 6f72d0e (its layout, run r22,
 built from c717eaa; run r23 rebuilt 6f72d0e from an empty build folder and
@@ -71,8 +71,8 @@ rerun, `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` gave
 The record was committed (0d45912), and the release run on it gave
 `SIGNOFF PASS stab: 32 passed; not applicable: frozen, levels` (runs/r25_release.rst). In the table
 below, the 1.4.2 column is run r27's (sign-off's figures and the own
-checks' output of its sign-off run at a53208a; the run kept no count of the
-tree's levels), the 1.4.1 column run r25's and the 1.4 column run r22's.
+checks' output of its sign-off run at a53208a, and the tree's levels from
+`make pictures` on r27's database), the 1.4.1 column run r25's and the 1.4 column run r22's.
 
 ## The 4K derivative
 
@@ -119,7 +119,7 @@ Sign-off's figures unless marked as an own check's.
 | Power on the workload run, typical corner (goal) | at most 38.0 mW | at most 38.0 mW | **25.65 mW** | **25.13 mW** | 24.82 mW |
 | Clock power on the workload run (goal) | at most 10.0 mW | at most 11.4 mW | **9.44 mW** | **9.29 mW** | 8.96 mW |
 | Clock tree, `clk_px` register skew slow / typical / fast (own check) | 0.87 / 0.54 / 0.36 ns | 0.50 / 0.31 / 0.21 ns | **0.390 / 0.239 / 0.177 ns**, 168 of 168 budgets | **0.304 / 0.228 / 0.181 ns**, 168 of 168 budgets | 0.633 / 0.400 / 0.266 ns, 162 of 168 |
-| Clock tree, latest arrival at slow (own check) | 3.85 ns | 2.84 ns | 2.266 ns; levels not kept by the run | 2.348 ns, 15 levels | 2.498 ns, 15 levels |
+| Clock tree, latest arrival at slow (own check) | 3.85 ns | 2.84 ns | 2.266 ns, 14 levels (`make pictures` on r27's database) | 2.348 ns, 15 levels | 2.498 ns, 15 levels |
 | SRAM clock pins against their port registers, slow (own check) | -0.30 to +0.35 ns | lead 0.25 to 0.90 ns | lead 0.472 to 0.606 ns | lead 0.513 to 0.726 ns | lead 0.444 to 0.686 ns |
 | Kit DRC deck, LVS | clean | clean | clean, matched | clean, matched | clean, matched |
 | Antenna ratios, including the strict check read layer by layer (own) | kit's rules (cumulative 200) | the same | pass, no item | pass, no item | pass, no item |
