@@ -1912,7 +1912,7 @@ same RTL and flow as the 2K block. The units take the line length and the
 field widths as parameters with the 2K values as defaults, and
 ``stab4k_top`` sets the 4K values. Instance, register and port names inside
 ``stab4k_top`` equal those of ``stab_top``, so the constraints, flow scripts
-and sign-off lists apply to both levels. The 2K block stays as release 1.4.1
+and sign-off lists apply to both levels. The 2K block stays as release 1.4.2
 built it.
 
 This section gives what differs from the 2K block. Anything it does not
@@ -2368,7 +2368,8 @@ The wider die stretches the wires of paths that had 0.79 ns or more on the
 2K die, and the first placements left register paths with less slack than
 the tree's skew would take (``S`` of 0.633 ns in trial k02, 0.370 ns in
 trial k03). We added registers at 4K only, so the 2K block builds the same
-netlist as release 1.4.1. Each change answers a path of a trial placement's
+netlist as before them (release 1.4.1's, and release 1.4.2's after the
+deferred band). Each change answers a path of a trial placement's
 report, and the slack after is from a trial placement of the changed RTL
 (ideal clocks, slow corner).
 
@@ -2580,9 +2581,11 @@ Verification of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The 2K block stays bit-exact. Its synthesized netlist, built in a
-  checkout at the path of run r25's, is byte for byte run r25's (the
-  netlist's source attributes hold the checkout's path), and the 2K bench
-  and cases pass unchanged at every commit.
+  checkout at a path of the same length as the release run's, is byte for
+  byte that run's once the path is replaced (the netlist's source
+  attributes hold the checkout's path): run r25's for release 1.4.1 and
+  run r27's for release 1.4.2. The 2K bench and cases pass unchanged at
+  every commit.
 - The model takes the line length and writes the 4K cases beside the 2K
   ones, which it writes as before.
 - The derivative's bench runs every test of the 2K bench at 4K
