@@ -59,6 +59,18 @@ clock_tree:
 	  --macros "$(MACRO_NAMES)" --design $(DESIGN_NAME) --level $(LEVEL) --views $(VIEWS_DIR) --out $(CHECKS_BUILD)/clock_tree \
 	  $(foreach budget,$(CLOCK_TREE_BUDGETS),--budget $(budget)) $(CLOCK_TREE_ARGS)
 
+# REGISTER SLACK
+# S, the worst register-to-register setup slack at slow with ideal clocks on a placed database, which sets the
+# tree's skew budget at slow (specification, section Clock budgets of the derivative)
+REGISTER_SLACK_DB ?= $(STAB_DIR)/3_3_place_dp.odb
+
+.PHONY: register_slack
+
+register_slack:
+	PLATFORM_DIR=$(PLATFORM_DIR) MACRO_NAMES="$(MACRO_NAMES)" STAB_DIR=$(dir $(REGISTER_SLACK_DB)) \
+	  STAB_ROOT=$(CHECKS_ROOT) SDC_FILE=$(SDC_FILE) DESIGN_NAME=$(DESIGN_NAME) REGISTER_SLACK_DB=$(REGISTER_SLACK_DB) \
+	  openroad -no_init -threads 1 -exit $(CHECKS_ROOT)/scripts/register_slack.tcl
+
 # OUTPUT BUDGET
 # t_out of px_out_data from the views' models at 10 fF, less the register arrivals of a clock_tree run, and the
 # insertion budget that it leaves at each corner
